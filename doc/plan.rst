@@ -1,0 +1,224 @@
+Matheson-ACQ specification
+==========================
+
+Matheson-ACQ is the acquisition engine of a GNSS receiver. It searches four
+Doppler bins at once over 512 code phases each, against the primary code of a
+Galileo E1 (CBOC) or GPS L1C (TMBOC) signal, and reports the two strongest
+code phases of each bin. It is one flat block in IHP SG13G2 with nine SRAM
+macros, clocked at 115 MHz. The behaviour at the ports is specified in
+doc/interface.rst; this page gives the structure, the pipeline, the sizes and
+margins that follow from them, the floorplan and the clocking.
+
+Parameters
+----------
+
+=============  ========  ======================================================
+Name           Value     Meaning
+=============  ========  ======================================================
+``TAPS``       24        taps of each slice and samples in a block (accepted
+                         range 24 to 40, chosen by the trial synthesis, see
+                         runs/)
+slices         4         Doppler bins searched at once
+phases         512       code phases per bin
+=============  ========  ======================================================
+
+Units
+-----
+
+==================  ============================================================
+Module              Function
+==================  ============================================================
+``acq_engine``      top: port registers, reset synchronizers, sample stage
+``sample_fifo``     8-word Gray-pointer FIFO from ``fe_clk`` to ``clk``
+``cmd_decoder``     packets, configuration registers, code loads, flags
+``code_gen``        code memory and the weight of each quarter-chip
+``weight_reg``      ``TAPS`` weights, sliding one position a cycle, shared by
+                    the four slices
+``acq_slice``       carrier wipe-off, sample buffers, products, adder trees,
+                    coherent and noncoherent accumulation (four instances)
+``peak_tracker``    first and second peak of one slice
+``sequencer``       dwells, blocks and phases, reports, dumps and aborts
+``result_if``       two-entry output buffer and the choice of the next word
+``sram_1p_512x32``  wrapper of RM_IHPSG13_1P_512x32_c2_bm_bist
+``sram_2p_512x32``  wrapper of RM_IHPSG13_2P_512x32_c2_bm_bist
+``clock_gate``      wrapper of ``sg13g2_slgcp_1``
+``sync_2ff``        two-flop synchronizer
+``reset_sync``      reset synchronizer with scan bypass
+==================  ============================================================
+
+Data flow
+---------
+
+Samples enter on ``fe_clk``, are registered at the west pins and written into
+``sample_fifo``. The read side takes each word as soon as its write pointer
+has been synchronized, and one register stage (the sample stage) passes it
+with its count ``N`` to the sequencer and all four slices.
+
+Each slice rotates the sample by its own carrier phase and writes the 6-bit
+result into its fill buffer at the position that the sequencer gives. When a
+block of ``TAPS`` samples is complete and the previous block has been
+evaluated, the fill buffer is copied into the work buffer, and the sequencer
+evaluates the block. It first preloads ``weight_reg`` with ``TAPS`` weights
+from ``code_gen``, starting at the block's base ``BASE + b TAPS``. It then
+issues 512 evaluations, one a cycle, shifting one new weight into
+``weight_reg`` after each. At the evaluation of phase ``p`` the register holds
+``w[BASE + b TAPS + p + k]`` for ``k = 0`` to ``TAPS - 1``.
+
+Pipeline
+--------
+
+Edges are counted from the cycle in which ``weight_reg`` holds the window of
+phase ``p`` (E0).
+
+====  ===========================================  ==============================
+Edge  Coherent path                                Noncoherent path (last block
+                                                   of an interval)
+====  ===========================================  ==============================
+E1    product registers, 2 x ``TAPS`` of 10 bits
+E2    tree stage A, groups of 8 summed per rail    coherent read address p
+                                                   sampled by the SRAM
+E3    tree stage B (partial sums ``PI``, ``PQ``);
+      coherent read data registered
+E4    coherent sum registered                      noncoherent read address p
+                                                   sampled
+E5    coherent write of p                          envelope and noncoherent read
+                                                   data registered
+E6                                                 noncoherent sum registered
+E7                                                 noncoherent write of p, first
+                                                   peak updated
+====  ===========================================  ==============================
+
+A weight therefore reaches its coherent write at E5, within the required
+seven edges. Within a block each SRAM port sees rising addresses, and the read
+and the write of one address are three edges apart, so the two ports of a
+macro never meet on one address. Between blocks an address is written at
+least ``TAPS + 500`` cycles before it is read again.
+
+Widths
+~~~~~~
+
+=================  ======  =================================================
+Value              Bits    Reason
+=================  ======  =================================================
+wiped sample       6       ``sat6`` of a 4-bit sample times a table entry of
+                           magnitude 3 or less
+weight             4       signed table entry
+product            10      6 x 4 bits signed
+partial sum        15      ``TAPS`` x 256 at most, 10,240 for 40 taps
+coherent value     16      saturating, per rail
+envelope           16      at most 32,768 + 16,384
+noncoherent value  32      saturating
+=================  ======  =================================================
+
+Cycle budget
+------------
+
+A sample lasts four ``fe_clk`` cycles, 244.38 ns or 28.1 core cycles. A block
+of ``TAPS`` samples therefore arrives in 28.1 ``TAPS`` cycles, 674 at 24 taps.
+Its evaluation takes ``TAPS`` cycles of preload, 512 evaluations and 7 cycles
+of drain, plus a few cycles to start the code generator and to swap the
+buffers, and doc/interface.rst bounds the whole at ``TAPS + 530`` cycles, 554
+at 24 taps. The block therefore has at least 120 cycles (18%) in hand at the
+nominal rates, and the fill buffer takes the next block's samples while the
+work buffer is evaluated.
+
+With every slice completing one partial correlation of ``TAPS`` samples per
+cycle, the engine holds 4 x 512 = 2,048 code-Doppler hypotheses in real time.
+
+Memories
+--------
+
+=============================  ==================================  ===========
+Instance                       Use                                 Ports
+=============================  ==================================  ===========
+``u_code.u_ram``               code chips, one bit each            one read
+                                                                   every 32
+                                                                   chips
+``g_slice[s].u_slice.u_coh``   coherent I and Q, 16 bits each      A reads, B
+``_ram``                                                           writes,
+                                                                   every phase
+``g_slice[s].u_slice.u_nc``    noncoherent grid, 32 bits           A reads, B
+``_ram``                                                           writes, in
+                                                                   the last
+                                                                   block of an
+                                                                   interval
+=============================  ==================================  ===========
+
+The code memory is RM_IHPSG13_1P_512x32_c2_bm_bist (416.6 x 191.3 um) and the
+eight others RM_IHPSG13_2P_512x32_c2_bm_bist (about 685 x 220 um), 1.285 mm2
+in all. ``A_DLY`` and ``B_DLY`` are tied to 1, the BIST inputs to 0 and the
+bit masks to all ones.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+At the slow corner the two-port macro gives read data 6.63 ns after its clock
+with a 0.15 ns clock slew, 6.96 ns with the 5% late derate. The period less
+the setup uncertainty leaves 8.435 ns, and a scan flop's setup of about
+0.34 ns leaves about 1.1 ns for the wire from the pin to the register. Every
+read data bit is therefore captured by a register at the macro's pin edge,
+with no gate or mux in front of it. Address, write data and enables are
+launched from registers and have over 5 ns of setup slack, but the macro asks
+for 0.9 to 1.0 ns of hold on them at the slow corner, which hold repair
+provides with delay cells.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously.
+
+================================  =========  ==================================
+Synchronizer                      Clock      Clears
+================================  =========  ==================================
+``u_core_reset_sync`` (rst_n)     clk        all core state, the FIFO read side
+``u_wr_reset_sync`` (rst_n)       fe_clk     the FIFO write side
+``u_fe_reset_sync``               fe_clk     the sample input registers
+(rst_n and fe_rst_n)
+``u_fe_reset_seen`` (fe_rst_n,    clk        nothing; it is a two-flop
+sync_2ff)                                    synchronizer that tells the
+                                             sequencer to end a dwell
+================================  =========  ==================================
+
+Only ``rst_n`` resets the FIFO, on both sides at once, so both pointers
+restart at zero together and no multi-bit Gray change is ever sampled.
+``fe_rst_n`` never clears a ``clk`` register asynchronously: it reaches the
+core only through ``u_fe_reset_seen``, so a front-end reset that falls near a
+``clk`` edge cannot leave some core registers updated by a sample and others
+not. It blocks new samples at once through ``u_fe_reset_sync``, which leaves
+the FIFO pointers and the sample count untouched.
+
+The minimum length of either reset is 200 ns. Three ``fe_clk`` periods
+(183.3 ns) let the two-flop synchronizers on ``fe_clk`` capture the reset
+whatever its phase, and the ``clk`` synchronizer needs far less. In
+``scan_mode`` the reset synchronizers pass the reset pins straight through.
+
+Clocks and constraints
+----------------------
+
+==========  =========  ==========  ==============================================
+Clock       Mode       Period      Source
+==========  =========  ==========  ==============================================
+``clk``     func       8.695 ns    port ``clk``
+``fe_clk``  func       61.09 ns    port ``fe_clk``, asynchronous to ``clk``
+both        shift      50 ns       scan shift at 20 MHz
+==========  =========  ==========  ==============================================
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in both modes, with
+5% early and late derates on cells and nets. Port budgets count from the mean
+clock arrival at the port registers, with an ``sg13g2_buf_4`` driver and a
+20 fF load: 27 ns on the sample inputs (``fe_clk``), 3.5 ns on the command and
+result streams (``clk``), 20 ns on the scan ports in ``shift``. The register
+of each command and result port is also held to revision B's 4.35 ns by the
+project's own report.
+
+The only crossings are the FIFO's Gray pointers, its data words, the
+front-end reset into ``clk`` and the core reset into ``fe_clk``. Each crossing
+path is bounded by ``set_max_delay -ignore_clock_latency`` of 8.0 ns, less than
+one core period, so all bits of a Gray pointer land within one cycle of the
+destination clock; hold is not checked on them because the two clocks are
+asynchronous.
+
+Clock gates (``sg13g2_slgcp_1`` through ``clock_gate``) hold the fill buffer
+and carrier oscillator of each slice (enabled once a sample), the work buffers
+(once a block), the configuration registers, and each slice's datapath while
+it is idle. Their test enable is ``scan_en``.
