@@ -29,7 +29,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_fe", "+test=reset_sweep",
+                 "+test=busy", "+test=abort", "+test=codes", "+test=arith", "+test=align",
+                 "+test=peaks", "+test=status"]
   },
   "spec": "doc/interface.rst",
   "model": "model/acq_model.py",

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and a
+second time later, by reading alone. Each row gives the failing case that was
+shown, its severity, the change made, and the bench run, script or flow run
+that covers it. Bench runs are named by their plusargs (doc/verification.rst),
+flow runs by their record in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Either reset alone corrupts the sample FIFO: ``rst_n`` alone clears
+       only the read pointer and replays stale words, and ``fe_rst_n`` alone
+       drops a Gray pointer by several bits in one step.
+     - serious
+     - Only ``rst_n`` resets the FIFO, on both sides at once.
+       ``fe_rst_n`` blocks the sample input and reaches the core through a
+       two-flop synchronizer (see also S1).
+     - ``+test=resets``
+   * - R2
+     - A dump, reports, code loads or configuration writes meet a running
+       dwell: mixed grids, lost peaks, a code memory collision, an interval
+       that never ends.
+     - serious
+     - While the engine is busy, configuration, code load, start and dump
+       packets are consumed without effect and set ``REFUSED``. The
+       configuration cannot change during a dwell, so no shadow copy is kept.
+     - ``+test=commands``
+   * - R3
+     - A packet cut by ``rst_n`` is resumed in the middle, and a data word is
+       taken as a header.
+     - minor
+     - Headers carry the marker 0xA5; a word without it is dropped and sets
+       ``FRAMING``. A cut packet is resent from its header.
+     - ``+test=resets``, ``+test=framing``
+   * - R4
+     - A reported code phase cannot be tied to a sample, because the first
+       block starts anywhere after the start packet.
+     - serious
+     - The start packet names the first sample by its count, the dwell starts
+       at exactly that sample, and the peaks carry the count (see also S3).
+     - ``+test=alignment``
+   * - R5
+     - The second peak is the first peak's neighbour when the delay lies
+       between two phases.
+     - serious
+     - A second pass over the grid keeps the largest cell more than 3 phases
+       from the first.
+     - ``+test=peaks``
+   * - R6
+     - Rounding and saturation read two ways, and the model disagrees with
+       the RTL.
+     - minor
+     - Each partial sum is rounded half up before the add, and every add
+       saturates.
+     - ``+test=saturation``
+   * - R7
+     - The cell estimate was low, since sg13g2 has no full-adder cell.
+     - serious
+     - ``TAPS`` is set by the trial synthesis within 24 to 40.
+     - runs/ trial synthesis record
+   * - R8
+     - The centre column cannot hold four slices' datapaths near the die
+       centre.
+     - serious
+     - Products and trees also use the inner half of each channel; the weight
+       fan-out is budgeted at 1.6 mm.
+     - runs/ placed trial record
+   * - R9
+     - The area estimate left out scan.
+     - minor
+     - Utilization is counted on the scan-replaced netlist at the floorplan.
+     - scripts/check_floorplan.tcl in CI
+   * - R10
+     - SRAM input hold fails at the slow corner.
+     - minor
+     - Hold repair at both corners with delay cells in front of the SRAM
+       inputs.
+     - first routed run
+   * - R11
+     - The SRAM read path has about 1.0 ns, not 1.5 ns.
+     - minor
+     - Every read data bit is captured by a register at the macro's pins,
+       with no gate in front.
+     - runs/ placed trial record, first routed run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``fe_rst_n`` clearing ``clk`` registers of the FIFO asynchronously
+       while a sample leaves it lets some core registers take the sample and
+       others not, and it clears the sample count.
+     - serious
+     - Both FIFO sides are reset by ``rst_n`` alone. ``fe_rst_n`` clears only
+       the sample input registers on ``fe_clk`` and reaches ``clk`` through
+       ``u_fe_reset_seen``, which ends the dwell. The count runs on.
+     - ``+test=resets``
+   * - S2
+     - An abort during the peak reports has two readings, one of which gives
+       the host the old peaks as the next dwell's.
+     - serious
+     - Words already in the output buffer are sent, the rest discarded, and
+       exactly one abort-done word follows. The engine stays busy, and
+       refuses a start, until that word is transferred. A front-end reset
+       that ends a dwell sends the same word with cause 1.
+     - ``+test=abort``
+   * - S3
+     - The host cannot choose which code phases a dwell searches, because the
+       first sample is whichever follows the start packet.
+     - serious
+     - The start packet carries the first-sample count. A count that has
+       passed is refused with ``LATE``, and the status word carries the
+       current count.
+     - ``+test=alignment``

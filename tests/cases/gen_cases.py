@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case files into tests/cases/.
+
+Usage: python3 tests/cases/gen_cases.py [--taps TAPS]
+
+Needs Python 3.8 or later and numpy. TAPS must match the TAPS default of the
+RTL, because every expected value depends on it.
+"""
+
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import acq_model as model  # noqa: E402
+
+MAGIC = 0x41435143
+END_MARKER = 0x454E4443
+SAMPLE_RATE = 4.092e6
+
+
+def doppler_word(hertz):
+    return int(round(hertz / SAMPLE_RATE * 2**32)) % 2**32
+
+
+def random_code(seed, length):
+    rng = np.random.default_rng(seed)
+    return [int(word) for word in rng.integers(0, 2**32, size=math.ceil(length / 32), dtype=np.uint64)]
+
+
+def random_weights(rng, allow_zero=False):
+    nibbles = []
+    for _ in range(8):
+        value = 0
+        while value == 0 and not allow_zero:
+            value = int(rng.integers(-8, 8))
+        nibbles.append(value & 0xF)
+    return sum(nibble << (4 * j) for j, nibble in enumerate(nibbles))
+
+
+def code_register(length, tmboc, junk=0):
+    return ((length - 1) & 0x3FFF) | (tmboc << 16) | (junk & 0xFFFE_C000)
+
+
+def dwell_register(ncoh, nnc, shift, junk=0):
+    return ((ncoh - 1) & 0xFFF) | (((nnc - 1) & 0xFF) << 12) | ((shift & 0xF) << 20) | (junk & 0xFF00_0000)
+
+
+class Case:
+    def __init__(self, name, taps):
+        self.name = name
+        self.taps = taps
+        self.writes = []
+        self.packets = []
+        self.code = model.CodeMemory()
+        self.samples_i = np.zeros(0, dtype=np.int64)
+        self.samples_q = np.zeros(0, dtype=np.int64)
+        self.keep_grid = False
+        self.grid = None
+
+    def write(self, address, value):
+        self.writes.append((address, value & 0xFFFF_FFFF))
+
+    def load(self, first_address, data):
+        self.packets.append(model.load_code_packet(first_address, data))
+        self.code.load(first_address, data)
+
+    def load_whole(self, words):
+        for first in range(0, len(words), 512):
+            self.load(first, words[first:first + 512])
+
+    @property
+    def config(self):
+        return model.Config(self.writes)
+
+    @property
+    def sample_count(self):
+        return model.dwell_samples(self.config, self.taps)
+
+    def replica(self, delay):
+        """Weights met by the samples of the dwell when the signal sits at code phase delay."""
+        config = self.config
+        table = model.weights(config, self.code).astype(np.float64) / 7.0
+        index = np.arange(self.sample_count)
+        whole = int(math.floor(delay))
+        fraction = delay - whole
+        early = table[(config.base + index + whole) % len(table)]
+        late = table[(config.base + index + whole + 1) % len(table)]
+        return (1.0 - fraction) * early + fraction * late
+
+    def signal(self, rng, sources, noise):
+        count = self.sample_count
+        total = np.zeros(count, dtype=np.complex128)
+        index = np.arange(count)
+        for delay, hertz, amplitude in sources:
+            carrier = 2 * np.pi * (rng.random() + hertz * index / SAMPLE_RATE)
+            total += amplitude * self.replica(delay) * np.exp(1j * carrier)
+        total += noise * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+        self.samples_i = np.clip(np.round(total.real), -8, 7).astype(np.int64)
+        self.samples_q = np.clip(np.round(total.imag), -8, 7).astype(np.int64)
+
+    def evaluate(self):
+        config = self.config
+        if config.start_allowed():
+            self.grid = model.run_dwell(config, self.code, self.samples_i, self.samples_q, self.taps)
+        return self.grid
+
+    def peaks(self):
+        return [model.peaks(self.grid[s]) for s in range(model.SLICES)]
+
+    def words(self):
+        config = self.config
+        allowed = config.start_allowed()
+        code_words = [word for packet in self.packets for word in packet]
+        samples = self.sample_count if allowed else 0
+        body = [MAGIC, self.taps, len(self.writes), len(self.packets), len(code_words), samples,
+                1 if (self.keep_grid and allowed) else 0, 0 if allowed else 1]
+        for address, value in self.writes:
+            body += [address, value]
+        body += code_words
+        for n in range(samples):
+            body.append(((int(self.samples_i[n]) & 0xF) << 4) | (int(self.samples_q[n]) & 0xF))
+        if allowed:
+            for (first, first_value), (second, second_value) in self.peaks():
+                body += [first, first_value, second, second_value]
+            if self.keep_grid:
+                body += [int(value) for value in self.grid.reshape(-1)]
+        body.append(END_MARKER)
+        return body
+
+    def save(self, command):
+        path = os.path.join(HERE, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// generated by %s, do not edit\n" % command)
+            handle.write("// case %s, TAPS %d\n" % (self.name, self.taps))
+            for word in self.words():
+                handle.write("%x\n" % word)
+
+
+def standard_setup(case, length, tmboc, base, ncoh, nnc, shift, freqs, phases, code_seed, junk=None):
+    junk = junk if junk is not None else [0, 0, 0]
+    case.write(model.REG_CODE, code_register(length, tmboc, junk[0]))
+    case.write(model.REG_BASE, base | (junk[1] & 0xFFFF0000))
+    case.write(model.REG_DWELL, dwell_register(ncoh, nnc, shift, junk[2]))
+    for s in range(model.SLICES):
+        case.write(model.REG_FREQ + s, freqs[s])
+        case.write(model.REG_PHASE + s, phases[s])
+    for table in range(3):
+        case.write(model.REG_WEIGHT + table, model.RESET_REGISTERS[model.REG_WEIGHT + table])
+    return random_code(code_seed, length)
+
+
+def case_workload(taps):
+    case = Case("workload", taps)
+    rng = np.random.default_rng(101)
+    freqs = [doppler_word(f) for f in (-60e3, -20e3, 20e3, 60e3)]
+    phases = [int(x) for x in rng.integers(0, 2**32, size=4, dtype=np.uint64)]
+    code = standard_setup(case, 4092, 0, 1234, 2, 4, 1, freqs, phases, 11)
+    case.load_whole(code)
+    case.signal(rng, [(137, -60e3, 2.6), (402, 20e3, 2.2)], 1.0)
+    case.keep_grid = True
+    return case
+
+
+def case_defaults(taps):
+    case = Case("defaults", taps)
+    rng = np.random.default_rng(102)
+    case.load_whole(random_code(12, 4092))
+    case.signal(rng, [(300, 0.0, 3.0)], 0.8)
+    return case
+
+
+def case_short(taps):
+    case = Case("short", taps)
+    rng = np.random.default_rng(103)
+    freqs = [doppler_word(f) for f in (0.0, 30e3, -45e3, 90e3)]
+    code = standard_setup(case, 4092, 0, 777, 1, 2, 0, freqs, [0, 0x4000_0000, 0x8000_0000, 0xC000_0000], 13)
+    case.load_whole(code)
+    case.signal(rng, [(64, 0.0, 3.0), (450, -45e3, 2.5)], 0.8)
+    return case
+
+
+def case_tmboc(taps):
+    case = Case("tmboc", taps)
+    rng = np.random.default_rng(104)
+    freqs = [doppler_word(f) for f in (10e3, -10e3, 50e3, -50e3)]
+    phases = [int(x) for x in rng.integers(0, 2**32, size=4, dtype=np.uint64)]
+    base = 4 * (32 * 200 + 17) + 2
+    junk = [0xDEAD_0000 | 0xC000, 0xBEEF_0000, 0x5A00_0000]
+    code = standard_setup(case, 10230, 1, base, 2, 1, 0, freqs, phases, 14, junk)
+    filler = [int(x) for x in rng.integers(0, 2**32, size=12, dtype=np.uint64)]
+    case.load(500, filler + code[:20])
+    case.load(20, code[20:])
+    case.signal(rng, [(311, 10e3, 3.0), (45, 50e3, 2.5)], 0.9)
+    case.keep_grid = True
+    return case
+
+
+def case_tmboc_wrap(taps):
+    case = Case("tmboc_wrap", taps)
+    rng = np.random.default_rng(105)
+    length = 2047
+    freqs = [doppler_word(f) for f in (0.0, 25e3, -25e3, 75e3)]
+    code = standard_setup(case, length, 1, 4 * length - 150, 1, 2, 1, freqs, [0x1000_0000, 0, 0, 0], 15)
+    case.write(model.REG_WEIGHT + 1, random_weights(rng))
+    case.write(model.REG_WEIGHT + 2, random_weights(rng))
+    case.load_whole(code)
+    case.signal(rng, [(99, 0.0, 3.0)], 0.8)
+    case.keep_grid = True
+    return case
+
+
+def case_cboc_wrap(taps):
+    case = Case("cboc_wrap", taps)
+    rng = np.random.default_rng(106)
+    length = 1023
+    freqs = [doppler_word(f) for f in (-25e3, 0.0, 40e3, -80e3)]
+    code = standard_setup(case, length, 0, 4 * length - 1, 2, 1, 0, freqs, [0, 0x2000_0000, 0, 0x7000_0000], 16)
+    weight = random_weights(rng) & ~0xF
+    case.write(model.REG_WEIGHT + 0, weight | 0x8)
+    for address in (0x03, 0x0C, 0x0F, 0x13, 0x80, 0xFF):
+        case.write(address, int(rng.integers(0, 2**32, dtype=np.uint64)))
+    case.load_whole(code)
+    case.signal(rng, [(500, -25e3, 3.0)], 0.8)
+    case.keep_grid = True
+    return case
+
+
+def case_cboc_long(taps):
+    case = Case("cboc_long", taps)
+    rng = np.random.default_rng(107)
+    freqs = [doppler_word(f) for f in (5e3, -35e3, 65e3, 0.0)]
+    code = standard_setup(case, 16384, 0, 65535, 1, 1, 0, freqs, [0, 0, 0x9000_0000, 0], 17)
+    case.load_whole(code)
+    case.signal(rng, [(3, 5e3, 3.0)], 0.8)
+    case.keep_grid = True
+    return case
+
+
+def case_saturation(taps):
+    case = Case("saturation", taps)
+    freqs = [0, 0, 0, doppler_word(100e3)]
+    phases = [0x2000_0000, 0xA000_0000, 0x6000_0000, 0]
+    ncoh = 9
+    code = standard_setup(case, 4092, 0, 0, ncoh, 2, 0, freqs, phases, 18)
+    case.load_whole(code)
+    delay = 256
+    table = model.weights(case.config, case.code)
+    count = case.sample_count
+    index = np.arange(count)
+    sign = np.sign(table[(index + delay) % len(table)])
+    block = index // taps
+    flipped = (block % ncoh) == ncoh - 1
+    flipped &= block < ncoh
+    sign = np.where(flipped, -sign, sign)
+    level = np.where(sign > 0, -8, 7)
+    case.samples_i = level.astype(np.int64)
+    case.samples_q = level.astype(np.int64)
+    case.keep_grid = True
+    return case
+
+
+def case_rounding(taps):
+    case = Case("rounding", taps)
+    rng = np.random.default_rng(109)
+    freqs = [doppler_word(f) for f in (0.0, 123e3, -321e3, 777e3)]
+    phases = [int(x) for x in rng.integers(0, 2**32, size=4, dtype=np.uint64)]
+    code = standard_setup(case, 4092, 0, 3000, 4, 2, 2, freqs, phases, 19)
+    case.load_whole(code)
+    count = case.sample_count
+    case.samples_i = rng.integers(-2, 2, size=count).astype(np.int64)
+    case.samples_q = rng.integers(-2, 2, size=count).astype(np.int64)
+    case.keep_grid = True
+    return case
+
+
+def case_shift15(taps):
+    case = Case("shift15", taps)
+    rng = np.random.default_rng(110)
+    code = standard_setup(case, 4092, 0, 50, 1, 1, 15, [0, 0, 0, 0], [0, 0x4000_0000, 0x8000_0000, 0xC000_0000], 20)
+    case.load_whole(code)
+    case.signal(rng, [(128, 0.0, 7.0)], 0.3)
+    case.keep_grid = True
+    return case
+
+
+def case_halfway(taps):
+    case = Case("halfway", taps)
+    rng = np.random.default_rng(111)
+    freqs = [0, doppler_word(-40e3), doppler_word(40e3), doppler_word(80e3)]
+    code = standard_setup(case, 4092, 0, 2000, 2, 2, 1, freqs, [0, 0, 0, 0], 21)
+    case.load_whole(code)
+    case.signal(rng, [(200.5, 0.0, 3.0)], 0.7)
+    return case
+
+
+def case_second(taps):
+    case = Case("second", taps)
+    rng = np.random.default_rng(112)
+    freqs = [0, doppler_word(-30e3), doppler_word(60e3), doppler_word(120e3)]
+    code = standard_setup(case, 4092, 0, 555, 4, 2, 1, freqs, [0, 0, 0, 0], 22)
+    case.load_whole(code)
+    case.signal(rng, [(100, 0.0, 3.0), (300, 0.0, 2.5), (250, 60e3, 3.0), (254, 60e3, 2.5)], 0.7)
+    return case
+
+
+def case_base_invalid(taps):
+    case = Case("base_invalid", taps)
+    code = standard_setup(case, 100, 0, 400, 1, 1, 0, [0, 0, 0, 0], [0, 0, 0, 0], 23)
+    case.load_whole(code)
+    return case
+
+
+def check_intent(case):
+    """Holds each case to the situation that it was written for."""
+    peaks = case.peaks() if case.grid is not None else None
+    if case.name == "halfway":
+        (first, _), (second, second_value) = peaks[0]
+        row = case.grid[0]
+        shoulder = max(int(row[p]) for p in range(first - 3, first + 4) if p != first)
+        assert first in (200, 201), peaks[0]
+        assert shoulder > second_value, "a plain two-largest search would not differ here"
+        assert abs(int(row[200]) - int(row[201])) * 4 < int(row[first]), "neighbours are not near equal"
+    if case.name == "second":
+        assert peaks[0][0][0] == 100 and peaks[0][1][0] == 300, peaks[0]
+        assert peaks[2][0][0] == 250 and peaks[2][1][0] == 254, peaks[2]
+    if case.name == "shift15":
+        assert int(case.grid.max()) == 0
+        assert all(p == ((0, 0), (4, 0)) for p in peaks)
+    if case.name == "saturation":
+        config = case.config
+        table = model.weights(config, case.code)
+        assert int(case.grid[0][256]) >= 32768 and int(case.grid[1][256]) >= 32767
+    if case.name == "rounding":
+        assert int(case.grid.max()) > 0
+    if case.name in ("workload", "tmboc", "tmboc_wrap", "cboc_wrap", "cboc_long", "defaults", "short"):
+        assert len(set(p[0][0] for p in peaks)) >= 1
+
+
+CASES = [case_workload, case_defaults, case_short, case_tmboc, case_tmboc_wrap, case_cboc_wrap,
+         case_cboc_long, case_saturation, case_rounding, case_shift15, case_halfway, case_second,
+         case_base_invalid]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench case files")
+    parser.add_argument("--taps", type=int, default=24, help="TAPS of the RTL (24 to 40)")
+    arguments = parser.parse_args()
+    command = "tests/cases/gen_cases.py --taps %d" % arguments.taps
+    for build in CASES:
+        case = build(arguments.taps)
+        case.evaluate()
+        check_intent(case)
+        case.save(command)
+        summary = "" if case.grid is None else " ".join(
+            "%d:%d/%d" % (s, p[0][0], p[1][0]) for s, p in enumerate(case.peaks()))
+        print("%-12s samples %4d  %s" % (case.name, case.sample_count if case.grid is not None else 0, summary))
+
+
+if __name__ == "__main__":
+    main()
