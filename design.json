@@ -9,6 +9,7 @@
     "rtl/sample_fifo.sv",
     "rtl/weight_reg.sv",
     "rtl/code_gen.sv",
+    "rtl/add_tree.sv",
     "rtl/peak_tracker.sv",
     "rtl/acq_slice.sv",
     "rtl/cmd_decoder.sv",
@@ -18,26 +19,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "fe_clk", "period_ns": 61.09, "target_ns": 61.09}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 61.09,
+      "target_ns": 61.09
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fe_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fe_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "acq_engine_tb",
-    "files": ["tb/acq_engine_tb.sv"],
+    "files": [
+      "tb/acq_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_fe", "+test=reset_sweep",
-                 "+test=busy", "+test=abort", "+test=codes", "+test=arith", "+test=align",
-                 "+test=peaks", "+test=status"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_fe",
+      "+test=reset_sweep",
+      "+test=busy",
+      "+test=abort",
+      "+test=codes",
+      "+test=arith",
+      "+test=align",
+      "+test=peaks",
+      "+test=status"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/acq_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hypotheses", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hypotheses",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -154,7 +154,7 @@ A ``START`` is also refused, with ``REFUSED`` set, when the configured code
 base is not below four times the code length.
 
 A ``START`` whose first-sample count has already passed is refused and sets
-the ``LATE`` flag. The count has passed when ``S - N`` modulo 2^32 is 2^31 or
+the ``LATE`` flag, and not ``REFUSED``. The count has passed when ``S - N`` modulo 2^32 is 2^31 or
 more, where ``N`` is the count of the next sample to reach the core in the
 cycle in which the start is decided. A count up to 2^31 - 1 samples ahead
 (about 525 s) is waited for. A count one or two samples ahead can be found to
@@ -220,7 +220,8 @@ Bit  Name          Set when
 ===  ============  =============================================================
 0    FRAMING       a word without the marker or with an unknown opcode is
                    dropped as a header
-1    REFUSED       a packet is consumed without effect
+1    REFUSED       a packet is consumed without effect, other than a late
+                   ``START``
 2    LATE          a ``START`` is refused because its count has passed
 3    OVERRUN       a sample arrives while the fill buffer is full; the sample
                    is discarded and the dwell goes on

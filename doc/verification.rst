@@ -18,9 +18,10 @@ of one dwell, the eight expected peaks and, where the case needs it, the
 whole grid. Samples are a code replica at one or more code phases, rotated by
 a carrier at a chosen Doppler, plus seeded Gaussian noise, quantized to 4-bit
 I and Q. Codes are random chip sequences from a seeded generator in the
-lengths of the Galileo E1 primary code (4,092 chips, Galileo OS SIS ICD,
-section 3.4) and the GPS L1C primary code (10,230 chips, IS-GPS-800,
-section 3.2.2), so no real code table is kept. Every value depends on
+lengths of the Galileo E1 primary code (4,092 chips, Galileo Open Service
+Signal-In-Space Interface Control Document, section on the spreading codes)
+and the GPS L1C primary code (10,230 chips, IS-GPS-800, section on the L1C
+ranging codes), so no real code table is kept. Every value depends on
 ``TAPS``, so the files are rebuilt whenever the RTL's default changes::
 
     python3 tests/cases/gen_cases.py --taps 24
@@ -84,57 +85,53 @@ check failed. ``+verbose`` prints each step.
 Runs
 ----
 
-==============  ===========================  ================================  ==================
-Run             Drives                       Checks                            Covers
-==============  ===========================  ================================  ==================
-workload        two dwells of the workload   peaks, the whole grid by DUMP,    sustained rate,
-                case at the full sample      no flag, ``N`` equal to the       ``FIGURE
-                rate, then a dump            samples sent                      hypotheses``
-reset_core      ``rst_n`` in a dwell with a  nothing of the dwell or the held  Resets, R1, R3
-                status word held, in a code  word appears, first command and
-                load (resent from its        first sample after release, ``N``
-                header), with the input      restarts at 0, reset values of
-                paused                       every register (defaults case)
-reset_fe        ``fe_rst_n`` in a dwell two  one abort-done word with cause    Resets, R1
-                ``clk`` cycles after a       1, ``FE_RESET``, ``N`` runs on,
-                sample is written, in a      no effect in a dump, under unsent
-                dump, under unsent peaks,    peaks or while idle, dwells
-                while waiting, while idle    correct afterwards
-reset_sweep     200 ns resets, core, front   as above, ``N`` and a dwell       Resets, R1
-                end and both, at 14 offsets  checked after every reset
-                over one sample's crossing,
-                in a dwell, a code load, a
-                wait or idle
-busy            every packet kind in a       ``REFUSED``, peaks, grid and a    Busy and refusals,
-                dwell, data words that look  second dwell are the first        R2
-                like headers, START behind   configuration's, START refused
-                DUMP under 3,000 cycles of   until the last grid word is
-                backpressure and with only   transferred, accepted after
-                the last word held
-abort           ABORT while idle, twice      exactly one abort-done word each  ABORT
-                under backpressure, in       time, the two buffered words
-                accumulation, in reports     still sent, START refused before
-                and in a dump with           the abort-done word, status ahead
-                ``res_ready`` low, while     of it, a dwell afterwards
-                waiting 2^31 - 256 ahead
-codes           cboc_long, tmboc, cboc_wrap, peaks and grid of each, START     Code and weights
-                tmboc_wrap, base_invalid     refused for a base at 4L
-arith           saturation, rounding,        peaks and grid of each            R6
-                shift15
-align           starts at seven positions    peaks with both ``S`` halves,     R4, start count
-                within a block, 9 samples    ``LATE`` for counts 3, 5,000 and
-                ahead, back-to-back dwells   2^31 + 256 behind and exactly at
-                with other codes and         the window edges, a START at
-                Dopplers, late and edge      ``N`` itself
-                counts
-peaks           halfway, second              peaks                             R5
-status          framing errors, unnamed      ``FRAMING``, next word a header,  Flags, state,
-                header bits, two STATUS      second STATUS refused, states 1   Ordering
-                under backpressure, polled   to 6, status word third behind
-                dwell, dump and abort,       two buffered peaks, ``LATE``,
-                late START, a sample burst   ``OVERRUN`` with the dwell
-                at full ``fe_clk`` rate      completed, clear bit, ``N``
-==============  ===========================  ================================  ==================
+============  ==================================  ========================================  ==================
+Run           Drives                              Checks                                    Covers
+============  ==================================  ========================================  ==================
+workload      two dwells of the workload case at  peaks, the whole grid by DUMP, no flag,   sustained rate,
+              the full sample rate, then a dump   ``N`` equal to the samples sent           ``FIGURE
+                                                                                            hypotheses``
+reset_core    ``rst_n`` in a dwell with a status  nothing of the dwell or the held word     Resets, R1, R3
+              word held, in a code load (resent   appears, first command and first sample
+              from its header), with the input    after release, ``N`` restarts at 0,
+              paused                              reset values of every register (defaults
+                                                  case)
+reset_fe      ``fe_rst_n`` in a dwell two         one abort-done word with cause 1,         Resets, R1
+              ``clk`` cycles after a sample is    ``FE_RESET``, ``N`` runs on, no effect
+              written, in a dump, under unsent    in a dump, under unsent peaks or while
+              peaks, while waiting, while idle    idle, dwells correct afterwards
+reset_sweep   200 ns resets, core, front end and  as above, ``N`` and a dwell checked       Resets, R1
+              both, at 14 offsets over one        after every reset
+              sample's crossing, while a block
+              fills, is evaluated or the second
+              peak is searched, in a code load,
+              a wait or idle
+busy          every packet kind in a dwell, data  ``REFUSED``, peaks, grid and a second     Busy and refusals,
+              words that look like headers,       dwell are the first configuration's,      R2
+              START behind DUMP under 3,000       START refused until the last grid word
+              cycles of backpressure and with     is transferred, accepted after
+              only the last word held
+abort         ABORT while idle, twice under       exactly one abort-done word each time,    ABORT
+              backpressure, in accumulation, in   the two buffered words still sent, START
+              the second peak search, in reports  refused before the abort-done word,
+              and in a dump with ``res_ready``    status ahead of it, a dwell afterwards
+              low, while waiting 2^31 - 256
+              ahead
+codes         cboc_long, tmboc, cboc_wrap,        peaks and grid of each, START refused     Code and weights
+              tmboc_wrap, base_invalid            for a base at 4L
+arith         saturation, rounding, shift15       peaks and grid of each                    R6
+align         starts at seven positions within a  peaks with both ``S`` halves, ``LATE``    R4, start count
+              block, 9 samples ahead,             for counts 3, 5,000 and 2^31 + 256
+              back-to-back dwells with other      behind and exactly at the window edges,
+              codes and Dopplers, late and edge   a START at ``N`` itself
+              counts
+peaks         halfway, second                     peaks                                     R5
+status        framing errors, unnamed header      ``FRAMING``, next word a header, second   Flags, state,
+              bits, two STATUS under              STATUS refused, states 1 to 6, status     Ordering
+              backpressure, polled dwell, dump    word third behind two buffered peaks,
+              and abort, late START, a sample     ``LATE``, ``OVERRUN`` with the dwell
+              burst at full ``fe_clk`` rate       completed, clear bit, ``N``
+============  ==================================  ========================================  ==================
 
 Readings and limits
 -------------------

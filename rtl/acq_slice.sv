@@ -46,8 +46,10 @@ module acq_slice #(
   endfunction
 
   localparam int POSITION_WIDTH = $clog2(TAPS);
-  localparam int GROUPS = (TAPS + 7) / 8;
-  localparam int GROUP_WIDTH = sum_width(8);
+  localparam int GROUP_SIZE = 4;
+  localparam int GROUPS = (TAPS + GROUP_SIZE - 1) / GROUP_SIZE;
+  localparam int GROUP_TERMS = 2 * GROUP_SIZE + 1;
+  localparam int GROUP_WIDTH = sum_width(GROUP_SIZE);
   localparam int PARTIAL_WIDTH = sum_width(TAPS);
 
   // 256 intervals of at most 49,152 stay below 2^24, so the grid needs 24 bits and never
@@ -133,8 +135,8 @@ module acq_slice #(
   logic [TAPS-1:0]                         high_negate;
   logic [1:0][TAPS-1:0][6:0]               low_term;
   logic [1:0][TAPS-1:0][6:0]               high_term;
-  logic [GROUPS-1:0][3:0]                  low_count;
-  logic [GROUPS-1:0][3:0]                  high_count;
+  logic [GROUPS-1:0][2:0]                  low_count;
+  logic [GROUPS-1:0][2:0]                  high_count;
   logic [GROUPS-1:0][5:0]                  correction;
   logic [31:0]                             coherent_read_data;
   logic [31:0]                             coherent_read;
@@ -331,10 +333,10 @@ module acq_slice #(
     for (int g = 0; g < GROUPS; g++) begin
       low_count[g] = '0;
       high_count[g] = '0;
-      for (int j = 0; j < 8; j++) begin
-        if (8 * g + j < TAPS) begin
-          low_count[g] = low_count[g] + 4'(low_negate[8*g+j]);
-          high_count[g] = high_count[g] + 4'(high_negate[8*g+j]);
+      for (int j = 0; j < GROUP_SIZE; j++) begin
+        if (GROUP_SIZE * g + j < TAPS) begin
+          low_count[g] = low_count[g] + 3'(low_negate[GROUP_SIZE*g+j]);
+          high_count[g] = high_count[g] + 3'(high_negate[GROUP_SIZE*g+j]);
         end
       end
       correction[g] = 6'(low_count[g]) + 6'({high_count[g], 2'b00});
@@ -346,6 +348,7 @@ module acq_slice #(
     logic [TAPS-1:0][6:0]               high;
     logic [GROUPS-1:0][GROUP_WIDTH-1:0] group_next;
     logic [GROUPS-1:0][GROUP_WIDTH-1:0] group_sum;
+    logic [GROUPS-1:0][PARTIAL_WIDTH-1:0] group_wide;
     logic [PARTIAL_WIDTH-1:0]           partial_next;
     logic [PARTIAL_WIDTH-1:0]           partial;
     logic [15:0]                        doubled;
@@ -357,15 +360,27 @@ module acq_slice #(
     assign high = high_term[r];
 
     // group sums
-    always_comb begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_next[g] = GROUP_WIDTH'(correction[g]);
-        for (int j = 0; j < 8; j++) begin
-          if (8 * g + j < TAPS) begin
-            group_next[g] = group_next[g] + GROUP_WIDTH'($signed(low[8*g+j])) + (GROUP_WIDTH'($signed(high[8*g+j])) << 2);
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic [GROUP_TERMS-1:0][GROUP_WIDTH-1:0] terms;
+
+      always_comb begin
+        terms = '0;
+        terms[GROUP_TERMS-1] = GROUP_WIDTH'(correction[g]);
+        for (int j = 0; j < GROUP_SIZE; j++) begin
+          if (GROUP_SIZE * g + j < TAPS) begin
+            terms[2*j] = GROUP_WIDTH'($signed(low[GROUP_SIZE*g+j]));
+            terms[2*j+1] = GROUP_WIDTH'($signed(high[GROUP_SIZE*g+j])) << 2;
           end
         end
       end
+
+      add_tree #(
+        .COUNT (GROUP_TERMS),
+        .WIDTH (GROUP_WIDTH)
+      ) u_group_tree (
+        .terms (terms),
+        .sum   (group_next[g])
+      );
     end
 
     always_ff @(posedge datapath_clk) begin
@@ -373,12 +388,17 @@ module acq_slice #(
     end
 
     // e3 tree stage b
-    always_comb begin
-      partial_next = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        partial_next = partial_next + PARTIAL_WIDTH'($signed(group_sum[g]));
-      end
+    for (genvar g = 0; g < GROUPS; g++) begin : g_widen
+      assign group_wide[g] = PARTIAL_WIDTH'($signed(group_sum[g]));
     end
+
+    add_tree #(
+      .COUNT (GROUPS),
+      .WIDTH (PARTIAL_WIDTH)
+    ) u_partial_tree (
+      .terms (group_wide),
+      .sum   (partial_next)
+    );
 
     always_ff @(posedge datapath_clk) begin
       partial <= partial_next;

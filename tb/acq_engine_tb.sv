@@ -394,6 +394,19 @@ module acq_engine_tb;
           $sformatf("%s: status flags %b state %0d, expected flags %b state %0d", where, seen_flags, seen_state, flags, state));
   endtask
 
+  task automatic wait_state(input logic [2:0] target, input string where);
+    logic [4:0] flags;
+    logic [2:0] state;
+    logic [31:0] count;
+    int polls = 0;
+    do begin
+      read_status(1'b0, flags, state, count);
+      polls++;
+      if (main_queue.size() != 0 || polls > 4000)
+        abandon($sformatf("%s: state %0d not seen", where, target));
+    end while (state != target);
+  endtask
+
   task automatic expect_quiet(input int span, input string where);
     logic [63:0] word;
     cycles(span);
@@ -874,12 +887,12 @@ module acq_engine_tb;
       front = kind != 0;
       for (int j = 0; j < offsets.size(); j++) begin
         where = $sformatf("%s reset at %0.1f ns", kind == 0 ? "core" : (kind == 1 ? "front-end" : "both"), offsets[j]);
-        activity = (j + kind + int'(choice()[1:0])) % 3;
-        aborted = 1'b0;
+        note(where);
+        activity = (j + kind + int'(choice()[2:0])) % 5;
+        aborted = activity != 2;
         if (activity == 0) begin
           start_dwell(12, start);
           wait_count(start + 4);
-          aborted = 1'b1;
         end else if (activity == 1 && core) begin
           for (int w = 0; w < case_code_words; w++)
             send(case_memory[offset_code + w]);
@@ -887,7 +900,14 @@ module acq_engine_tb;
         end else if (activity == 1) begin
           send_start(next_count + 300);
           drain_commands();
-          aborted = 1'b1;
+        end else if (activity == 3) begin
+          start_dwell(12, start);
+          wait_count(start + case_samples);
+          cycles(int'(choice()[7:0]));
+        end else if (activity == 4) begin
+          start_dwell(12, start);
+          wait_count(start + case_samples);
+          wait_state(SEARCHING, where);
         end
         low = next_count;
         wait_capture();
@@ -1039,7 +1059,19 @@ module acq_engine_tb;
     expect_quiet(dwell_cycles(), "ABORT in accumulation");
     expect_status(1'b0, 5'd0, IDLE, "ABORT in accumulation");
 
-    note("reports held by res_ready, with a second ABORT and a START earlier the abort-done word");
+    note("second peak search");
+    start_dwell(12, start);
+    wait_count(start + case_samples);
+    wait_state(SEARCHING, "ABORT in the second peak search");
+    earlier = next_count;
+    send_abort();
+    drain_commands();
+    expect_abort_done(1'b0, below(earlier, 2), next_count, "ABORT in the second peak search");
+    expect_quiet(3000, "ABORT in the second peak search");
+    expect_status(1'b0, 5'd0, IDLE, "ABORT in the second peak search");
+    run_dwell(12, "dwell after an ABORT in the second peak search", start);
+
+    note("reports held by res_ready, with a second ABORT and a START before the abort-done word");
     ready_mode = 1;
     start_dwell(12, start);
     cycles(dwell_cycles());

@@ -333,13 +333,9 @@ def check_intent(case):
         assert int(case.grid.max()) == 0
         assert all(p == ((0, 0), (4, 0)) for p in peaks)
     if case.name == "saturation":
-        config = case.config
-        table = model.weights(config, case.code)
         assert int(case.grid[0][256]) >= 32768 and int(case.grid[1][256]) >= 32767
     if case.name == "rounding":
         assert int(case.grid.max()) > 0
-    if case.name in ("workload", "tmboc", "tmboc_wrap", "cboc_wrap", "cboc_long", "defaults", "short"):
-        assert len(set(p[0][0] for p in peaks)) >= 1
 
 
 CASES = [case_workload, case_defaults, case_short, case_tmboc, case_tmboc_wrap, case_cboc_wrap,
