@@ -62,11 +62,13 @@ floorplan: synth
 # the flow settings that the Tcl stages read, as ORFS resolves them
 FLOW_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR \
 	CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN REMOVE_ABC_BUFFERS DONT_USE_CELLS
+	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN REMOVE_ABC_BUFFERS DONT_USE_CELLS \
+	CTS_CLUSTER_SIZE CTS_BUF_DISTANCE HOLD_SLACK_MARGIN
+WRITE_SETTINGS = $(ORFS) $(addprefix print-,$(FLOW_SETTINGS)) | sed -n 's/^\([A-Z_]*\): \(.*\)/set env(\1) {\2}/p' > $(SETTINGS)
 
 do-floorplan:
 	rm -f $(FLOORPLAN).hash
-	$(ORFS) $(addprefix print-,$(FLOW_SETTINGS)) | sed -n 's/^\([A-Z_]*\): \(.*\)/set env(\1) {\2}/p' > $(SETTINGS)
+	$(WRITE_SETTINGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW)/logs/2_floorplan.log
 	$(call stamp,$(FLOORPLAN),$(FLOORPLAN_INPUTS))
 
@@ -82,6 +84,80 @@ do-place:
 	$(PIN) $(PYTHON_EXE) flow/layout_image.py $(FLOW)/3_place.def $(FLOW)/reports/3_place.png $(LEFS)
 	$(call stamp,$(PLACED),$(PLACE_INPUTS))
 
+# clock tree, routing and streaming
+CTS_DB := $(FLOW)/4_cts.odb
+GLOBAL_ROUTED := $(FLOW)/5_grt.odb
+ROUTED := $(FLOW)/5_route.odb
+FINAL := $(FLOW)/6_final.odb
+GDS := $(FLOW)/6_final.gds
+CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl constraints/func.sdc
+GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl constraints/func.sdc
+ROUTE_INPUTS = $(GLOBAL_ROUTED).hash flow/route.tcl
+FINAL_INPUTS = $(ROUTED).hash flow/finish.tcl flow/timing.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc
+
+.PHONY: cts grt route final do-cts do-grt do-route do-final
+
+cts: place
+	@if $(call current,$(CTS_DB),$(CTS_INPUTS)); then echo "cts: up to date"; \
+	else $(MAKE) --no-print-directory do-cts; fi
+
+do-cts:
+	rm -f $(CTS_DB).hash
+	$(WRITE_SETTINGS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW)/logs/4_cts.log
+	$(call stamp,$(CTS_DB),$(CTS_INPUTS))
+
+grt: cts
+	@if $(call current,$(GLOBAL_ROUTED),$(GLOBAL_ROUTE_INPUTS)); then echo "grt: up to date"; \
+	else $(MAKE) --no-print-directory do-grt; fi
+
+do-grt:
+	rm -f $(GLOBAL_ROUTED).hash
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW)/logs/5_grt.log
+	$(call stamp,$(GLOBAL_ROUTED),$(GLOBAL_ROUTE_INPUTS))
+
+route: grt
+	@if $(call current,$(ROUTED),$(ROUTE_INPUTS)); then echo "route: up to date"; \
+	else $(MAKE) --no-print-directory do-route; fi
+
+do-route:
+	rm -f $(ROUTED).hash
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/logs/5_route.log
+	$(call stamp,$(ROUTED),$(ROUTE_INPUTS))
+
+final: route
+	@if $(call current,$(GDS),$(FINAL_INPUTS)); then echo "final: up to date"; \
+	else $(MAKE) --no-print-directory do-final; fi
+
+# The platform's .lyt finds its LEFs relative to the DEF's folder, so a run-time copy is written beside
+# the DEF. Streamed with the wrong one, the GDS loses its vias with only a warning.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds)
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+do-final:
+	rm -f $(GDS).hash
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/logs/6_final.log
+	rm -f $(FLOW)/reports/6_paths_*.txt
+	for mode in func shift; do MODE=$$mode $(OPENROAD) flow/timing.tcl 2>&1 | tee $(FLOW)/logs/6_timing_$$mode.log; done
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(FLOW)/klayout.lyt --lef-files $(LEFS) --reference-dir $(FLOW) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	$(PIN) klayout -zz -rd design_name=acq_engine -rd in_def=$(FLOW)/6_final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(GDS) \
+		-rd tech_file=$(FLOW)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/6_stream.log
+	! grep -q "ERROR" $(FLOW)/logs/6_stream.log
+	$(PIN) $(PYTHON_EXE) flow/layout_image.py $(FLOW)/6_final.def $(FLOW)/reports/6_final.png $(LEFS)
+	$(call stamp,$(GDS),$(FINAL_INPUTS))
+
+# sign-off
+
+.PHONY: signoff
+
+signoff: final
+	$(PIN) signoff run signoff/acq_engine.toml --out build/signoff/acq_engine
+
 # checks
 
 .PHONY: check-floorplan check-floorplan-fault
@@ -93,3 +169,55 @@ check-floorplan-fault: place
 	$(OPENROAD) tests/cases/pin_on_wrong_edge.tcl
 	! CHECK_DB=$(FLOW)/fault/pin_on_wrong_edge.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(FLOW)/fault/check.log
 	grep -q "^FAIL  ports_command" $(FLOW)/fault/check.log
+
+.PHONY: check-placed
+
+check-placed: place
+	$(OPENROAD) scripts/check_placed.tcl
+
+.PHONY: check-placed-fault
+
+check-placed-fault: place
+	$(OPENROAD) tests/cases/supply_unconnected.tcl
+	! CHECK_DB=$(FLOW)/fault/supply_unconnected.odb $(OPENROAD) scripts/check_placed.tcl | tee $(FLOW)/fault/check_placed.log
+	grep -q "^FAIL  supply_pins" $(FLOW)/fault/check_placed.log
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The function checks run on cores 0 to 6 beside the flow, which keeps cores 7 to 14.
+CI := build/ci
+CI_CPUS ?= 0-6
+CI_CHECKS := function floorplan floorplan-fault placed placed-fault early
+
+.PHONY: ci ci-function ci-flow
+
+ci:
+	rm -rf $(CI)
+	mkdir -p $(CI)
+	$(MAKE) --no-print-directory -j2 -k ci-function ci-flow; \
+	passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+		if [ -f $(CI)/$$check.pass ]; then passed=$$((passed + 1)); echo "ci: $$check passed"; \
+		else failed=$$((failed + 1)); echo "ci: $$check FAILED, see $(CI)/$$check.log"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	taskset -c $(CI_CPUS) signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants \
+		--out $(CI)/function > $(CI)/function.log 2>&1 && touch $(CI)/function.pass; \
+	tail -n 12 $(CI)/function.log
+
+ci-flow:
+	$(MAKE) --no-print-directory check-floorplan > $(CI)/floorplan.log 2>&1 && touch $(CI)/floorplan.pass; \
+	tail -n 3 $(CI)/floorplan.log
+	$(MAKE) --no-print-directory check-floorplan-fault > $(CI)/floorplan-fault.log 2>&1 && touch $(CI)/floorplan-fault.pass; \
+	tail -n 3 $(CI)/floorplan-fault.log
+	$(MAKE) --no-print-directory check-placed > $(CI)/placed.log 2>&1 && touch $(CI)/placed.pass; \
+	tail -n 3 $(CI)/placed.log
+	$(MAKE) --no-print-directory check-placed-fault > $(CI)/placed-fault.log 2>&1 && touch $(CI)/placed-fault.pass; \
+	tail -n 3 $(CI)/placed-fault.log
+	taskset -c $(CPUS) signoff run signoff/acq_engine.toml --early $(PLACED) > $(CI)/early.log 2>&1 && touch $(CI)/early.pass; \
+	tail -n 8 $(CI)/early.log

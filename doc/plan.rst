@@ -16,8 +16,12 @@ Parameters
 Name           Value     Meaning
 =============  ========  ======================================================
 ``TAPS``       24        taps of each slice and samples in a block (accepted
-                         range 24 to 40, chosen by the trial synthesis, see
-                         runs/)
+                         range 24 to 40, chosen by the trial synthesis,
+                         runs/01-trial-synthesis.rst)
+cells          53,600    logic cells after synthesis, buffers and ties
+                         aside (trial-2); the first plan of 33,000 was
+                         corrected from the trial, since 24 taps is the
+                         smallest accepted size
 slices         4         Doppler bins searched at once
 phases         512       code phases per bin
 =============  ========  ======================================================
@@ -74,8 +78,8 @@ phase ``p`` (E0).
 Edge  Coherent path                                Noncoherent path (last block
                                                    of an interval)
 ====  ===========================================  ==============================
-E1    product registers, 2 x ``TAPS`` of 10 bits
-E2    tree stage A, groups of 8 summed per rail    coherent read address p
+E1    product registers, 2 x ``TAPS`` products
+E2    tree stage A, groups of 4 taps summed    coherent read address p
                                                    sampled by the SRAM
 E3    tree stage B (partial sums ``PI``, ``PQ``);
       coherent read data registered
@@ -103,12 +107,22 @@ Value              Bits    Reason
 wiped sample       6       ``sat6`` of a 4-bit sample times a table entry of
                            magnitude 3 or less
 weight             4       signed table entry
-product            10      6 x 4 bits signed
+product            10      6 x 4 bits signed, registered as two 7-bit
+                           radix-4 Booth multiples and their signs
+group sum          12      four products, at most 1,024
 partial sum        15      ``TAPS`` x 256 at most, 10,240 for 40 taps
 coherent value     16      saturating, per rail
 envelope           16      at most 32,768 + 16,384
-noncoherent value  32      saturating
+noncoherent value  24      256 intervals of at most 49,152 stay below 2^24,
+                           so the 32-bit limit is never reached and the top
+                           byte of a grid word is 0
 =================  ======  =================================================
+
+The weight register lies about 1.6 mm of route from the farthest product
+register, which leaves about 2 ns of logic in the E1 cycle. The product is
+therefore registered as its two Booth multiples, which need only a selection,
+and tree stage A adds them. Both tree stages are balanced trees of adders, so
+the ripple adders of one level overlap.
 
 Cycle budget
 ------------
@@ -222,3 +236,62 @@ Clock gates (``sg13g2_slgcp_1`` through ``clock_gate``) hold the fill buffer
 and carrier oscillator of each slice (enabled once a sample), the work buffers
 (once a block), the configuration registers, and each slice's datapath while
 it is idle. Their test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The core is sized at the floorplan from the scan-replaced netlist, with the
+buffers that synthesis inserts removed, for 56% utilization counted as
+standard-cell plus macro area over core area, in a 1.3:1 rectangle with the
+long side east-west. Trial-2 gave 1.019 mm2 of cells and 1.285 mm2 of macros,
+so the core is 2314.6 x 1780.4 um.
+
+Slices 0 and 1 take the west side and slices 2 and 3 the east side, 0 and 2
+to the north. Each slice's coherent SRAM lies on the outer core edge and its
+noncoherent SRAM toward the middle, pin edges facing each other, so that the
+core height is four SRAM heights (4 x 220 um) and two channels of 450.6 um.
+The two middle SRAMs of each side stand back to back. The SRAMs are flush
+with the west and east core edges and are mirrored about the x axis (MX)
+where their pins must face north, never rotated by 90 degrees. The centre
+column between the two sides is 943.6 um wide and holds the shared logic,
+with ``weight_reg`` at the die centre. The code SRAM lies at the south edge of
+the centre column with its pins facing north.
+
+Every SRAM pin edge has a 40 um hard keep-out. Each channel's mouth at the
+centre column has a 25 um soft blockage, so that the global placer does not
+pack logic where all of the slice's signals pass, while repair buffers may
+still go there.
+
+=======================  ====================================================
+Pins                     Place
+=======================  ====================================================
+``clk``, ``rst_n``       north, centre
+command stream           north, west half of the centre column
+result stream            north, east half of the centre column
+sample input,            west, in slice 1's channel
+``fe_clk``, ``fe_rst_n``
+scan ports               south, west of the code SRAM
+=======================  ====================================================
+
+Power grid
+----------
+
+Metal1 rails follow the rows and connect to TopMetal1 straps running
+north-south, 2.2 um wide at a pitch of 75.6 um. The TopMetal1 straps are the
+block's supply pins. Metal5 straps run east-west, 2.0 um wide at a pitch of
+60 um, and connect to TopMetal1. Over each SRAM a Metal5 grid at a pitch of
+24 um crosses the macro's Metal4 supply stripes (``VDD!``, ``VDDARRAY!``,
+``VSS!``) and connects them to TopMetal1. TopMetal2 is left to the chip.
+Signals use Metal2 to Metal5.
+
+Scan
+----
+
+Every flop is replaced by a scan flop at the floorplan, before the power grid
+is built. After global placement the flops are stitched by location into
+eight chains: chain 0 holds the 92 ``fe_clk`` flops and chains 1 to 7 split
+the ``clk`` flops evenly (1,281 or 1,282 each), so no chain crosses a clock
+and none needs a lockup latch. No chain ends on a synchronizer's first stage.
+``scan_in[i]`` and ``scan_out[i]`` are the ports of chain ``i``. The clock
+gates take ``scan_en`` as their test enable, and ``scan_mode`` bypasses the
+reset synchronizers.

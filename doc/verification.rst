@@ -136,8 +136,7 @@ status        framing errors, unnamed header      ``FRAMING``, next word a heade
 Readings and limits
 -------------------
 
-A ``START`` refused as late must set ``LATE``. Whether it also sets
-``REFUSED`` is not stated, so that bit is not checked for late starts.
+A ``START`` refused as late must set ``LATE`` and not ``REFUSED``.
 
 A sample captured at an ``fe_clk`` edge up to 2.5 periods after a reset
 release may be dropped, and so may one captured less than a period before
@@ -153,3 +152,30 @@ envelope is at most 49,152 and a dwell has at most 256 intervals, so a grid
 value stays below 12.6 million. ``S[31:16]`` is always 0 in these runs,
 because ``N`` would need 65,536 samples (about 1.8 million cycles) to reach
 it. The flag event in the cycle of a clear is not aimed at.
+
+Mutant survivors
+----------------
+
+``signoff run --only mutants`` passes (29 of 30 over all modules and 17 of 20
+in control logic in the run of commit 16553da). Four mutants survive. No
+legal input sequence was found that shows them at the ports, and none has
+been proved equivalent, so they stay listed here:
+
+===============================================  ==================================
+Mutant                                           Why no run catches it
+===============================================  ==================================
+``sync_2ff`` first stage of a FIFO pointer       ``clk`` runs during the 200 ns
+synchronizer never reset                         minimum reset and the write pointer
+                                                 is already 0, so the first stage is
+                                                 flushed to 0 before the release
+``valid1`` stuck at 1 in the coherent read       adds coherent reads whose data no
+enable of a slice                                later stage uses
+``!cancel`` stuck at 1 in the second-peak        updates the second peak after an
+search                                           abort, whose peaks are never sent;
+                                                 the next search starts afresh
+``u_seq.eval`` never reset                       the next-state logic clears it in
+                                                 the first cycle of the reset, before
+                                                 any write that it starts could
+                                                 reach a memory that a later dwell
+                                                 reads without first writing
+===============================================  ==================================

@@ -204,6 +204,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# repair's buffers need their supplies too
+global_connect
+
 # reports
 estimate_parasitics -placement
 set timing $reports/3_place_timing.txt
