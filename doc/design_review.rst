@@ -27,7 +27,7 @@ First review
      - Only ``rst_n`` resets the FIFO, on both sides at once.
        ``fe_rst_n`` blocks the sample input and reaches the core through a
        two-flop synchronizer (see also S1).
-     - ``+test=resets``
+     - ``+test=reset_core``, ``+test=reset_fe``, ``+test=reset_sweep``
    * - R2
      - A dump, reports, code loads or configuration writes meet a running
        dwell: mixed grids, lost peaks, a code memory collision, an interval
@@ -36,21 +36,21 @@ First review
      - While the engine is busy, configuration, code load, start and dump
        packets are consumed without effect and set ``REFUSED``. The
        configuration cannot change during a dwell, so no shadow copy is kept.
-     - ``+test=commands``
+     - ``+test=busy``
    * - R3
      - A packet cut by ``rst_n`` is resumed in the middle, and a data word is
        taken as a header.
      - minor
      - Headers carry the marker 0xA5; a word without it is dropped and sets
        ``FRAMING``. A cut packet is resent from its header.
-     - ``+test=resets``, ``+test=framing``
+     - ``+test=reset_core``, ``+test=status``
    * - R4
      - A reported code phase cannot be tied to a sample, because the first
        block starts anywhere after the start packet.
      - serious
      - The start packet names the first sample by its count, the dwell starts
        at exactly that sample, and the peaks carry the count (see also S3).
-     - ``+test=alignment``
+     - ``+test=align``
    * - R5
      - The second peak is the first peak's neighbour when the delay lies
        between two phases.
@@ -64,36 +64,36 @@ First review
      - minor
      - Each partial sum is rounded half up before the add, and every add
        saturates.
-     - ``+test=saturation``
+     - ``+test=arith``
    * - R7
      - The cell estimate was low, since sg13g2 has no full-adder cell.
      - serious
      - ``TAPS`` is set by the trial synthesis within 24 to 40.
-     - runs/ trial synthesis record
+     - runs/01-trial-synthesis.rst
    * - R8
      - The centre column cannot hold four slices' datapaths near the die
        centre.
      - serious
      - Products and trees also use the inner half of each channel; the weight
        fan-out is budgeted at 1.6 mm.
-     - runs/ placed trial record
+     - runs/02-placed-trial.rst
    * - R9
      - The area estimate left out scan.
      - minor
      - Utilization is counted on the scan-replaced netlist at the floorplan.
-     - scripts/check_floorplan.tcl in CI
+     - scripts/check_floorplan.tcl in ``make ci``
    * - R10
      - SRAM input hold fails at the slow corner.
      - minor
      - Hold repair at both corners with delay cells in front of the SRAM
        inputs.
-     - first routed run
+     - not yet run: needs the clock tree and hold repair
    * - R11
      - The SRAM read path has about 1.0 ns, not 1.5 ns.
      - minor
      - Every read data bit is captured by a register at the macro's pins,
        with no gate in front.
-     - runs/ placed trial record, first routed run
+     - runs/02-placed-trial.rst (placed); the routed check is not yet run
 
 Second review
 -------------
@@ -115,7 +115,7 @@ Second review
      - Both FIFO sides are reset by ``rst_n`` alone. ``fe_rst_n`` clears only
        the sample input registers on ``fe_clk`` and reaches ``clk`` through
        ``u_fe_reset_seen``, which ends the dwell. The count runs on.
-     - ``+test=resets``
+     - ``+test=reset_fe``, ``+test=reset_sweep``
    * - S2
      - An abort during the peak reports has two readings, one of which gives
        the host the old peaks as the next dwell's.
@@ -132,4 +132,4 @@ Second review
      - The start packet carries the first-sample count. A count that has
        passed is refused with ``LATE``, and the status word carries the
        current count.
-     - ``+test=alignment``
+     - ``+test=align``, ``+test=status``
