@@ -88,14 +88,18 @@ do-place:
 CTS_DB := $(FLOW)/4_cts.odb
 GLOBAL_ROUTED := $(FLOW)/5_grt.odb
 ROUTED := $(FLOW)/5_route.odb
+REPAIRED := $(FLOW)/5_repair.odb
 FINAL := $(FLOW)/6_final.odb
 GDS := $(FLOW)/6_final.gds
 CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl constraints/func.sdc
 GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl constraints/func.sdc
 ROUTE_INPUTS = $(GLOBAL_ROUTED).hash flow/route.tcl
-FINAL_INPUTS = $(ROUTED).hash flow/finish.tcl flow/timing.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc
+# sign-off's parasitics of 5_route.odb, from a run on that database
+REPAIR_PARASITICS ?= build/signoff/acq_engine_route1/parasitics
+REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl constraints/func.sdc $(REPAIR_PARASITICS)/slow_1p08V_125C.spef
+FINAL_INPUTS = $(REPAIRED).hash flow/finish.tcl flow/timing.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc
 
-.PHONY: cts grt route final do-cts do-grt do-route do-final
+.PHONY: cts grt route repair final do-cts do-grt do-route do-repair do-final
 
 cts: place
 	@if $(call current,$(CTS_DB),$(CTS_INPUTS)); then echo "cts: up to date"; \
@@ -114,6 +118,7 @@ grt: cts
 do-grt:
 	rm -f $(GLOBAL_ROUTED).hash
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW)/logs/5_grt.log
+	sed -n '/Final congestion report/,/^Total/p' $(FLOW)/logs/5_grt.log > $(FLOW)/reports/5_overflow.txt
 	$(call stamp,$(GLOBAL_ROUTED),$(GLOBAL_ROUTE_INPUTS))
 
 route: grt
@@ -125,7 +130,17 @@ do-route:
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/logs/5_route.log
 	$(call stamp,$(ROUTED),$(ROUTE_INPUTS))
 
-final: route
+repair: route
+	@if $(call current,$(REPAIRED),$(REPAIR_INPUTS)); then echo "repair: up to date"; \
+	else $(MAKE) --no-print-directory do-repair; fi
+
+# hold, slew and antenna repair on extracted wires, then an incremental route
+do-repair:
+	rm -f $(REPAIRED).hash
+	REPAIR_PARASITICS=$(REPAIR_PARASITICS) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW)/logs/5_repair.log
+	$(call stamp,$(REPAIRED),$(REPAIR_INPUTS))
+
+final: repair
 	@if $(call current,$(GDS),$(FINAL_INPUTS)); then echo "final: up to date"; \
 	else $(MAKE) --no-print-directory do-final; fi
 
@@ -221,3 +236,60 @@ ci-flow:
 	tail -n 3 $(CI)/placed-fault.log
 	taskset -c $(CPUS) signoff run signoff/acq_engine.toml --early $(PLACED) > $(CI)/early.log 2>&1 && touch $(CI)/early.pass; \
 	tail -n 8 $(CI)/early.log
+
+# own checks
+
+OWN := build/own
+OWN_FLOW := $(FLOW)/own
+
+# A stage's database is finished once its hash is written, and the final one once the GDS is.
+finished = $(if $(wildcard $(2)),$(1))
+NEWEST_DB = $(firstword $(call finished,$(FINAL),$(GDS).hash) $(call finished,$(REPAIRED),$(REPAIRED).hash) \
+	$(call finished,$(ROUTED),$(ROUTED).hash) $(call finished,$(CTS_DB),$(CTS_DB).hash))
+
+# scan shift through the final netlist, or through one written from SCAN_DB
+SCAN_NETLIST ?= $(wildcard $(FLOW)/6_final.v)
+SCAN_DB ?= $(firstword $(NEWEST_DB) $(call finished,$(PLACED),$(PLACED).hash))
+SCAN_SOURCE = $(or $(SCAN_NETLIST),$(SCAN_DB))
+SCAN_INPUT = $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--db $(SCAN_DB))
+
+.PHONY: check-scan check-scan-fault
+
+check-scan:
+	$(PIN) $(PYTHON_EXE) scripts/scan_shift.py $(SCAN_INPUT) --out $(OWN)/scan --jobs $(NUM_CORES)
+
+check-scan-fault:
+	rm -rf $(OWN)/scan_fault
+	$(PIN) $(PYTHON_EXE) tests/cases/scan_inputs_swapped.py $(SCAN_SOURCE) $(OWN)/scan_fault/scan_inputs_swapped.v
+	! $(PIN) $(PYTHON_EXE) scripts/scan_shift.py --netlist $(OWN)/scan_fault/scan_inputs_swapped.v \
+		--out $(OWN)/scan_fault --jobs $(NUM_CORES) | tee $(OWN)/scan_fault/check.log
+	grep -q "^FAIL  chain_3 .* [1-9][0-9]* wrong" $(OWN)/scan_fault/check.log
+	grep -q "^FAIL  chain_4 .* [1-9][0-9]* wrong" $(OWN)/scan_fault/check.log
+
+# four-state reset of the RTL
+.PHONY: check-reset-x check-reset-x-fault
+
+check-reset-x:
+	$(PIN) scripts/reset_x.sh . $(OWN)/reset_x
+
+check-reset-x-fault:
+	rm -rf $(OWN)/reset_x_fault
+	mkdir -p $(OWN)/reset_x_fault/source
+	cp -r $(DESIGN_JSON) rtl $(OWN)/reset_x_fault/source/
+	patch -p1 -d $(OWN)/reset_x_fault/source < tests/cases/abort_valid_without_reset.patch
+	! $(PIN) scripts/reset_x.sh $(OWN)/reset_x_fault/source $(OWN)/reset_x_fault | tee $(OWN)/reset_x_fault/check.log
+	grep -q "^reset_x: .*, [1-9][0-9]* with an unknown control output" $(OWN)/reset_x_fault/check.log
+
+# targets that sign-off does not measure
+TARGETS_DB ?= $(NEWEST_DB)
+
+.PHONY: check-targets check-targets-fault
+
+check-targets:
+	TARGETS_DB=$(TARGETS_DB) $(OPENROAD) scripts/report_targets.tcl
+
+check-targets-fault:
+	TARGETS_DB=$(TARGETS_DB) $(OPENROAD) tests/cases/sram_clock_off_tree.tcl
+	! TARGETS_DB=$(OWN_FLOW)/fault/sram_clock_off_tree.odb $(OPENROAD) scripts/report_targets.tcl \
+		| tee $(OWN_FLOW)/fault/check_targets.log
+	grep -q "^FAIL  clock_clk_slow .*outside the registers' range" $(OWN_FLOW)/fault/check_targets.log

@@ -179,3 +179,95 @@ search                                           abort, whose peaks are never se
                                                  reach a memory that a later dwell
                                                  reads without first writing
 ===============================================  ==================================
+
+Own checks
+----------
+
+Three scripts cover what sign-off does not judge. Each prints a ``PASS`` or
+``FAIL`` line with its figure for every item and exits non-zero on a failure
+or when it cannot run. Each has a second target that runs it on a broken
+input from tests/cases/ and passes only if the script fails there.
+
+===================  ==========================  ===================================
+Target               Script                      Broken input
+===================  ==========================  ===================================
+``check-scan``       scripts/scan_shift.py       ``scan_in[3]`` and ``scan_in[4]``
+                                                 swapped (scan_inputs_swapped.py)
+``check-reset-x``    scripts/reset_x.sh          the reset of ``result_if``'s
+                                                 pending abort-done flag removed
+                                                 (abort_valid_without_reset.patch)
+``check-targets``    scripts/report_targets.tcl  the code SRAM's clock pin taken off
+                                                 the tree (sram_clock_off_tree.tcl)
+===================  ==========================  ===================================
+
+Scan shift
+~~~~~~~~~~
+
+The netlist is build/flow/6_final.v, or one written from ``SCAN_DB`` while
+there is no final netlist. Each chain is traced from ``scan_in[i]`` through
+``SCD`` to ``Q``, across buffers and inverters, until it reaches a scan
+output, and every scan flop must lie in exactly one chain. The netlist is
+then simulated in Verilator in shift mode (``scan_mode`` and ``scan_en``
+high, both clocks at 50 ns) with cell models that Yosys writes from the
+kit's Liberty, the kit's SRAM models, and a model of ``sg13g2_slgcp_1``
+(scripts/scan_shift_clock_gate.v), which Liberty leaves without a function.
+Each chain gets its own pseudo-random pattern, twice the longest chain plus
+64 bits long, and every bit must appear at ``scan_out[i]`` exactly the
+traced length of the chain later.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+scripts/reset_x_tb.sv runs the RTL in Icarus with the kit's functional SRAM
+models and its ``sg13g2_slgcp_1`` model. No register, memory or input is
+initialized. Both resets are asserted together for 200 ns with both clocks
+running, and command traffic follows: register writes, a code load, a
+framing error, status and abort packets, a dump of the unwritten grid cut by
+an abort, and a dwell ended by ``fe_rst_n`` alone. ``rst_n`` is then asserted
+alone during a dump under backpressure, and traffic resumes in the first
+cycles after its release. Data inputs are unknown whenever their valid is
+low, and ``res_ready`` is random. From 1 ns after the first assertion,
+``cmd_ready``, ``res_valid`` and ``scan_out`` must be known at every falling
+edge of ``clk`` (about 2,000 cycles). Each output is tested on its own,
+because Icarus 13 misreads ``$isunknown`` on a concatenation of nets.
+
+Targets
+~~~~~~~
+
+The database is the newest finished one of 6_final, 5_repair, 5_route and
+4_cts, or ``TARGETS_DB``. The constraints are read as after the clock tree,
+and wires are estimated from placement.
+
+==================  ============================================  ====================================
+Item                Figure                                        Limit
+==================  ============================================  ====================================
+utilization         cells (fill and decap aside) and macros over  56 +- 2% at the floorplan, equal to
+                    the core, on the database and on              its report, and the core unchanged
+                    2_floorplan.odb
+clock               latency of every register clock pin and of    skew at most a tenth of the period;
+                    every SRAM clock pin, at the slow and fast    SRAM clock pins within the
+                    corners, without derates                      registers' range
+port_registers      distance from each command, result and        150 um
+                    sample pin to its registers (Manhattan,
+                    to the cell's centre)
+revision_b          worst setup slack into and out of the         0 ns at both corners
+                    command and result ports, with the 66 result
+                    pins moved to the east edge in slice 2's
+                    channel and 4.35 ns on both streams
+==================  ============================================  ====================================
+
+A register within 150 um of its pin adds at most about 0.12 ns of wire and
+load to a port path at the slow corner, 3% of the 4.085 ns that revision B's
+budget leaves inside the block. The resets go to synchronizers
+and the scan ports to chains ordered by location under a 20 ns budget, so
+neither is held to this distance.
+
+Skew is timed in every path and takes no share of the uncertainty. The
+bound of a tenth of the period (0.87 ns on ``clk``) therefore only flags a
+tree whose gated or macro branches are out of balance, which revision B
+could not mend, since it must leave the tree as it is. The SRAMs are
+clocked with the registers that capture their data, so their clock pins
+must arrive within the registers' range.
+
+The result pins are moved only in the script's own session. The database on
+disk is never written.

@@ -1,0 +1,64 @@
+source $::env(FLOW_SETTINGS)
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+
+# libraries and routed design
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $flow_dir/5_repair.odb
+global_connect
+
+# final views
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match sg13g2_fill_* [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $flow_dir/6_final.v
+
+# parasitics
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $flow_dir/6_final.spef
+
+# routed checks
+set checks [open $reports/6_final_checks.txt w]
+set markers 0
+if {[file exists $reports/5_route_drc.rpt]} {
+    set drc [open $reports/5_route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+}
+puts $checks "router DRC markers $markers"
+puts $checks "antenna violations [check_antennas]"
+set block [ord::get_db_block]
+set counts [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master]} {
+        dict incr counts fill
+    } elseif {$master eq "sg13g2_antennanp"} {
+        dict incr counts diode
+    } elseif {[[$inst getMaster] isBlock]} {
+        dict incr counts macro
+    } else {
+        dict incr counts logic
+    }
+}
+dict for {kind count} $counts {
+    puts $checks "instances $kind $count"
+}
+close $checks
+report_design_area
+puts [read [open $reports/6_final_checks.txt]]

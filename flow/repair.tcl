@@ -1,0 +1,84 @@
+source $::env(FLOW_SETTINGS)
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+
+# libraries, routed design and its parasitics
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $flow_dir/5_route.odb
+# Sign-off's own extraction of this database, so that repair sees its via resistance and RC spread.
+read_spef -corner slow $::env(REPAIR_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(REPAIR_PARASITICS)/fast_1p32V_m40C.spef
+
+set ::scan_controls_free 1
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+proc timing_summary {file title} {
+    set out [open $file a]
+    puts $out $title
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        puts $out [format "  %-5s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f" $corner \
+            [expr {min(0.0, [sta::worst_slack_scene $scene max]) * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    }
+    close $out
+}
+set summary $reports/5_repair_summary.txt
+file delete $summary
+timing_summary $summary "routed, extracted"
+
+remove_fillers
+
+# Hold at the SRAM inputs, slew and load of a few long nets only show once the wires are extracted.
+# Every switching port also gets a buffer of its own.
+global_route -start_incremental
+buffer_ports -inputs -outputs
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# An incremental detailed route stopped on pins without access points (DRT-1231) next to the new
+# cells. Every signal net loses its wires and is routed again along its guides.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+# antennas, fill and detailed route
+repair_antennas -ratio_margin 10
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+set route_options [list -output_drc $reports/5_repair_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas -ratio_margin 10
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    detailed_route {*}$route_options
+}
+check_antennas -report_file $reports/5_repair_antennas.txt
+
+write_db $flow_dir/5_repair.odb
+estimate_parasitics -global_routing
+timing_summary $summary "repaired, global-route estimate"
