@@ -171,7 +171,9 @@ do-final:
 .PHONY: signoff
 
 signoff: final
-	$(PIN) signoff run signoff/acq_engine.toml --out build/signoff/acq_engine
+	$(PIN) signoff run signoff/acq_engine.toml --out build/signoff/acq_engine; verdict=$$?; \
+	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets; own=$$?; \
+	test $$verdict -eq 0 -a $$own -eq 0
 
 # checks
 

@@ -26,6 +26,9 @@ slices         4         Doppler bins searched at once
 phases         512       code phases per bin
 =============  ========  ======================================================
 
+The RTL is frozen at commit 16553da. A later change needs a reason from a
+report, a review finding or a failing test.
+
 Units
 -----
 

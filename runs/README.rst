@@ -40,6 +40,16 @@ standard-cell area without macros.
      - not run
      - 1.019
      - 02-placed-trial.rst
+   * - route-1
+     - RTL 16553da, flow 64900e0
+     - routing, GDS, sign-off (FAIL)
+     - -0.455 (extracted)
+     - -1.69
+     - -0.109 (fast)
+     - 0
+     - 1,213 (KLayout deck); 0 router markers
+     - 1.323 (no fill; 63.3% utilization)
+     - 03-first-routed.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
