@@ -125,3 +125,35 @@ record      fail    no runs/signoff.csv yet
 
 The IR figure means little as it stands: the grid was fed over all its
 TopMetal1 pins, not only where the chip's TopMetal2 straps would cross them.
+
+Repair on the routed database
+-----------------------------
+
+flow/repair.tcl then repaired the routed database against the parasitics
+that the route-1 sign-off extracted, rerouted along the guides, and
+finish.tcl wrote 6_final (final-1). Its whole sign-off run
+(build/signoff/acq_engine_final) gave:
+
+=====================  ==================  ==================
+Figure                 route-1             final-1
+=====================  ==================  ==================
+setup, func, slow      -0.455 ns (14)      -1.160 ns (71)
+hold, slow / fast      -0.031 / -0.109 ns  +0.072 / +0.022 ns
+antenna nets           1                   0
+port buffers           76 ports missing    pass
+DRC markers            1,213               1,213
+supply short           1                   1
+cell area              1.323 mm2           1.329 mm2
+power                  87.6 mW             87.7 mW
+=====================  ==================  ==================
+
+Hold is now met, but setup is worse. The stage's ``repair_design`` sized the
+new fan-out buffers on the wire-load estimate (EST-0027), because only the
+nets already extracted carried parasitics, so ``sg13g2_buf_1`` cells drive
+long nets (fanout25397, 1.36 ns). The next round must size them against
+extracted parasitics. The Metal5 short and the DRC markers come from the
+floorplan's grid (a via-stack pad of the rail grid overlaps a VSS strap of
+the Metal5 grid by 0.05 um) and from rows cut only 1 um back from the SRAM
+sides; neither was changed. signoff/pending holds the final-1 figures.
+``make repair`` reads the route-1 sign-off's parasitics, so a clean rebuild
+must run that sign-off first.

@@ -50,6 +50,16 @@ standard-cell area without macros.
      - 1,213 (KLayout deck); 0 router markers
      - 1.323 (no fill; 63.3% utilization)
      - 03-first-routed.rst
+   * - final-1
+     - RTL 16553da, flow 64900e0
+     - repair on the routed database, GDS, sign-off (FAIL)
+     - -1.160 (extracted)
+     - -56.4
+     - +0.022 (fast)
+     - 0
+     - 1,213 (KLayout deck); 0 router markers
+     - 1.329
+     - 03-first-routed.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
