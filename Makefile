@@ -91,13 +91,11 @@ ROUTED := $(FLOW)/5_route.odb
 REPAIRED := $(FLOW)/5_repair.odb
 FINAL := $(FLOW)/6_final.odb
 GDS := $(FLOW)/6_final.gds
-CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl constraints/func.sdc
-GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl constraints/func.sdc
-ROUTE_INPUTS = $(GLOBAL_ROUTED).hash flow/route.tcl
-# sign-off's parasitics of 5_route.odb, from a run on that database
-REPAIR_PARASITICS ?= build/signoff/acq_engine_route1/parasitics
-REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl constraints/func.sdc $(REPAIR_PARASITICS)/slow_1p08V_125C.spef
-FINAL_INPUTS = $(REPAIRED).hash flow/finish.tcl flow/timing.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc
+CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl flow/rc.tcl constraints/func.sdc
+GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl flow/rc.tcl constraints/func.sdc
+ROUTE_INPUTS = $(GLOBAL_ROUTED).hash flow/route.tcl flow/rc.tcl
+REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
+FINAL_INPUTS = $(REPAIRED).hash flow/finish.tcl flow/timing.tcl flow/rc.tcl flow/extract.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc
 
 .PHONY: cts grt route repair final do-cts do-grt do-route do-repair do-final
 
@@ -134,10 +132,10 @@ repair: route
 	@if $(call current,$(REPAIRED),$(REPAIR_INPUTS)); then echo "repair: up to date"; \
 	else $(MAKE) --no-print-directory do-repair; fi
 
-# hold, slew and antenna repair on extracted wires, then an incremental route
+# hold and sizing repair on extracted wires, then the route again
 do-repair:
 	rm -f $(REPAIRED).hash
-	REPAIR_PARASITICS=$(REPAIR_PARASITICS) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW)/logs/5_repair.log
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW)/logs/5_repair.log
 	$(call stamp,$(REPAIRED),$(REPAIR_INPUTS))
 
 final: repair
@@ -165,6 +163,11 @@ do-final:
 	! grep -q "ERROR" $(FLOW)/logs/6_stream.log
 	$(PIN) $(PYTHON_EXE) flow/layout_image.py $(FLOW)/6_final.def $(FLOW)/reports/6_final.png $(LEFS)
 	$(call stamp,$(GDS),$(FINAL_INPUTS))
+
+# The IR-drop check's feed points follow the floorplan's TopMetal1 straps.
+.PHONY: power-sources
+power-sources: floorplan
+	SOURCES_DB=$(FLOORPLAN) $(OPENROAD) scripts/power_sources.tcl
 
 # sign-off
 

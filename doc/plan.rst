@@ -252,15 +252,19 @@ so the core is 2314.6 x 1780.4 um.
 Slices 0 and 1 take the west side and slices 2 and 3 the east side, 0 and 2
 to the north. Each slice's coherent SRAM lies on the outer core edge and its
 noncoherent SRAM toward the middle, pin edges facing each other, so that the
-core height is four SRAM heights (4 x 220 um) and two channels of 450.6 um.
-The two middle SRAMs of each side stand back to back. The SRAMs are flush
+core height is four SRAM heights (4 x 220 um) and two channels of 449.6 um.
+The two middle SRAMs of each side stand back to back, 2 um apart, because
+their Metal2 and NWell reach the back edge and abutted macros break the
+Metal2 and NWell spacing rules. The SRAMs are flush
 with the west and east core edges and are mirrored about the x axis (MX)
 where their pins must face north, never rotated by 90 degrees. The centre
 column between the two sides is 943.6 um wide and holds the shared logic,
 with ``weight_reg`` at the die centre. The code SRAM lies at the south edge of
 the centre column with its pins facing north.
 
-Every SRAM pin edge has a 40 um hard keep-out. Each channel's mouth at the
+Every SRAM pin edge has a 40 um hard keep-out. Rows stop 5 um short of an
+SRAM's sides, since the macro's NWell reaches its edge and the NWell and
+nBuLay spacing rules ask for up to 3.2 um. Each channel's mouth at the
 centre column has a 25 um soft blockage, so that the global placer does not
 pack logic where all of the slice's signals pass, while repair buffers may
 still go there.
@@ -276,16 +280,31 @@ sample input,            west, in slice 1's channel
 scan ports               south, west of the code SRAM
 =======================  ====================================================
 
+Every register behind a command, result or sample input, and every register
+that drives one of their outputs, is fixed in the eight rows next to its own
+pin before global placement, and is released to the later stages once the
+placer has built the logic around it. There are 115 such registers. Each
+switching port gets a buffer before the clock tree.
+
 Power grid
 ----------
 
 Metal1 rails follow the rows and connect to TopMetal1 straps running
 north-south, 2.2 um wide at a pitch of 75.6 um. The TopMetal1 straps are the
 block's supply pins. Metal5 straps run east-west, 2.0 um wide at a pitch of
-60 um, and connect to TopMetal1. Over each SRAM a Metal5 grid at a pitch of
+60.48 um (16 rows), and connect to TopMetal1. Each is centred on a row, so
+that it keeps its spacing to the Metal5 pads of the rail via stacks at every
+TopMetal1 crossing. Over each SRAM a Metal5 grid at a pitch of
 24 um crosses the macro's Metal4 supply stripes (``VDD!``, ``VDDARRAY!``,
 ``VSS!``) and connects them to TopMetal1. TopMetal2 is left to the chip.
 Signals use Metal2 to Metal5.
+
+The IR-drop limit of 3% is judged with the grid fed only where the chip's
+TopMetal2 straps cross the TopMetal1 pins. Those straps are taken to lie as
+the platform's stock grid puts them: east-west, 2.2 um wide, VDD every
+75.6 um from 13.6 um above the core's edge, VSS half a pitch above each.
+``scripts/power_sources.tcl`` writes the crossings (720 for VDD, 713 for VSS)
+into ``signoff/acq_engine.power.toml`` from the floorplan's grid.
 
 Scan
 ----

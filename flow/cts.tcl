@@ -14,7 +14,7 @@ read_db $flow_dir/3_place.odb
 
 set ::scan_controls_free 1
 source $::env(PROJECT_ROOT)/constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -32,6 +32,14 @@ proc timing_summary {file title} {
     }
     close $out
 }
+
+# port buffers
+# Every switching port gets a buffer of its own, and slew and load are repaired with a margin because
+# extraction at the slow corner reads them higher than the estimate.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
 
 # clock tree
 # IHP's fanout limit of 8 binds the tree too, so leaf clusters stay at 8 sinks and the trunk is buffered
@@ -60,9 +68,13 @@ report_checks -corner slow -path_delay max -from $sram_clocks -group_path_count 
     -format full_clock_expanded -digits 3 > $reports/4_cts_sram_read.txt
 
 # timing repair
-# The SRAM inputs need about 1 ns of hold at the slow corner, so delay cells go in front of them.
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30 -verbose
+# The SRAM inputs need about 1 ns of hold at the slow corner, so delay cells go in front of them. Routing
+# cost the first routed database 0.68 ns of setup and 0.15 ns of hold against the estimate, so both
+# are repaired with margins here and again at global route.
+set setup_margin 0.1
+set hold_margin 0.15
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -27,10 +27,9 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $flow_dir/6_final.v
 
 # parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
+source $::env(PROJECT_ROOT)/flow/rc.tcl
+source $::env(PROJECT_ROOT)/flow/extract.tcl
+extract_corners $flow_dir/parasitics/6_final
 
 # routed checks
 set checks [open $reports/6_final_checks.txt w]

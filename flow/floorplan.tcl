@@ -117,13 +117,15 @@ set west_x $core_x0
 set east_x [expr {$core_x1 - $ram_width}]
 
 # slices 0 and 2 north, 1 and 3 south; coherent SRAMs on the outer edge, pins into the channel
+# The middle macros stand 2 um apart, because their Metal2 and NWell reach their back edges.
+set back_gap 1.0
 foreach slice {0 2} x [list $west_x $east_x] {
     place_sram $slice_ram($slice,coh) $x [expr {$core_y1 - $ram_height}] R0
-    place_sram $slice_ram($slice,nc) $x [expr {$core_y1 - 2 * $ram_height - $channel}] MX
+    place_sram $slice_ram($slice,nc) $x [expr {$core_y1 - 2 * $ram_height - $channel + $back_gap}] MX
 }
 foreach slice {1 3} x [list $west_x $east_x] {
     place_sram $slice_ram($slice,coh) $x $core_y0 MX
-    place_sram $slice_ram($slice,nc) $x [expr {$core_y0 + $ram_height + $channel}] R0
+    place_sram $slice_ram($slice,nc) $x [expr {$core_y0 + $ram_height + $channel - $back_gap}] R0
 }
 
 # code SRAM at the south edge of the centre column, pins north
@@ -153,7 +155,9 @@ foreach inst $macros {
         keep_out $x0 $y1 $x1 [expr {$y1 + $halo}]
     }
 }
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+# Rows stop 5 um short of a macro's sides. The macros' NWell reaches their edges, and at 1 um the
+# cells' wells broke the NWell and nBuLay spacing rules (up to 3.2 um).
+cut_rows -halo_width_x 5.0 -halo_width_y 1.0
 
 # Every signal between a slice and the centre column passes the mouth of the slice's channel. Soft
 # blockages keep the global placer from packing logic there, while repair buffers may still go in.
@@ -231,7 +235,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # The Metal5 straps run parallel to the rails, so they form a grid of their own. In the rails' grid
 # pdngen takes them for the rails' next layer and fails on channel repair (PDN-0179).
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 60.0 -offset 15.0
+# Each strap is centred on a row, so that the rails' via stacks beneath keep their spacing to it.
+# The pitch is 16 rows.
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 60.48 -offset 17.01
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} \
@@ -249,7 +255,7 @@ puts $report [format "standard cell area um2 %.0f" $cell_area]
 puts $report [format "macro area um2 %.0f" $macro_area]
 puts $report [format "core um %.2f x %.2f" [microns [$core_box dx]] [microns [$core_box dy]]]
 puts $report [format "utilization %.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_um2}]]
-puts $report [format "slice channel um %.1f" $channel]
+puts $report [format "slice channel um %.1f" [expr {$channel - $back_gap}]]
 puts $report [format "centre column um %.1f" [expr {$column_x1 - $column_x0}]]
 close $report
 puts [read [open $flow_dir/reports/2_floorplan.txt]]

@@ -15,7 +15,7 @@ read_db $flow_dir/4_cts.odb
 set ::scan_controls_free 1
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -100,10 +100,13 @@ estimate_parasitics -global_routing
 timing_summary $summary "global route"
 
 # repair on global routes
+# The margins are those of the tree stage, with more for setup, which routing cost most.
+set setup_margin 0.2
+set hold_margin 0.15
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30 -verbose
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt

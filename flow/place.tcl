@@ -22,6 +22,134 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# port registers
+# Every register behind an input or in front of an output is fixed in the rows next to its pin before
+# global placement, so that the placer builds the logic around it rather than pulling it inward.
+proc is_register {inst} {
+    return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}]
+}
+
+proc port_registers {bterm} {
+    set registers {}
+    set seen {}
+    set nets [list [$bterm getNet]]
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+    for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set name [$inst getName]
+                if {[dict exists $seen $name] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                    continue
+                }
+                dict set seen $name 1
+                if {[is_register $inst]} {
+                    lappend registers $inst
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set other_net [$other getNet]
+                    if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL" &&
+                        ($inward ? [$other isOutputSignal] : [$other isInputSignal])} {
+                        lappend next $other_net
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $registers
+}
+
+proc overlaps_blockage {x0 y0 x1 y1} {
+    foreach blockage [$::block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Of the eight rows nearest the wanted spot, each register takes the one with the nearest free site.
+proc fix_register {inst x y edge} {
+    set width [[$inst getMaster] getWidth]
+    set candidates {}
+    if {$edge eq "west"} {
+        set x [[$::block getCoreArea] xMin]
+    }
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {$edge eq "west"} {
+            set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        } else {
+            set distance [expr {[[$::block getCoreArea] yMax] - [$box yMax]}]
+        }
+        if {$x >= [$box xMin] && $x + $width <= [$box xMax]} {
+            lappend candidates [list $distance $row]
+        }
+    }
+    set best ""
+    foreach item [lrange [lsort -integer -index 0 $candidates] 0 7] {
+        set row [lindex $item 1]
+        set box [$row getBBox]
+        set step [[$row getSite] getWidth]
+        set free [expr {[dict exists $::next_free $row] ? [dict get $::next_free $row] : [$box xMin]}]
+        set slot [expr {max($free, [$box xMin] + ($x - [$box xMin]) / $step * $step)}]
+        while {$slot + $width <= [$box xMax] && [overlaps_blockage $slot [$box yMin] [expr {$slot + $width}] [$box yMax]]} {
+            incr slot $step
+        }
+        if {$slot + $width <= [$box xMax] && ($best eq "" || $slot - $x < [lindex $best 0] - $x)} {
+            set best [list $slot $row]
+        }
+    }
+    if {$best eq ""} {
+        error "no free site for port register [$inst getName] near ($x, $y)"
+    }
+    lassign $best slot row
+    set step [[$row getSite] getWidth]
+    dict set ::next_free $row [expr {$slot + ($width + $step - 1) / $step * $step}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $slot [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+}
+
+set next_free [dict create]
+set port_registers [dict create]
+set port_edge [dict create]
+foreach pattern {cmd_data* cmd_valid cmd_ready res_data* res_valid res_ready smp_valid smp_i* smp_q*} {
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set edge [expr {[string match smp_* [$bterm getName]] ? "west" : "north"}]
+        set registers [port_registers $bterm]
+        foreach inst $registers {
+            dict lappend port_registers $inst [list [llength $registers] {*}$pin]
+            dict set port_edge $inst $edge
+        }
+    }
+}
+
+# A register shared by several ports goes to the pin of the port with the fewest registers, which is
+# its own data bit rather than the valid or ready that it shares with the bus.
+set fixed {}
+dict for {inst pins} $port_registers {
+    lassign [lindex [lsort -integer -index 0 $pins] 0] count x y
+    lappend fixed [list [expr {[dict get $port_edge $inst] eq "west" ? $y : $x}] $x $y $inst]
+}
+foreach item [lsort -integer -index 0 $fixed] {
+    lassign $item key x y inst
+    fix_register $inst $x $y [dict get $port_edge $inst]
+}
+puts "port registers fixed next to their pins: [llength $fixed]"
+
 # global placement
 set placement_options [list -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} {
@@ -31,6 +159,9 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
     lappend placement_options -routability_driven
 }
 global_placement {*}$placement_options
+foreach item $fixed {
+    [lindex $item 3] setPlacementStatus PLACED
+}
 
 # scan chains
 # Chain 0 takes the fe_clk registers and chains 1 to 7 the clk registers, so no chain crosses a

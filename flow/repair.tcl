@@ -10,14 +10,16 @@ foreach corner $::env(CORNERS) {
     }
 }
 read_db $flow_dir/5_route.odb
-# Sign-off's own extraction of this database, so that repair sees its via resistance and RC spread.
-read_spef -corner slow $::env(REPAIR_PARASITICS)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(REPAIR_PARASITICS)/fast_1p32V_m40C.spef
+source $::env(PROJECT_ROOT)/flow/rc.tcl
+source $::env(PROJECT_ROOT)/flow/extract.tcl
+extract_corners $flow_dir/parasitics/5_route
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $flow_dir/parasitics/5_route/$corner.spef
+}
 
 set ::scan_controls_free 1
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -41,12 +43,11 @@ timing_summary $summary "routed, extracted"
 
 remove_fillers
 
-# Hold at the SRAM inputs, slew and load of a few long nets only show once the wires are extracted.
-# Every switching port also gets a buffer of its own.
+# Only hold buffers and resized cells go in here. Buffers that split a long net were sized on the wire
+# load model (EST-0027), because only the extracted nets carry parasitics, so slew, load and setup
+# buffering are left to the stages before routing.
 global_route -start_incremental
-buffer_ports -inputs -outputs
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
 detailed_placement
 check_placement -verbose

@@ -14,7 +14,7 @@ read_db $flow_dir/5_grt.odb
 set ::scan_controls_free 1
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -global_routing

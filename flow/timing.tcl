@@ -12,7 +12,7 @@ foreach corner $::env(CORNERS) {
 }
 read_db $flow_dir/6_final.odb
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $flow_dir/6_final.spef
+    read_spef -corner $corner $flow_dir/parasitics/6_final/$corner.spef
 }
 
 # The mode's own constraints, with scan controls held as sign-off holds them.

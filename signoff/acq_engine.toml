@@ -1,4 +1,4 @@
-include = "signoff/acq_engine.limits.toml"
+include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml"]
 design = "design.json"
 
 [files]
