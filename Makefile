@@ -298,3 +298,6 @@ check-targets-fault:
 	! TARGETS_DB=$(OWN_FLOW)/fault/sram_clock_off_tree.odb $(OPENROAD) scripts/report_targets.tcl \
 		| tee $(OWN_FLOW)/fault/check_targets.log
 	grep -q "^FAIL  clock_clk_slow .*outside the registers' range" $(OWN_FLOW)/fault/check_targets.log
+
+# hand-off views
+include flow/handoff.mk

@@ -1,0 +1,84 @@
+# hand-off views
+HANDOFF := build/handoff
+FINAL_PARASITICS = $(FLOW)/parasitics/6_final
+HANDOFF_VIEWS := acq_engine.gds acq_engine.v acq_engine.def acq_engine.lef acq_engine_slow.lib \
+	acq_engine_fast.lib acq_engine_slow.spef acq_engine_fast.spef acq_engine_func.sdc acq_engine_shift.sdc
+
+# inputs of the views that a session writes
+SDC_HELPERS := /opt/signoff/sdc.tcl
+corner_libs = $(shell sed -n 's/^set env($(1)_LIB_FILES) {\(.*\)}/\1/p' $(SETTINGS))
+ABSTRACT_INPUTS = $(FINAL) flow/handoff.tcl
+SLOW_MODEL_INPUTS = $(FINAL) $(FINAL_PARASITICS)/slow.spef constraints/func.sdc $(SDC_HELPERS) \
+	$(SETTINGS) $(call corner_libs,SLOW) flow/handoff.tcl
+FAST_MODEL_INPUTS = $(FINAL) $(FINAL_PARASITICS)/fast.spef constraints/func.sdc $(SDC_HELPERS) \
+	$(SETTINGS) $(call corner_libs,FAST) flow/handoff.tcl
+MODE_INPUTS = $(FINAL) $(FINAL_PARASITICS)/slow.spef $(FINAL_PARASITICS)/fast.spef constraints/$(1).sdc \
+	$(SDC_HELPERS) $(SETTINGS) $(call corner_libs,SLOW) $(call corner_libs,FAST) flow/handoff.tcl
+
+# $(call refresh,VIEW,INPUTS,COMMAND) runs the command unless the view's inputs are unchanged
+refresh = if $(call current,$(1),$(2)); then echo "handoff: $(notdir $(1)) up to date"; \
+	else echo "handoff: writing $(notdir $(1))"; rm -f $(1).hash && $(3) && $(call stamp,$(1),$(2)); fi
+copy_view = $(call refresh,$(HANDOFF)/$(1),$(2),cp $(2) $(HANDOFF)/$(1))
+handoff_session = VIEW=$(1) HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/logs/$(1).log
+
+.PHONY: handoff do-handoff handoff-fault
+
+handoff: final
+	@$(MAKE) --no-print-directory do-handoff
+
+do-handoff:
+	mkdir -p $(HANDOFF)/logs
+	@$(call copy_view,acq_engine.gds,$(GDS))
+	@$(call copy_view,acq_engine.v,$(FLOW)/6_final.v)
+	@$(call copy_view,acq_engine.def,$(FLOW)/6_final.def)
+	@$(call copy_view,acq_engine_slow.spef,$(FINAL_PARASITICS)/slow.spef)
+	@$(call copy_view,acq_engine_fast.spef,$(FINAL_PARASITICS)/fast.spef)
+	@$(call refresh,$(HANDOFF)/acq_engine.lef,$(ABSTRACT_INPUTS),$(call handoff_session,abstract))
+	@$(call refresh,$(HANDOFF)/acq_engine_slow.lib,$(SLOW_MODEL_INPUTS),$(call handoff_session,slow))
+	@$(call refresh,$(HANDOFF)/acq_engine_fast.lib,$(FAST_MODEL_INPUTS),$(call handoff_session,fast))
+	@$(call refresh,$(HANDOFF)/acq_engine_func.sdc,$(call MODE_INPUTS,func),$(call handoff_session,func))
+	@$(call refresh,$(HANDOFF)/acq_engine_shift.sdc,$(call MODE_INPUTS,shift),$(call handoff_session,shift))
+	@$(call check_handoff,$(HANDOFF))
+
+# $(call check_handoff,FOLDER) fails on a view that is missing or empty, an abstract without every port
+# and both supply pins, or a timing model without every signal port. The ports are those of the DEF.
+check_handoff = failed=0; \
+	for view in $(HANDOFF_VIEWS); do \
+		if [ ! -s $(1)/$$view ]; then echo "FAIL  $$view missing or empty"; failed=$$((failed + 1)); fi; \
+	done; \
+	ports=$$(sed -n '/^PINS/,/^END PINS/s/^ *- \([^ ]*\) .*USE SIGNAL.*/\1/p' $(1)/acq_engine.def 2>/dev/null); \
+	if [ -z "$$ports" ]; then echo "FAIL  acq_engine.def lists no signal port"; failed=$$((failed + 1)); fi; \
+	missing=; \
+	for port in $$ports VDD VSS; do \
+		grep -qxF "  PIN $$port" $(1)/acq_engine.lef 2>/dev/null || missing="$$missing $$port"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+		echo "FAIL  acq_engine.lef lacks $$(echo $$missing | wc -w) of $$(echo $$ports VDD VSS | wc -w) pins:$$missing"; \
+		failed=$$((failed + 1)); \
+	fi; \
+	for corner in slow fast; do \
+		missing=; \
+		for port in $$ports; do \
+			grep -qF "pin(\"$$port\")" $(1)/acq_engine_$$corner.lib 2>/dev/null || missing="$$missing $$port"; \
+		done; \
+		if [ -n "$$missing" ]; then \
+			echo "FAIL  acq_engine_$$corner.lib lacks $$(echo $$missing | wc -w) of $$(echo $$ports | wc -w) pins:$$missing"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "handoff: $(words $(HANDOFF_VIEWS)) views, $$(echo $$ports | wc -w) signal ports, $$failed failed"; \
+	test $$failed -eq 0
+
+# The views pass, and a copy of them with the abstract cut in half fails.
+HANDOFF_FAULT = $(OWN)/handoff_fault
+
+handoff-fault:
+	@$(call check_handoff,$(HANDOFF))
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)
+	for view in $(filter-out acq_engine.lef,$(HANDOFF_VIEWS)); do \
+		ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_FAULT)/$$view; \
+	done
+	head -c $$(($$(stat -c %s $(HANDOFF)/acq_engine.lef) / 2)) $(HANDOFF)/acq_engine.lef > $(HANDOFF_FAULT)/acq_engine.lef
+	@! ($(call check_handoff,$(HANDOFF_FAULT))) | tee $(HANDOFF_FAULT)/check.log
+	grep -q "^FAIL  acq_engine.lef lacks .* VDD VSS$$" $(HANDOFF_FAULT)/check.log
