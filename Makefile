@@ -89,15 +89,17 @@ CTS_DB := $(FLOW)/4_cts.odb
 GLOBAL_ROUTED := $(FLOW)/5_grt.odb
 ROUTED := $(FLOW)/5_route.odb
 REPAIRED := $(FLOW)/5_repair.odb
+ECO_DB := $(FLOW)/5_eco.odb
 FINAL := $(FLOW)/6_final.odb
 GDS := $(FLOW)/6_final.gds
 CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl flow/rc.tcl constraints/func.sdc
 GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl flow/rc.tcl constraints/func.sdc
 ROUTE_INPUTS = $(GLOBAL_ROUTED).hash flow/route.tcl flow/rc.tcl
 REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
-FINAL_INPUTS = $(REPAIRED).hash flow/finish.tcl flow/timing.tcl flow/rc.tcl flow/extract.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = $(REPAIRED).hash flow/eco.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
+FINAL_INPUTS = $(ECO_DB).hash flow/finish.tcl flow/timing.tcl flow/rc.tcl flow/extract.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc
 
-.PHONY: cts grt route repair final do-cts do-grt do-route do-repair do-final
+.PHONY: cts grt route repair eco final do-cts do-grt do-route do-repair do-eco do-final
 
 cts: place
 	@if $(call current,$(CTS_DB),$(CTS_INPUTS)); then echo "cts: up to date"; \
@@ -138,7 +140,17 @@ do-repair:
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW)/logs/5_repair.log
 	$(call stamp,$(REPAIRED),$(REPAIR_INPUTS))
 
-final: repair
+eco: repair
+	@if $(call current,$(ECO_DB),$(ECO_INPUTS)); then echo "eco: up to date"; \
+	else $(MAKE) --no-print-directory do-eco; fi
+
+# the last slew, load, fan-out and timing misses on extracted wires, with only the touched nets routed again
+do-eco:
+	rm -f $(ECO_DB).hash
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/5_eco.log
+	$(call stamp,$(ECO_DB),$(ECO_INPUTS))
+
+final: eco
 	@if $(call current,$(GDS),$(FINAL_INPUTS)); then echo "final: up to date"; \
 	else $(MAKE) --no-print-directory do-final; fi
 

@@ -9,7 +9,7 @@ foreach corner $::env(CORNERS) {
         read_liberty -corner $corner $lib
     }
 }
-read_db $flow_dir/5_repair.odb
+read_db $flow_dir/5_eco.odb
 global_connect
 
 # final views

@@ -1,0 +1,216 @@
+source $::env(FLOW_SETTINGS)
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+
+# libraries, repaired design and its parasitics
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $flow_dir/5_repair.odb
+source $::env(PROJECT_ROOT)/flow/rc.tcl
+source $::env(PROJECT_ROOT)/flow/extract.tcl
+extract_corners $flow_dir/parasitics/5_repair
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $flow_dir/parasitics/5_repair/$corner.spef
+}
+
+set ::scan_controls_free 1
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/constraints/func.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $reports/5_eco.txt w]
+proc note {text} {
+    puts $::report $text
+    puts $text
+}
+proc summary {title} {
+    note $title
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        note [format "  %-5s setup wns %7.3f tns %9.3f  hold wns %7.3f" $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    note [string trim [sta::redirect_string_end]]
+}
+summary "repaired, extracted"
+
+# cells as they stand, to find what the edits touch
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+# clock fan-out
+# The tree builder leaves a root with more than the kit's fan-out of 8 on a small tree. Its loads are
+# split by position under new buffers of the root's own cell, so every sink gains the same stage.
+set fanout_limit 8
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= $fanout_limit || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+    }
+    # only trunk nets, whose loads are all buffers, since a split leaf would skew its registers
+    set trunk 1
+    foreach iterm $loads {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+            set trunk 0
+        }
+    }
+    if {!$trunk} {
+        continue
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    set keyed {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend keyed [list $x $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach item [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+            set iterm [lindex $item 1]
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
+        set name "[$net getName]_split$group"
+        insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name $name
+    }
+    note "clock net [$net getName]: [llength $loads] loads split under $groups buffers of $cell"
+}
+
+# clock sinks far from their tree
+# The tree builder can hang a register on a trunk net hundreds of microns away, which breaks the clock
+# slew limit at its pin. Such a register gets a buffer of its own next to it.
+set sink_distance_limit [expr {150 * $dbu}]
+set far_sinks 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] findMTerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $sink_distance_limit} {
+            set name "clock_sink_buffer_$far_sinks"
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/CLK] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+            note "clock sink [$inst getName] lies [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] um from [[$driver getInst] getName]: buffered"
+            incr far_sinks
+        }
+    }
+}
+
+# slew, load and timing on extracted wires
+# repair_design may size new buffers on the wire load model (EST-0027), so the result is read again
+# after routing and extraction in the final stage.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
+
+# only new and changed cells move
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+note "cells added or changed: [llength $changed]"
+
+# Every net on a new, changed or moved cell loses its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+    if {!$moved} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+note "nets routed again: [dict size $touched]"
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+set route_options [list -output_drc $reports/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas -ratio_margin 10
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    detailed_route {*}$route_options
+}
+check_antennas -report_file $reports/5_eco_antennas.txt
+close $report
+
+write_db $flow_dir/5_eco.odb
