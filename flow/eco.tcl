@@ -9,10 +9,27 @@ foreach corner $::env(CORNERS) {
         read_liberty -corner $corner $lib
     }
 }
+# Extraction runs in a session of its own. In this one it would leave the router's patches as
+# non-orthogonal wires, which stop the detailed router (DRT-1010).
+file mkdir $flow_dir/parasitics
+set extraction $flow_dir/parasitics/5_repair.tcl
+set handle [open $extraction w]
+puts $handle "source \$::env(FLOW_SETTINGS)"
+puts $handle "define_corners $::env(CORNERS)"
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        puts $handle "read_liberty -corner $corner $lib"
+    }
+}
+puts $handle "read_db $flow_dir/5_repair.odb"
+puts $handle "source $::env(PROJECT_ROOT)/flow/rc.tcl"
+puts $handle "source $::env(PROJECT_ROOT)/flow/extract.tcl"
+puts $handle "extract_corners $flow_dir/parasitics/5_repair"
+close $handle
+exec openroad -threads $::env(NUM_CORES) -no_init -exit $extraction >@ stdout 2>@ stderr
+
 read_db $flow_dir/5_repair.odb
 source $::env(PROJECT_ROOT)/flow/rc.tcl
-source $::env(PROJECT_ROOT)/flow/extract.tcl
-extract_corners $flow_dir/parasitics/5_repair
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $flow_dir/parasitics/5_repair/$corner.spef
 }
@@ -111,39 +128,27 @@ foreach net [$block getNets] {
     note "clock net [$net getName]: [llength $loads] loads split under $groups buffers of $cell"
 }
 
-# clock sinks far from their tree
-# The tree builder can hang a register on a trunk net hundreds of microns away, which breaks the clock
-# slew limit at its pin. Such a register gets a buffer of its own next to it.
-set sink_distance_limit [expr {150 * $dbu}]
-set far_sinks 0
-foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} {
+# slow clock pins
+# The tree builder can hang a register on a trunk net hundreds of microns from its buffers, which breaks
+# the clock slew limit (150 ps at the typical corner) at its pin. Every register whose clock pin reads
+# over that at the slow corner gets a buffer of its own next to it.
+set clock_slew_limit 0.15
+set slow_pins 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_slew_limit} {
         continue
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq ""} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
         continue
     }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$inst getMaster] findMTerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $sink_distance_limit} {
-            set name "clock_sink_buffer_$far_sinks"
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/CLK] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
-            note "clock sink [$inst getName] lies [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] um from [[$driver getInst] getName]: buffered"
-            incr far_sinks
-        }
-    }
+    lassign [$inst getLocation] x y
+    set name "clock_pin_buffer_$slow_pins"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+    note [format "clock pin %s: slew %.3f ns at slow, buffered" [get_full_name $pin] $slew]
+    incr slow_pins
 }
 
 # slew, load and timing on extracted wires
