@@ -151,12 +151,57 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     incr slow_pins
 }
 
-# slew, load and timing on extracted wires
-# repair_design may size new buffers on the wire load model (EST-0027), so the result is read again
-# after routing and extraction in the final stage.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_gate_cloning -verbose
+# slew and load
+# Each driver of a net over its slew or capacitance limit takes the next stronger cell of its kind.
+# repair_design is not used here. It counts antenna diodes as fan-out, and the buffers that it adds
+# are sized on the wire load model (EST-0027), since only the extracted nets carry parasitics.
+proc stronger_cell {master} {
+    if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet */${family}*] {
+        set name [get_name $cell]
+        if {[regexp "^${family}(\\d+)\$" $name -> other] && $other > $size && $name ni $::env(DONT_USE_CELLS) &&
+            ($best eq "" || $other < [lindex $best 0])} {
+            set best [list $other $name]
+        }
+    }
+    return [lindex $best 1]
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set drivers [dict create]
+foreach line [split $violations "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} {
+        continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+        note "driver $name ($master) has no stronger cell"
+        continue
+    }
+    replace_cell $cell $stronger
+    note "driver $name: $master to $stronger"
+}
+
+# last setup and hold misses, by sizing and hold buffers only
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
+summary "after the edits, extracted where unchanged"
 
 # only new and changed cells move
 set changed {}
