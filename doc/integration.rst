@@ -66,16 +66,18 @@ Ports                                   Edge                             Layer
 ``clk``, ``rst_n``                      north, at the centre             Metal4
 ``cmd_data``, ``cmd_valid``,            north, west half of the centre   Metal4
 ``cmd_ready``                           column
-``res_data``, ``res_valid``,            north, east half of the centre   Metal4
-``res_ready``                           column
+``res_data``, ``res_valid``,            north, east end of the centre    Metal4
+``res_ready``                           column, 2.4 um apart
 ``fe_clk``, ``fe_rst_n``,               west, in slice 1's channel       Metal3
 ``smp_valid``, ``smp_i``, ``smp_q``
 ``scan_en``, ``scan_mode``,             south, west of the code SRAM     Metal4
 ``scan_in``, ``scan_out``
 ======================================  ===============================  ======
 
-Each signal pin is a 0.2 by 0.72 um shape on the die edge, and the bits of a
-bus are in order within their span. The abstract gives their positions. The
+Each signal pin is a 0.2 by 0.72 um shape on the die edge. The pin placer
+orders the bits within their span for the shortest wires, so the abstract,
+not the bit index, gives each position. ``res_ready``, which enables every
+result register, lies in the middle of the result pins. The
 command, result and sample ports are registered, and their registers are
 placed next to their pins (doc/plan.rst, Floorplan). Revision B moves the
 result stream to the east edge, in slice 2's channel, and will be handed over
