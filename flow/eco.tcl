@@ -38,6 +38,11 @@ set ::scan_controls_free 1
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/constraints/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew and load are held 10% inside the limits that sign-off applies at the slow corner (300 fF and
+# 2.51 ns on most pins), since this extraction reads about 1% below sign-off's.
+set_max_capacitance 0.27 [current_design]
+set_max_transition 2.25 [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
