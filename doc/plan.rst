@@ -263,8 +263,9 @@ with ``weight_reg`` at the die centre. The code SRAM lies at the south edge of
 the centre column with its pins facing north.
 
 Every SRAM pin edge has a 40 um hard keep-out. Rows stop 5 um short of an
-SRAM's sides, since the macro's NWell reaches its edge and the NWell and
-nBuLay spacing rules ask for up to 3.2 um. Each channel's mouth at the
+SRAM's sides and 2.5 um short of its ends, since the macro's NWell reaches
+its edges (0.225 um beyond the pin edge) and the NWell and nBuLay spacing
+rules ask for up to 3.2 um. Each channel's mouth at the
 centre column has a 25 um soft blockage, so that the global placer does not
 pack logic where all of the slice's signals pass, while repair buffers may
 still go there.
@@ -274,7 +275,7 @@ Pins                     Place
 =======================  ====================================================
 ``clk``, ``rst_n``       north, centre
 command stream           north, west half of the centre column
-result stream            north, east half of the centre column
+result stream            north, east end of the centre column, 2.4 um apart
 sample input,            west, in slice 1's channel
 ``fe_clk``, ``fe_rst_n``
 scan ports               south, west of the code SRAM
@@ -284,7 +285,9 @@ Every register behind a command, result or sample input, and every register
 that drives one of their outputs, is fixed in the eight rows next to its own
 pin before global placement, and is released to the later stages once the
 placer has built the logic around it. There are 115 such registers. Each
-switching port gets a buffer before the clock tree.
+switching port gets a buffer before the clock tree. ``res_ready`` enables all
+72 result registers, so it lies in the middle of the result pins, which are
+packed at five Metal4 tracks.
 
 Power grid
 ----------
@@ -317,3 +320,39 @@ and none needs a lockup latch. No chain ends on a synchronizer's first stage.
 ``scan_in[i]`` and ``scan_out[i]`` are the ports of chain ``i``. The clock
 gates take ``scan_en`` as their test enable, and ``scan_mode`` bypasses the
 reset synchronizers.
+
+Implementation
+--------------
+
+Synthesis is the flow's own (Yosys with ABC's area script) against the slow
+corner. Every later stage is a script in flow/ that reads the database of
+the stage before and writes its own, and ``make`` redoes a stage only when the
+content of its inputs changes.
+
+=============  ==================================================================
+Stage          Work
+=============  ==================================================================
+floorplan      buffers from synthesis removed, scan flops swapped in, core sized,
+               macros and pins placed, power grid
+place          port registers fixed at their pins, global placement, eight scan
+               chains stitched by location, tie cells, repair, legalization
+cts            port buffers, both clock trees, setup and hold repair with
+               margins
+grt            antenna diodes at the SRAM pins, global routing, repair with
+               margins, antenna repair, fill
+route          detailed routing and up to two antenna rounds
+repair         in-flow extraction; sizing and hold repair with a full reroute,
+               or the routed database kept when nothing misses
+eco            clock roots over the fan-out limit split, slow clock pins
+               buffered, stronger drivers for slew and load misses, only the
+               touched nets routed again
+final          database, DEF, netlist, per-corner SPEF, timing by mode, GDS
+=============  ==================================================================
+
+Wire parasitics before extraction are the platform's nominal values scaled by
+1.11 at the slow corner and 0.89 at the fast one, and the flow's extraction
+(the kit's rules) is scaled alike, which keeps it within a few tens of
+picoseconds of sign-off's, which scales the capacitance by 1.12 and 0.88.
+The tree and global-route stages repair setup with margins of 0.1 and 0.2 ns
+and hold with 0.15 ns, since routing and extraction cost the first routed
+run 0.68 ns of setup and 0.15 ns of hold against the estimate.

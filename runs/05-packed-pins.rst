@@ -21,7 +21,7 @@ revision B result paths, which missed 4.35 ns by 0.330 ns in route-2, then
 passed with +0.069 ns after the tree. The register slotting in place.tcl still
 sent ``res_data[23]`` 244 um from its pin, because a row counted only where
 the register fitted whole beyond the pin, and the pin lay within a register's
-width of the rows' east end. That is fixed in route-4.
+width of the rows' east end. That is fixed in route-5.
 
 Repair and ECO
 --------------
