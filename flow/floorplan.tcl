@@ -201,19 +201,26 @@ proc span {low high} {
 
 set clock_ports [ports {clk rst_n}]
 set command_ports [ports {cmd_valid cmd_ready cmd_data[*]}]
-set result_ports [ports {res_valid res_ready res_data[*]}]
+# res_ready enables every result register, so it sits in the middle of its bus.
+set result_data [ports {res_data[*]}]
+set half [expr {[llength $result_data] / 2}]
+set result_ports [concat [lrange $result_data 0 [expr {$half - 1}]] [ports {res_valid res_ready}] \
+    [lrange $result_data $half end]]
 set sample_ports [ports {fe_clk fe_rst_n smp_valid smp_i[*] smp_q[*]}]
 set scan_ports [ports {scan_en scan_mode scan_in[*] scan_out[*]}]
 
 set_io_pin_constraint -pin_names $clock_ports -region top:[span [expr {$centre_x - 20}] [expr {$centre_x + 20}]]
 set_io_pin_constraint -pin_names $command_ports -region top:[span [expr {$column_x0 + 20}] [expr {$centre_x - 40}]]
-set_io_pin_constraint -pin_names $result_ports -region top:[span [expr {$centre_x + 40}] [expr {$column_x1 - 20}]]
+# five Metal4 tracks
+set pin_pitch 2.4
+set result_span [expr {([llength $result_ports] + 2) * $pin_pitch}]
+set_io_pin_constraint -pin_names $result_ports -region top:[span [expr {$column_x1 - 20 - $result_span}] [expr {$column_x1 - 20}]]
 set_io_pin_constraint -pin_names $sample_ports -region left:[span $slice1_channel_y0 $slice1_channel_y1]
 set_io_pin_constraint -pin_names $scan_ports -region bottom:[span [expr {$column_x0 + 20}] [expr {$code_x - 20}]]
 foreach group [list $command_ports $result_ports $sample_ports $scan_ports] {
     set_io_pin_constraint -group -order -pin_names $group
 }
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 4
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance $pin_pitch
 
 # power grid
 # Metal1 rails and TopMetal1 straps feed the cells, Metal5 straps run east-west, and the TopMetal1

@@ -65,14 +65,62 @@ proc port_registers {bterm} {
     return $registers
 }
 
-proc overlaps_blockage {x0 y0 x1 y1} {
-    foreach blockage [$::block getBlockages] {
-        set box [$blockage getBBox]
-        if {![$blockage isSoft] && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-            return 1
+# intervals of a row already taken, hard blockages included
+proc taken {row} {
+    if {![dict exists $::taken $row]} {
+        set box [$row getBBox]
+        set intervals {}
+        foreach blockage [$::block getBlockages] {
+            set area [$blockage getBBox]
+            if {![$blockage isSoft] && [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]} {
+                lappend intervals [list [$area xMin] [$area xMax]]
+            }
+        }
+        dict set ::taken $row $intervals
+    }
+    return [dict get $::taken $row]
+}
+
+proc blocking {row x width} {
+    foreach interval [taken $row] {
+        lassign $interval x0 x1
+        if {$x0 < $x + $width && $x1 > $x} {
+            return $interval
         }
     }
-    return 0
+    return ""
+}
+
+# the free slot of a row nearest to x, searched both ways
+proc nearest_slot {row x width} {
+    set box [$row getBBox]
+    set step [[$row getSite] getWidth]
+    set start [expr {[$box xMin] + ($x - [$box xMin]) / $step * $step}]
+    set right $start
+    while {$right + $width <= [$box xMax] && [set interval [blocking $row $right $width]] ne ""} {
+        set right [expr {[$box xMin] + ([lindex $interval 1] - [$box xMin] + $step - 1) / $step * $step}]
+    }
+    set left $start
+    while {$left >= [$box xMin] && [set interval [blocking $row $left $width]] ne ""} {
+        set left [expr {[$box xMin] + ([lindex $interval 0] - $width - [$box xMin]) / $step * $step}]
+        if {[lindex $interval 0] - $width < [$box xMin]} {
+            set left [expr {[$box xMin] - 1}]
+        }
+    }
+    set slots {}
+    if {$right + $width <= [$box xMax]} {
+        lappend slots $right
+    }
+    if {$left >= [$box xMin]} {
+        lappend slots $left
+    }
+    set best ""
+    foreach slot $slots {
+        if {$best eq "" || abs($slot - $x) < abs($best - $x)} {
+            set best $slot
+        }
+    }
+    return $best
 }
 
 # Of the eight rows nearest the wanted spot, each register takes the one with the nearest free site.
@@ -96,14 +144,8 @@ proc fix_register {inst x y edge} {
     set best ""
     foreach item [lrange [lsort -integer -index 0 $candidates] 0 7] {
         set row [lindex $item 1]
-        set box [$row getBBox]
-        set step [[$row getSite] getWidth]
-        set free [expr {[dict exists $::next_free $row] ? [dict get $::next_free $row] : [$box xMin]}]
-        set slot [expr {max($free, [$box xMin] + ($x - [$box xMin]) / $step * $step)}]
-        while {$slot + $width <= [$box xMax] && [overlaps_blockage $slot [$box yMin] [expr {$slot + $width}] [$box yMax]]} {
-            incr slot $step
-        }
-        if {$slot + $width <= [$box xMax] && ($best eq "" || $slot - $x < [lindex $best 0] - $x)} {
+        set slot [nearest_slot $row $x $width]
+        if {$slot ne "" && ($best eq "" || abs($slot - $x) < abs([lindex $best 0] - $x))} {
             set best [list $slot $row]
         }
     }
@@ -111,14 +153,13 @@ proc fix_register {inst x y edge} {
         error "no free site for port register [$inst getName] near ($x, $y)"
     }
     lassign $best slot row
-    set step [[$row getSite] getWidth]
-    dict set ::next_free $row [expr {$slot + ($width + $step - 1) / $step * $step}]
+    dict set ::taken $row [concat [taken $row] [list [list $slot [expr {$slot + $width}]]]]
     $inst setOrient [$row getOrient]
     $inst setLocation $slot [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
 }
 
-set next_free [dict create]
+set taken [dict create]
 set port_registers [dict create]
 set port_edge [dict create]
 foreach pattern {cmd_data* cmd_valid cmd_ready res_data* res_valid res_ready smp_valid smp_i* smp_q*} {

@@ -81,5 +81,3 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
 check_antennas -report_file $reports/5_repair_antennas.txt
 
 write_db $flow_dir/5_repair.odb
-estimate_parasitics -global_routing
-timing_summary $summary "repaired, global-route estimate"
