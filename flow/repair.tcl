@@ -41,6 +41,18 @@ set summary $reports/5_repair_summary.txt
 file delete $summary
 timing_summary $summary "routed, extracted"
 
+# With nothing to repair, the routed database goes on as it is, since routing it again only risks it.
+# The file is copied, because extraction has dropped the router's patches from this session's copy.
+set worst_setup [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack_scene [sta::find_scene $corner] max}]]
+set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack_scene [sta::find_scene $corner] min}]]
+if {$worst_setup >= 0.0 && $worst_hold >= $::env(HOLD_SLACK_MARGIN) * 1e-9} {
+    set out [open $summary a]
+    puts $out "no setup or hold miss: the routed database is kept"
+    close $out
+    file copy -force $flow_dir/5_route.odb $flow_dir/5_repair.odb
+    exit
+}
+
 remove_fillers
 
 # Only hold buffers and resized cells go in here. Buffers that split a long net were sized on the wire
