@@ -155,9 +155,10 @@ foreach inst $macros {
         keep_out $x0 $y1 $x1 [expr {$y1 + $halo}]
     }
 }
-# Rows stop 5 um short of a macro's sides. The macros' NWell reaches their edges, and at 1 um the
-# cells' wells broke the NWell and nBuLay spacing rules (up to 3.2 um).
-cut_rows -halo_width_x 5.0 -halo_width_y 1.0
+# Rows stop 5 um short of a macro's sides and 2.5 um short of its ends. The macros' NWell reaches their
+# edges, 0.225 um beyond the pin edge, and closer cells broke the NWell and nBuLay spacing rules (up to
+# 3.2 um), at the sides and at the corners beside a pin edge's keep-out.
+cut_rows -halo_width_x 5.0 -halo_width_y 2.5
 
 # Every signal between a slice and the centre column passes the mouth of the slice's channel. Soft
 # blockages keep the global placer from packing logic there, while repair buffers may still go in.
