@@ -155,9 +155,10 @@ foreach inst $macros {
         keep_out $x0 $y1 $x1 [expr {$y1 + $halo}]
     }
 }
-# Rows stop 5 um short of a macro's sides. The macros' NWell reaches their edges, and at 1 um the
-# cells' wells broke the NWell and nBuLay spacing rules (up to 3.2 um).
-cut_rows -halo_width_x 5.0 -halo_width_y 1.0
+# Rows stop 5 um short of a macro's sides and 2.5 um short of its ends. The macros' NWell reaches their
+# edges, 0.225 um beyond the pin edge, and closer cells broke the NWell and nBuLay spacing rules (up to
+# 3.2 um), at the sides and at the corners beside a pin edge's keep-out.
+cut_rows -halo_width_x 5.0 -halo_width_y 2.5
 
 # Every signal between a slice and the centre column passes the mouth of the slice's channel. Soft
 # blockages keep the global placer from packing logic there, while repair buffers may still go in.
@@ -201,19 +202,26 @@ proc span {low high} {
 
 set clock_ports [ports {clk rst_n}]
 set command_ports [ports {cmd_valid cmd_ready cmd_data[*]}]
-set result_ports [ports {res_valid res_ready res_data[*]}]
+# res_ready enables every result register, so it sits in the middle of its bus.
+set result_data [ports {res_data[*]}]
+set half [expr {[llength $result_data] / 2}]
+set result_ports [concat [lrange $result_data 0 [expr {$half - 1}]] [ports {res_valid res_ready}] \
+    [lrange $result_data $half end]]
 set sample_ports [ports {fe_clk fe_rst_n smp_valid smp_i[*] smp_q[*]}]
 set scan_ports [ports {scan_en scan_mode scan_in[*] scan_out[*]}]
 
 set_io_pin_constraint -pin_names $clock_ports -region top:[span [expr {$centre_x - 20}] [expr {$centre_x + 20}]]
 set_io_pin_constraint -pin_names $command_ports -region top:[span [expr {$column_x0 + 20}] [expr {$centre_x - 40}]]
-set_io_pin_constraint -pin_names $result_ports -region top:[span [expr {$centre_x + 40}] [expr {$column_x1 - 20}]]
+# five Metal4 tracks
+set pin_pitch 2.4
+set result_span [expr {([llength $result_ports] + 2) * $pin_pitch}]
+set_io_pin_constraint -pin_names $result_ports -region top:[span [expr {$column_x1 - 20 - $result_span}] [expr {$column_x1 - 20}]]
 set_io_pin_constraint -pin_names $sample_ports -region left:[span $slice1_channel_y0 $slice1_channel_y1]
 set_io_pin_constraint -pin_names $scan_ports -region bottom:[span [expr {$column_x0 + 20}] [expr {$code_x - 20}]]
 foreach group [list $command_ports $result_ports $sample_ports $scan_ports] {
     set_io_pin_constraint -group -order -pin_names $group
 }
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 4
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance $pin_pitch
 
 # power grid
 # Metal1 rails and TopMetal1 straps feed the cells, Metal5 straps run east-west, and the TopMetal1
