@@ -356,3 +356,11 @@ picoseconds of sign-off's, which scales the capacitance by 1.12 and 0.88.
 The tree and global-route stages repair setup with margins of 0.1 and 0.2 ns
 and hold with 0.15 ns, since routing and extraction cost the first routed
 run 0.68 ns of setup and 0.15 ns of hold against the estimate.
+
+Measured on route-4 (flow as merged in commit d40f937), whose sign-off passed:
+setup +0.448 ns and hold +0.244 ns at the slow corner, hold +0.058 ns at the
+fast corner, 78,569 placed cells with 1.352 mm2 of cell area (64.0% of the
+core with the macros), 3.52 m of wire with no overflow at global routing,
+89.0 mW on the workload and 0.16% of static IR drop. Clock insertion is 2.42
+to 3.43 ns at the slow corner, so the skew of 1.008 ns is over the project's
+own bound of a tenth of the period (runs/06-signed-off.rst).

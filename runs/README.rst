@@ -60,7 +60,50 @@ standard-cell area without macros.
      - 1,213 (KLayout deck); 0 router markers
      - 1.329
      - 03-first-routed.rst
+   * - route-2
+     - RTL 16553da, flow 69fff2d
+     - routing, repair, GDS, sign-off (FAIL)
+     - -0.034 (sign-off)
+     - -0.034
+     - +0.074 (fast)
+     - 0
+     - 2 (NW.b1)
+     - 1.351
+     - 04-second-routed.rst
+   * - route-3
+     - RTL 16553da, flow b237b61
+     - routing, ECO, GDS, sign-off without DRC
+     - +0.498 (sign-off)
+     - 0
+     - +0.049 (fast)
+     - 0
+     - not run
+     - 1.347
+     - 05-packed-pins.rst
+   * - route-4
+     - RTL 16553da, flow d40f937
+     - routing, repair, ECO, GDS, sign-off (PASS)
+     - +0.448 (sign-off)
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 1.352
+     - 06-signed-off.rst
+   * - route-5
+     - RTL 16553da, route-4 with three flow changes
+     - routing, ECO, GDS; sign-off not run
+     - +0.174 (flow)
+     - 0
+     - +0.035 (fast, flow)
+     - 0
+     - not run
+     - 1.356
+     - 06-signed-off.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
-it.
+it, and on the routed runs as sign-off counts it (fill aside). From route-2
+on, the slow corner's wires are estimated and extracted with 11% more
+resistance and capacitance than nominal. runs/signoff.csv holds the figures
+of route-4's whole sign-off run, written by ``signoff run --record``.
