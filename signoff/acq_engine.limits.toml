@@ -62,3 +62,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_hypotheses"
 min = 2048
+
+# die outline at RTL freeze: the frozen netlist at 56% utilization, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 4215000
