@@ -61,7 +61,7 @@ floorplan: synth
 
 # the flow settings that the Tcl stages read, as ORFS resolves them
 FLOW_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR \
-	CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	DIE_AREA CORE_UTILIZATION MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN REMOVE_ABC_BUFFERS DONT_USE_CELLS \
 	CTS_CLUSTER_SIZE CTS_BUF_DISTANCE HOLD_SLACK_MARGIN
 WRITE_SETTINGS = $(ORFS) $(addprefix print-,$(FLOW_SETTINGS)) | sed -n 's/^\([A-Z_]*\): \(.*\)/set env(\1) {\2}/p' > $(SETTINGS)
@@ -92,7 +92,7 @@ REPAIRED := $(FLOW)/5_repair.odb
 ECO_DB := $(FLOW)/5_eco.odb
 FINAL := $(FLOW)/6_final.odb
 GDS := $(FLOW)/6_final.gds
-CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl flow/rc.tcl constraints/func.sdc
+CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl flow/clock_tree.tcl flow/rc.tcl constraints/func.sdc
 GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl flow/rc.tcl constraints/func.sdc
 ROUTE_INPUTS = $(GLOBAL_ROUTED).hash flow/route.tcl flow/rc.tcl
 REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
@@ -309,7 +309,7 @@ check-targets-fault:
 	TARGETS_DB=$(TARGETS_DB) $(OPENROAD) tests/cases/sram_clock_off_tree.tcl
 	! TARGETS_DB=$(OWN_FLOW)/fault/sram_clock_off_tree.odb $(OPENROAD) scripts/report_targets.tcl \
 		| tee $(OWN_FLOW)/fault/check_targets.log
-	grep -q "^FAIL  clock_clk_slow .*outside the registers' range" $(OWN_FLOW)/fault/check_targets.log
+	grep -q "^FAIL  clock_clk_slow .*SRAM clock pins .*, outside " $(OWN_FLOW)/fault/check_targets.log
 
 # hand-off views
 include flow/handoff.mk

@@ -243,11 +243,14 @@ it is idle. Their test enable is ``scan_en``.
 Floorplan
 ---------
 
-The core is sized at the floorplan from the scan-replaced netlist, with the
-buffers that synthesis inserts removed, for 56% utilization counted as
-standard-cell plus macro area over core area, in a 1.3:1 rectangle with the
-long side east-west. Trial-2 gave 1.019 mm2 of cells and 1.285 mm2 of macros,
-so the core is 2314.6 x 1780.4 um.
+The die is 2337.6 x 1803.06 um (4.215 mm2). It was sized when the RTL was
+frozen, from the scan-replaced netlist without the buffers that synthesis
+inserts, for 56% utilization counted as standard-cell plus macro area over
+core area, in a 1.3:1 rectangle with the long side east-west, and it is now
+a fixed input of the floorplan (``DIE_AREA``). The core lies 11.52 um inside
+the die in x and 11.34 um in y, on the routing grid, so it is
+2314.56 x 1780.38 um, and the floorplan reports the utilization that it
+gives (55.91% for the frozen netlist).
 
 Slices 0 and 1 take the west side and slices 2 and 3 the east side, 0 and 2
 to the north. Each slice's coherent SRAM lies on the outer core edge and its
@@ -282,12 +285,84 @@ scan ports               south, west of the code SRAM
 =======================  ====================================================
 
 Every register behind a command, result or sample input, and every register
-that drives one of their outputs, is fixed in the eight rows next to its own
-pin before global placement, and is released to the later stages once the
+that drives one of their outputs, is fixed in the nearest of the twelve rows
+that lie under its own pin before global placement, and is released to the later stages once the
 placer has built the logic around it. There are 115 such registers. Each
 switching port gets a buffer before the clock tree. ``res_ready`` enables all
 72 result registers, so it lies in the middle of the result pins, which are
 packed at five Metal4 tracks.
+
+Clock tree
+----------
+
+``clk`` enters at the north centre and clocks 8,972 scan flops, 30 clock
+gates and the 17 clock pins of the nine SRAMs. Most of the flops sit behind
+a gate: each slice's datapath gate clocks 1,092 of them, its sample and work
+gates 318 and 288, and the command decoder's gates 15 to 32 each. A tree
+built by the tool alone (route-4) put the big datapath subtrees early and
+the small gated ones late, 2.42 to 3.43 ns at the slow corner, because it
+balances gated branches only coarsely. The tree is therefore built in three
+parts by flow/clock_tree.tcl, which finds the clocks, gates and macros by
+query.
+
+The trunk is a spine of ``sg13g2_buf_16`` from a root 10 um inside the pin
+down the centre column to the die centre, one stage every 300 um or less
+(three stages for 891 um). From the centre, seven branches of four
+``sg13g2_buf_16`` stages each run to the centre of their sinks: one for
+each slice, one for the code generator and its SRAM, one for the sample
+stage and the FIFO's read side, and one for the shared logic of the centre
+column. A branch runs north or south in the centre column first and then
+along its own channel, so that no trunk buffer lands on the middle SRAMs.
+The longest branch is about 1.1 mm, which sets the four stages, and every
+branch gets the same number so that branches differ only in wire. Flops and
+gates are first given the branch of their unit, and then each joins the
+branch whose sinks lie nearest, because the placer spreads a unit's
+registers beyond its own region (the FIFO's read side sits at the west
+pins, in slice 1's channel). The trunk and the upper levels of the tree are
+routed on Metal4 and Metal5.
+
+Each branch ends in three taps: one for its flops, one for its clock gates
+and one for its SRAMs. Every gate is placed at the centre of the flops that
+it clocks, so that a gated subtree is as compact as an ungated one, and its
+enable has most of a cycle to cross from the centre column. Below the flop
+and gate taps and every gated net, the tool builds the leaf trees with
+clusters of at most eight sinks (the library's fan-out limit), buffers of
+``sg13g2_buf_2`` to ``sg13g2_buf_8`` and a buffer every 100 um.
+``sg13g2_buf_16`` is kept for the trunk and taps, since the tool takes a
+net that one of its own buffers drives for a finished tree.
+
+The subtrees are then balanced. Their mean arrivals at the slow corner are
+read with the estimated wires, the latest becomes the target, and every
+earlier subtree is delayed by ``sg13g2_buf_4`` buffers at its root (ahead
+of its tap, or ahead of its gate's clock pin), about 0.135 ns each. Three
+passes are made, each with the delay that one buffer gave in the last.
+
+The SRAMs are clocked 1.0 ns ahead of the flops' mean at the slow corner.
+Their inputs need 0.85 to 1.04 ns of hold after the clock at the slow
+corner and 0.34 to 0.40 ns at the fast one, which without a lead took
+thousands of delay cells (3,582 in route-2). Their read data appear 6.45 to
+6.86 ns after the clock at the slow corner, so the lead also lengthens the
+read margin of about 1.1 ns by the same amount. Address, data and enables
+have over 5 ns of setup slack and lose 1.0 ns of it. Read data reach their
+registers no sooner than 2.35 ns after the SRAM clock at the fast corner,
+far more than the lead there (about 0.45 ns) plus a register's hold. The
+SRAM taps are driven by ``sg13g2_buf_8`` straight from the end of their
+branch, ahead of the flops' leaf trees, and padded to the lead.
+
+=======================  =================  ===============================
+Figure                   Slow corner        Fast corner
+=======================  =================  ===============================
+trunk to a tap           8 stages, 1.5 ns   0.65 ns
+insertion at the flops   about 3.4 ns       about 1.35 ns
+skew between flops       0.6 ns at most     0.3 ns at most
+SRAM lead                1.0 ns             about 0.45 ns
+=======================  =================  ===============================
+
+The project's own report holds the skew between any two flops to a tenth of
+the period (0.87 ns) at both corners, and the SRAM lead to 0.75 to 1.25 ns
+at the slow corner and 0.2 to 0.7 ns at the fast one. ``fe_clk`` clocks
+92 flops at the west pins, and the tool builds its tree from the pin
+(about 0.5 ns of insertion at the slow corner).
 
 Power grid
 ----------

@@ -38,8 +38,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
+# The die was frozen with the RTL: the netlist of that time at 56% utilization, 1.3:1.
+export DIE_AREA = 0 0 2337.6 1803.06
 export CORE_UTILIZATION = 56
-export CORE_ASPECT_RATIO = 0.7692
 export MACRO_PLACE_HALO = 40 40
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -42,14 +42,9 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # clock tree
-# IHP's fanout limit of 8 binds the tree too, so leaf clusters stay at 8 sinks and the trunk is buffered
-# every CTS_BUF_DISTANCE. The tree gets no non-default rule, which repair_timing can trip on (ODB-0445).
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+source $::env(PROJECT_ROOT)/flow/clock_tree.tcl
 estimate_parasitics -placement
-detailed_placement
 
 # constraints on the built tree
 # Port budgets count from the registers' mean clock arrival, which is only known now.

@@ -35,7 +35,7 @@ proc microns {value} {
     return [expr {$value / double($::dbu)}]
 }
 
-# core size
+# cell and macro area
 # Utilization counts standard cells and macros over the core, on the scan-replaced netlist.
 set cell_area 0.0
 set macro_area 0.0
@@ -50,29 +50,29 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
+# die and core
+# The outline was frozen with the RTL, sized then for 56% utilization at 1.3:1, so it is taken as given
+# and the utilization that it gives is reported.
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+
+# The margins keep the cells on the routing grid of 0.48 um in x and 0.42 um in y.
+set margin_x [expr {24 * 0.48}]
+set margin_y [expr {27 * 0.42}]
+set core_x0 [expr {$die_x0 + $margin_x}]
+set core_y0 [expr {$die_y0 + $margin_y}]
+set core_x1 [expr {$die_x1 - $margin_x}]
+set core_y1 [expr {$die_y1 - $margin_y}]
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite CoreSite]] ne "NULL"} {
         set site $found
     }
 }
 set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
-
-# The margins keep the cells on the routing grid of 0.48 um in x and 0.42 um in y.
-set margin_x [expr {24 * 0.48}]
-set margin_y [expr {27 * 0.42}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+    -die_area [list $die_x0 $die_y0 $die_x1 $die_y1] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # routing tracks

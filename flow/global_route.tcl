@@ -88,7 +88,9 @@ check_placement -verbose
 # global route
 # Metal2 carries the pin access and crowds first, so it keeps most of its tracks in reserve. These
 # adjustments took under half the detailed routing time of a flat 0.2 on this kit.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The clock range applies only to clock nets that drive no register, the trunk and the tree's upper
+# levels, which then stay off the crowded Metal2 and Metal3.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15

@@ -95,7 +95,7 @@ proc blocking {row x width} {
 proc nearest_slot {row x width} {
     set box [$row getBBox]
     set step [[$row getSite] getWidth]
-    set start [expr {[$box xMin] + ($x - [$box xMin]) / $step * $step}]
+    set start [expr {[$box xMin] + (min($x, [$box xMax] - $width) - [$box xMin]) / $step * $step}]
     set right $start
     while {$right + $width <= [$box xMax] && [set interval [blocking $row $right $width]] ne ""} {
         set right [expr {[$box xMin] + ([lindex $interval 1] - [$box xMin] + $step - 1) / $step * $step}]
@@ -123,7 +123,10 @@ proc nearest_slot {row x width} {
     return $best
 }
 
-# Of the eight rows nearest the wanted spot, each register takes the one with the nearest free site.
+# Of the twelve rows nearest the wanted spot that lie under the pin, each register takes the one with
+# the nearest free site. A row counts wherever the pin lies over it, even where the register must sit
+# a little short of the pin, because a row that had to hold it whole beyond the pin sent the register
+# of a pin over a row's end under the SRAM below, 244 um away.
 proc fix_register {inst x y edge} {
     set width [[$inst getMaster] getWidth]
     set candidates {}
@@ -137,12 +140,12 @@ proc fix_register {inst x y edge} {
         } else {
             set distance [expr {[[$::block getCoreArea] yMax] - [$box yMax]}]
         }
-        if {$x >= [$box xMin] && $x + $width <= [$box xMax]} {
+        if {$x >= [$box xMin] && $x <= [$box xMax]} {
             lappend candidates [list $distance $row]
         }
     }
     set best ""
-    foreach item [lrange [lsort -integer -index 0 $candidates] 0 7] {
+    foreach item [lrange [lsort -integer -index 0 $candidates] 0 11] {
         set row [lindex $item 1]
         set slot [nearest_slot $row $x $width]
         if {$slot ne "" && ($best eq "" || abs($slot - $x) < abs([lindex $best 0] - $x))} {

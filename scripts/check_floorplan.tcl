@@ -64,6 +64,22 @@ set core_um2 [area_um2 [$floorplan_block getCoreArea]]
 set utilization [expr {$core_um2 > 0 ? 100.0 * $used / $core_um2 : 0}]
 result [expr {abs($utilization - 56.0) <= 2.0}] utilization [format "%.2f%% of the core at the floorplan, 56 +- 2" $utilization]
 result [expr {$scan_flops > 0}] scan_replaced "$scan_flops scan flops at the floorplan"
+
+# die outline, as frozen in the settings
+set die [$floorplan_block getDieArea]
+set die_um [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+set handle [open $::config]
+set die_setting ""
+regexp -line {^export DIE_AREA\s*\??=\s*(.*\S)\s*$} [read $handle] -> die_setting
+close $handle
+set same_die [expr {[llength $die_setting] == 4}]
+foreach have $die_um want $die_setting {
+    if {![string is double -strict $want] || abs($have - $want) > 0.001} {
+        set same_die 0
+    }
+}
+result $same_die die_area [format "die %s um (%.0f um2), DIE_AREA '%s'" $die_um [area_um2 $die] $die_setting]
 odb::dbDatabase_destroy $floorplan_db
 
 # placed database

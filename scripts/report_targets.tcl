@@ -115,6 +115,7 @@ foreach direction {-early -late} {
 }
 
 set skew_share_limit 0.10
+array set sram_lead {slow {0.75 1.25} fast {0.2 0.7}}
 
 proc latency_range {clock scene} {
     sta::redirect_string_begin
@@ -154,13 +155,17 @@ foreach clock {clk fe_clk} {
                           abs([lindex $reported 1] - [tcl::mathfunc::max {*}$all]) < 0.002}]
         set detail [format "%d registers, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns, at most %.3f" \
             [llength $values] $low $high $mean $skew [expr {$skew_share_limit * $period}]]
+        # The SRAMs are clocked ahead of the registers' mean by a planned lead, 1.0 ns at the slow corner,
+        # which scales with the tree to about 0.45 ns at the fast one.
         set balanced 1
         if {[llength $sram_latency($corner)]} {
+            lassign $sram_lead($corner) lead_low lead_high
             set sram_low [tcl::mathfunc::min {*}$sram_latency($corner)]
             set sram_high [tcl::mathfunc::max {*}$sram_latency($corner)]
-            set balanced [expr {$sram_low >= $low && $sram_high <= $high}]
-            append detail [format "; %d SRAM clock pins %.3f to %.3f ns, %s the registers' range" \
-                [llength $sram_latency($corner)] $sram_low $sram_high [expr {$balanced ? "within" : "outside"}]]
+            set balanced [expr {$mean - $sram_high >= $lead_low && $mean - $sram_low <= $lead_high}]
+            append detail [format "; %d SRAM clock pins %.3f to %.3f ns, a lead of %.3f to %.3f ns, %s %.2f to %.2f" \
+                [llength $sram_latency($corner)] $sram_low $sram_high [expr {$mean - $sram_high}] [expr {$mean - $sram_low}] \
+                [expr {$balanced ? "within" : "outside"}] $lead_low $lead_high]
         }
         if {!$agrees} {
             append detail "; report_clock_latency gives '$reported'"
