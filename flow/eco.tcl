@@ -250,22 +250,15 @@ dict for {name net} $touched {
 global_route -end_incremental
 note "nets routed again: [dict size $touched]"
 
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# fill and detailed route
+source $::env(PROJECT_ROOT)/flow/antenna_rounds.tcl
 filler_placement $fillers
 global_connect
 check_placement -verbose
 set route_options [list -output_drc $reports/5_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas -ratio_margin 10
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
-    detailed_route {*}$route_options
-}
-check_antennas -report_file $reports/5_eco_antennas.txt
+antenna_rounds $reports/5_eco_drc.rpt $reports/5_eco_antennas.txt
 close $report
 
 write_db $flow_dir/5_eco.odb

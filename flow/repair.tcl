@@ -74,22 +74,14 @@ foreach net [$block getNets] {
 global_route -end_incremental
 
 # antennas, fill and detailed route
+source $::env(PROJECT_ROOT)/flow/antenna_rounds.tcl
 repair_antennas -ratio_margin 10
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fillers
 global_connect
 check_placement -verbose
 set route_options [list -output_drc $reports/5_repair_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas -ratio_margin 10
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
-    detailed_route {*}$route_options
-}
-check_antennas -report_file $reports/5_repair_antennas.txt
+antenna_rounds $reports/5_repair_drc.rpt $reports/5_repair_antennas.txt
 
 write_db $flow_dir/5_repair.odb

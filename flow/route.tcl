@@ -32,17 +32,8 @@ detailed_route {*}$route_options
 
 write_db $flow_dir/5_route_first.odb
 
-# Each antenna round reruns the router's first passes, so at most two are made. The fillers leave no
-# room for diodes, so they come out for the repair and go back before routing.
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas -ratio_margin 10
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
-    detailed_route {*}$route_options
-}
-check_antennas -report_file $reports/5_antennas.txt
+# antenna rounds
+source $::env(PROJECT_ROOT)/flow/antenna_rounds.tcl
+antenna_rounds $reports/5_route_drc.rpt $reports/5_antennas.txt
 
 write_db $flow_dir/5_route.odb

@@ -1,0 +1,16 @@
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Each antenna round reruns the router's first passes, so at most two are made. The fillers leave no
+# room for diodes, so they come out for the repair and go back before routing.
+proc antenna_rounds {drc_report antenna_report} {
+    set route_options [list -output_drc $drc_report -verbose 1]
+    for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+        remove_fillers
+        repair_antennas -ratio_margin 10
+        filler_placement $::fillers
+        global_connect
+        check_placement -verbose
+        detailed_route {*}$route_options
+    }
+    check_antennas -report_file $antenna_report
+}
