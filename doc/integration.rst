@@ -26,15 +26,18 @@ acq_engine.v             routed netlist without fill cells or supply
 acq_engine.def           routed design, a copy of build/flow/6_final.def
 acq_engine_slow.lib      timing model at the slow corner
 acq_engine_fast.lib      timing model at the fast corner
-acq_engine_slow.spef     parasitics at the slow corner, with maximum RC
-acq_engine_fast.spef     parasitics at the fast corner, with minimum RC
+acq_engine_slow.spef     parasitics at the slow corner
+acq_engine_fast.spef     parasitics at the fast corner
 acq_engine_func.sdc      constraints of the functional mode
 acq_engine_shift.sdc     constraints of the scan shift mode
 =======================  ======================================================
 
 The SPEF files are copies of the final stage's extraction (flow/extract.tcl),
-whose nominal RC is scaled up at the slow corner and down at the fast corner in
-the same way as in sign-off.
+which extracts as sign-off does. The kit's OpenRCX rules are run once with the
+technology LEF's cut resistances, and the capacitance is scaled by 1.12 at the
+slow corner and 0.88 at the fast corner, with the resistance unscaled. On
+route-4's final database the two extractions agree in every net's total
+capacitance and resistance and in worst slack at both corners.
 
 The targets are in flow/handoff.mk and the OpenROAD sessions in
 flow/handoff.tcl. The abstract, each timing model and the constraints of each
@@ -213,5 +216,8 @@ written from that run's final database by ``make handoff``, whose check of
 the ten views passed (131 signal ports). The project's own target report still
 fails on clock skew and on one result register's distance from its pin
 (signoff/pending). Revision B has not been started, so it has no views yet.
-The SPEF files come from the flow's extraction, scaled to the sign-off
-corners, and not from the extraction that sign-off runs.
+route-4's SPEF files were written before the flow's extraction was matched
+to sign-off's. They scale resistance and capacitance alike, with the fast
+corner at 0.80 of nominal, and read fast-corner hold 11 ps below sign-off's
+(+0.047 ns against +0.058 ns). Views from a build of the current flow carry
+the matched extraction.

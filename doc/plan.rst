@@ -349,10 +349,19 @@ eco            clock roots over the fan-out limit split, slow clock pins
 final          database, DEF, netlist, per-corner SPEF, timing by mode, GDS
 =============  ==================================================================
 
-Wire parasitics before extraction are the platform's nominal values scaled by
-1.11 at the slow corner and 0.89 at the fast one, and the flow's extraction
-(the kit's rules) is scaled alike, which keeps it within a few tens of
-picoseconds of sign-off's, which scales the capacitance by 1.12 and 0.88.
+Wire parasitics before extraction are the platform's nominal values with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, and
+the resistance as it is. The flow's extraction repeats sign-off's. The kit's
+OpenRCX rules are run once after the cut resistances are set (Cont 22 ohm,
+Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm), and ground and coupling
+capacitance are scaled by the same factors, with resistance unscaled. Run on
+route-4's final database, this extraction gave each of the 76,161 nets the
+total capacitance and resistance of sign-off's SPEF, and the same worst setup
+and hold slack at both corners. route-4 itself was built with resistance and
+capacitance scaled alike by 1.11 and 0.89. Because each ``adjust_rc`` call
+scales the values as extracted, its fast corner came out at 0.80 of nominal,
+and its final stage read setup 3 ps above sign-off's and fast-corner hold 11
+ps below it (+0.047 ns).
 The tree and global-route stages repair setup with margins of 0.1 and 0.2 ns
 and hold with 0.15 ns, since routing and extraction cost the first routed
 run 0.68 ns of setup and 0.15 ns of hold against the estimate.

@@ -40,7 +40,7 @@ source $::env(PROJECT_ROOT)/constraints/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Slew and load are held 10% inside the limits that sign-off applies at the slow corner (300 fF and
-# 2.51 ns on most pins), since this extraction reads about 1% below sign-off's.
+# 2.51 ns on most pins), because the nets routed again below are not extracted until the final stage.
 set_max_capacitance 0.27 [current_design]
 set_max_transition 2.25 [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,10 +1,10 @@
 # wire parasitics by corner
-# Sign-off extracts the slow corner with maximum and the fast corner with minimum RC, about 11% either
-# side of the nominal rules. The platform's nominal values are scaled alike, so that estimates before
-# extraction err the same way.
+# Sign-off extracts once with the kit's rules and scales only the capacitance, by 1.12 at the slow
+# corner and 0.88 at the fast one. The platform's nominal values are scaled the same way, so that
+# estimates before extraction err alike.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set rc_scale [dict create slow 1.11 fast 0.89]
+set capacitance_scale [dict create slow 1.12 fast 0.88]
 set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
 set rc_text [read $handle]
 close $handle
@@ -14,13 +14,11 @@ if {[llength $layer_values] != 20 || [llength $wire_values] != 8} {
     error "setRC.tcl: expected five layers and two wire kinds, read [llength $layer_values] and [llength $wire_values] values"
 }
 
-dict for {corner scale} $rc_scale {
+dict for {corner scale} $capacitance_scale {
     foreach {line layer resistance capacitance} $layer_values {
-        set_layer_rc -corner $corner -layer $layer \
-            -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
     }
     foreach {line kind resistance capacitance} $wire_values {
-        set_wire_rc -corner $corner $kind \
-            -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+        set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
     }
 }
