@@ -87,13 +87,19 @@ First review
      - minor
      - Hold repair at both corners with delay cells in front of the SRAM
        inputs.
-     - not yet run: needs the clock tree and hold repair
+     - route-4 (runs/06-signed-off.rst) on sign-off's parasitics: worst
+       hold at the SRAM address, data and enable pins +0.244 ns at the slow
+       corner and +0.085 ns at the fast corner, with 978 delay cells
+       (``sg13g2_dlygate4sd3_1``) in front of 429 of the 1,292 inputs
    * - R11
      - The SRAM read path has about 1.0 ns, not 1.5 ns.
      - minor
      - Every read data bit is captured by a register at the macro's pins,
        with no gate in front.
-     - runs/02-placed-trial.rst (placed); the routed check is not yet run
+     - runs/02-placed-trial.rst (placed); route-4 (runs/06-signed-off.rst)
+       on sign-off's parasitics: worst read data setup from an SRAM clock
+       pin +0.448 ns at the slow corner (+0.402 ns on estimated
+       parasitics at the end of the clock tree stage)
 
 Second review
 -------------
