@@ -40,7 +40,7 @@ source $::env(PROJECT_ROOT)/constraints/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Slew and load are held 10% inside the limits that sign-off applies at the slow corner (300 fF and
-# 2.51 ns on most pins), since this extraction reads about 1% below sign-off's.
+# 2.51 ns on most pins), because the nets routed again below are not extracted until the final stage.
 set_max_capacitance 0.27 [current_design]
 set_max_transition 2.25 [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -250,22 +250,15 @@ dict for {name net} $touched {
 global_route -end_incremental
 note "nets routed again: [dict size $touched]"
 
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# fill and detailed route
+source $::env(PROJECT_ROOT)/flow/antenna_rounds.tcl
 filler_placement $fillers
 global_connect
 check_placement -verbose
 set route_options [list -output_drc $reports/5_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas -ratio_margin 10
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
-    detailed_route {*}$route_options
-}
-check_antennas -report_file $reports/5_eco_antennas.txt
+antenna_rounds $reports/5_eco_drc.rpt $reports/5_eco_antennas.txt
 close $report
 
 write_db $flow_dir/5_eco.odb
