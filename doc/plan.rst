@@ -402,17 +402,19 @@ Implementation
 Synthesis is the flow's own (Yosys with ABC's area script) against the slow
 corner. Every later stage is a script in flow/ that reads the database of
 the stage before and writes its own, and ``make`` redoes a stage only when the
-content of its inputs changes.
+content of its inputs changes. Every stage runs with eight threads
+(``NUM_CORES``) on cores 7 to 14, because the placer, router and repair
+give the same result again only at the same thread count.
 
 =============  ==================================================================
 Stage          Work
 =============  ==================================================================
-floorplan      buffers from synthesis removed, scan flops swapped in, core sized,
-               macros and pins placed, power grid
+floorplan      buffers from synthesis removed, scan flops swapped in, the frozen
+               die, macros and pins placed, power grid
 place          port registers fixed at their pins, global placement, eight scan
                chains stitched by location, tie cells, repair, legalization
-cts            port buffers, both clock trees, setup and hold repair with
-               margins
+cts            port buffers, the clock tree of flow/clock_tree.tcl and the
+               ``fe_clk`` tree, setup and hold repair with margins
 grt            antenna diodes at the SRAM pins, global routing, repair with
                margins, antenna repair, fill
 route          detailed routing and up to two antenna rounds

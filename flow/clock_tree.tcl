@@ -44,10 +44,11 @@ proc is_clock_gate {inst} {
 }
 
 # One buffer drives the given loads of a net from the given point. insert_buffer appends a number to
-# the names that it is given, so the new net is found from a load.
+# the names that it is given, so the new net is found from a load. Nets and buffers take different
+# names, because a net named like another buffer stops the netlist and SPEF readers of sign-off.
 proc drive {net iterms cell x y name} {
     insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [sta_pins $iterms] \
-        -location [list $x $y] -buffer_name $name -net_name $name
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
     return [[lindex $iterms 0] getNet]
 }
 
@@ -329,7 +330,7 @@ proc pad {root_pin count location name} {
     for {set index 0} {$index < $count} {incr index} {
         set net [get_nets -of_objects $pin]
         insert_buffer -buffer_cell $::pad_cell -net [get_full_name $net] -load_pins $pin \
-            -location $location -buffer_name ${name} -net_name ${name}
+            -location $location -buffer_name $name -net_name ${name}_net
         incr ::pads
     }
 }

@@ -128,7 +128,7 @@ foreach net [$block getNets] {
         }
         set location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
         set name "[$net getName]_split$group"
-        insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name $name
+        insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
     }
     note "clock net [$net getName]: [llength $loads] loads split under $groups buffers of $cell"
 }
@@ -151,7 +151,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lassign [$inst getLocation] x y
     set name "clock_pin_buffer_$slow_pins"
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
     note [format "clock pin %s: slew %.3f ns at slow, buffered" [get_full_name $pin] $slew]
     incr slow_pins
 }

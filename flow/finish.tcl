@@ -12,6 +12,19 @@ foreach corner $::env(CORNERS) {
 read_db $flow_dir/5_eco.odb
 global_connect
 
+# names
+# A net named like an instance stops sign-off's netlist reader and is dropped by its SPEF reader.
+set block [ord::get_db_block]
+set clashes {}
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        lappend clashes [$net getName]
+    }
+}
+if {[llength $clashes]} {
+    error "[llength $clashes] nets are named like instances, for example [lrange $clashes 0 4]"
+}
+
 # final views
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $flow_dir/6_final.odb
@@ -41,7 +54,6 @@ if {[file exists $reports/5_route_drc.rpt]} {
 }
 puts $checks "router DRC markers $markers"
 puts $checks "antenna violations [check_antennas]"
-set block [ord::get_db_block]
 set counts [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
