@@ -185,8 +185,9 @@ power-sources: floorplan
 
 .PHONY: signoff
 
+# The run writes its figures into runs/signoff.csv (--record), which lands with the run's record.
 signoff: final
-	$(PIN) signoff run signoff/acq_engine.toml --out build/signoff/acq_engine; verdict=$$?; \
+	$(PIN) signoff run signoff/acq_engine.toml --record --out build/signoff/acq_engine; verdict=$$?; \
 	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0
 
