@@ -139,3 +139,79 @@ Second review
        passed is refused with ``LATE``, and the status word carries the
        current count.
      - ``+test=align``, ``+test=status``
+
+Revision B review
+-----------------
+
+The revision B section of the plan was reviewed in the same way, with only
+the requirements and the plan in hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Moving ``res_ready`` 1.2 mm costs about 0.75 ns with the derates,
+       not 0.55 ns: the far-end slew of 0.53 ns slows the hold delay cell
+       behind the pin from 0.61 to 0.83 ns, so the path starts about
+       0.15 ns short, and the ``sg13g2_buf_8`` at the pin gains only
+       0.02 ns over the port's own ``sg13g2_buf_4``.
+     - medium
+     - The estimate is taken on the planned span, and the ECO repairs
+       setup with a margin of 0.3 ns, which sizes the fan-out string. The
+       delay cell is kept while the path meets its budget, since removing
+       it gives back the hold that it was put in for.
+     - revb-1 (runs/07-revision-b-trial.rst): ``res_ready`` +0.535 ns at
+       sign-off; revb-2 (runs/09-revision-b.rst)
+   * - B2
+     - With ``res_ready`` in the middle of the east span, all 72 result
+       registers lie 1.2 mm to the north of it, and the north end of the
+       span is 83 um nearer, worth about 0.06 ns on the binding path.
+     - low
+     - ``res_valid`` and ``res_ready`` take the north end of the span, the
+       two buses follow in bit order.
+     - revb-2 (runs/09-revision-b.rst)
+   * - B3
+     - The budget text leaves out the 5% clock derates: the input budget
+       is 3.58 ns, not 3.72 ns, and an output keeps about 3.03 ns, not
+       3.2 ns.
+     - low
+     - The budgets are restated with the derates. Neither output binds.
+     - plan, Revision B
+   * - B4
+     - Hold is repaired only where it misses by 0.02 ns, which leaves
+       endpoints between -0.02 and 0 ns that fail sign-off, and setup
+       repair may size the hold delay cell down.
+     - medium
+     - Hold is repaired to the flow's hold margin (0.05 ns) at both
+       corners after the edits, and sign-off of revision B times hold on
+       the extracted result.
+     - revb-2 (runs/09-revision-b.rst)
+   * - B5
+     - Refilling the whole die would replace 120,391 fill cells, 38 times
+       the 3,143 instances that the 4% bound allows, if fill were counted.
+     - low
+     - Fill is placed only in the gaps that the edits leave, and the count
+       of added and moved cells leaves fill out, as the bound is on the
+       design's instances.
+     - revb-1 (fill 120,391 to 120,369); check-revb
+   * - B6
+     - Revision A's fast-corner hold is +0.058 ns in one place and
+       +0.047 ns in another, from the same database.
+     - low
+     - The first is sign-off's, the second the flow's own extraction,
+       whose fast corner was scaled to 0.80 of nominal by a relative
+       ``adjust_rc``. The flow's extraction now equals sign-off's.
+     - plan, Implementation
+   * - B7
+     - With the clock tree frozen, revision B inherits route-4's skew of
+       1.008 ns, over the project's bound of 0.870 ns.
+     - low
+     - Revision B starts from the run with the designed clock tree, whose
+       skew is within the bound.
+     - route-7 (runs/08-designed-clock-tree.rst), revb-2
