@@ -364,3 +364,148 @@ core with the macros), 3.52 m of wire with no overflow at global routing,
 89.0 mW on the workload and 0.16% of static IR drop. Clock insertion is 2.42
 to 3.43 ns at the slow corner, so the skew of 1.008 ns is over the project's
 own bound of a tenth of the period (runs/06-signed-off.rst).
+
+Revision B
+----------
+
+Revision B is an interface ECO on revision A's routed database
+(build/flow/6_final.odb). The result stream moves from the north edge to the
+east edge in slice 2's channel, and the command and result budgets tighten
+from 3.5 ns to 4.35 ns, half of the 8.695 ns period. The RTL, the function
+and the latency are those of revision A. The clock tree, the port registers
+and every other pin stay where they are. The ECO is the script eco/revision_b.tcl,
+and its constraints are constraints/func.sdc followed by eco/func_b.sdc, which
+sets the new maximum delays of both streams.
+
+Result pins
+~~~~~~~~~~~
+
+The east edge is taken up by the SRAMs of slices 2 and 3, flush with the core,
+except at the east end of each channel. Slice 2's channel lies between its
+coherent SRAM (y 1571.95 um and up) and its noncoherent SRAM (up to
+y 1122.30 um), and the 40 um keep-outs of their pin edges leave rows from
+1162.30 to 1531.95 um. The 66 result pins are placed on Metal3, the
+horizontal pin layer of the west edge, with the shape of the west-edge pins,
+at six Metal3 tracks (2.52 um). The span is 163.8 um, centred on the middle of
+the channel, at about 1265 to 1429 um. That leaves about 100 um to each
+keep-out, where slice 2's accumulators reach the SRAM pins on Metal2 and
+Metal3.
+
+=======================================  ====================================
+Pins, north to south                     Reason
+=======================================  ====================================
+``res_data[63]`` to ``res_data[32]``     bus in bit order
+``res_valid``, ``res_ready``             middle of the span, since
+                                         ``res_ready`` enables every result
+                                         register
+``res_data[31]`` to ``res_data[0]``      bus in bit order
+=======================================  ====================================
+
+The script finds the channel from the two SRAMs of slice 2, the pin shape from
+a west-edge pin and the tracks from the Metal3 track grid, so no coordinate is
+typed in. It ends with an error if any other pin has changed its shape.
+
+Budgets at 4.35 ns
+~~~~~~~~~~~~~~~~~~
+
+The period less the setup uncertainty leaves 8.435 ns, and an external delay
+of 4.35 ns leaves 4.085 ns inside the block, counted from the mean clock
+arrival at the registers (2.80 ns at the slow corner). An input also loses the
+scan flop's setup of 0.36 ns, so 3.72 ns remain from the pin to the register.
+An output loses the register's clock arrival above the mean (0.30 ns for the
+result registers) and its clock-to-output delay of about 0.57 ns, so about
+3.2 ns remain for the buffer and the wire.
+
+The result registers of ``result_if`` lie at x 1456 to 1627 um and y 1746 to
+1788 um. The middle of the east span is 710 to 880 um east of them and about
+420 um south, so each result net gains about 1.2 mm of route. At the slow
+corner the platform's wire values scaled by 1.11 give 2.30 ohm and 0.192 fF
+per micron, or 2.8 kohm and 230 fF for 1.2 mm, whose own delay (half of RC) is
+about 0.32 ns. The driver's share comes on top of that.
+
+==========================  =========  ============  ============  ==========
+Path, slow corner           Slack at   Slack with    Cost of the   Change in
+                            north      pins east     move          the ECO
+                            pins       (route-4
+                                       estimate)
+==========================  =========  ============  ============  ==========
+``cmd_data``, ``cmd_valid`` +2.236     +2.059        none          none
+into registers
+``cmd_ready`` out           +3.159     unchanged     none          none
+``res_ready`` into the 72   +0.603     +0.055        about 0.55    buffer at
+result registers                                                   the pin,
+                                                                   fan-out
+                                                                   sized
+``res_data``, ``res_valid`` +2.875     not binding   about 0.7     output
+out                                                                buffers
+                                                                   sized
+==========================  =========  ============  ============  ==========
+
+The slacks at the north pins were read from route-4's final database with its
+extracted parasitics and eco/func_b.sdc. The route-4 estimate is the
+project's own target report, which moved the pins over the whole channel and
+estimated the wires from placement.
+
+``res_ready`` binds. From the pin it passes a hold delay cell (0.64 ns), the
+port buffer (0.19 ns), a ``nor2b`` (0.38 ns), a string of four ``sg13g2_buf_1``
+that fan it out to the 72 result registers (1.52 ns) and a multiplexer
+(0.38 ns), 3.12 ns in all. The chip's ``sg13g2_buf_4`` cannot drive a further
+230 fF across 1.2 mm without using most of the 0.6 ns left. The ECO therefore
+puts an ``sg13g2_buf_8`` next to the pin to drive the wire, and then repairs
+setup with a margin of 0.3 ns, which sizes the fan-out string. Every other
+endpoint of revision A has at least 0.45 ns of slack, so the margin reaches
+only the port paths.
+
+Each result output is driven by an ``sg13g2_buf_1`` port buffer next to its
+register. With 250 fF on it, that buffer would be at 83% of its 0.3 pF limit
+with a slew of about 2 ns. Each of the 65 output buffers is therefore sized to
+``sg13g2_buf_4``, which keeps the slew under 1 ns and the slack at about
++2.5 ns. The command paths keep more than 2 ns of slack at 4.35 ns and are not
+changed.
+
+Moving a pin away lengthens its wire, so every port's hold slack grows. Hold is
+repaired only where it misses by 0.02 ns after the edits, which revision A's
+worst endpoint (+0.047 ns at the fast corner) does not.
+
+The repair reads revision A's extracted parasitics for every net that it does
+not change, and estimates only the moved and edited nets from placement, with
+the same corner scaling as revision A's flow.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+Revision A's final database holds 78,578 instances besides its 120,391 fill
+cells: 77,099 logic cells (2,839 ``sg13g2_buf_16`` and 3 ``sg13g2_buf_8`` of
+the clock trees and 30 clock gates among them), 1,470 antenna diodes and
+9 SRAMs. Fill is removed and placed again around the changed cells, so it is
+not counted. 4% of 78,578 is 3,143 instances.
+
+==================================  ===================  =================
+Edit                                Cells                Counted against
+                                                         4%
+==================================  ===================  =================
+buffer at the ``res_ready`` pin     1 added              yes
+output buffers to ``sg13g2_buf_4``  65 sized             where moved
+fan-out of ``res_ready``            about 10 sized or    yes
+                                    added
+hold repair                         none expected        yes
+==================================  ===================  =================
+
+A sized cell is wider and is moved by legalization to the nearest free site,
+so the ECO should add or move fewer than 100 cells, about 0.13% of the
+instances. About 150 nets are routed again: the 66 port nets and the nets of
+every added, sized or moved cell.
+
+What stays
+~~~~~~~~~~
+
+Every one of the 2,874 clock nets, the 2,872 cells that drive them and every
+register and SRAM are set dont_touch before any repair, so no clock cell is
+added, sized or moved and every register keeps its place and clock leaf.
+Around the detailed placement every unchanged cell is locked, so that only
+added and sized cells move. A net is routed again only if one of its cells was
+added, sized or moved, and a clock net never is. The pins other than the 66
+result pins keep their shapes, which the script checks before it writes the
+database. Revision B's sign-off (signoff/acq_engine_b.toml) holds the clock
+tree, logic, outline, ports, pins and pin order to revision A's database, with
+the result pins as its only exception.
