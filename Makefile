@@ -313,3 +313,4 @@ check-targets-fault:
 
 # hand-off views
 include flow/handoff.mk
+include eco/revision_b.mk
