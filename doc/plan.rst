@@ -423,23 +423,23 @@ corner the platform's wire values scaled by 1.11 give 2.30 ohm and 0.192 fF
 per micron, or 2.8 kohm and 230 fF for 1.2 mm, whose own delay (half of RC) is
 about 0.32 ns. The driver's share comes on top of that.
 
-==========================  =========  ============  ============  ==========
-Path, slow corner           Slack at   Slack with    Cost of the   Change in
-                            north      pins east     move          the ECO
-                            pins       (route-4
-                                       estimate)
-==========================  =========  ============  ============  ==========
-``cmd_data``, ``cmd_valid`` +2.236     +2.059        none          none
+============================  =========  ============  ============  ==========
+Path, slow corner             Slack at   Slack with    Cost of the   Change in
+                              north      pins east     move          the ECO
+                              pins       (route-4
+                                         estimate)
+============================  =========  ============  ============  ==========
+``cmd_data``, ``cmd_valid``   +2.236     +2.059        none          none
 into registers
-``cmd_ready`` out           +3.159     unchanged     none          none
-``res_ready`` into the 72   +0.603     +0.055        about 0.55    buffer at
-result registers                                                   the pin,
-                                                                   fan-out
-                                                                   sized
-``res_data``, ``res_valid`` +2.875     not binding   about 0.7     output
-out                                                                buffers
-                                                                   sized
-==========================  =========  ============  ============  ==========
+``cmd_ready`` out             +3.159     unchanged     none          none
+``res_ready`` into the 72     +0.603     +0.055        about 0.55    buffer at
+result registers                                                     the pin,
+                                                                     fan-out
+                                                                     sized
+``res_data``, ``res_valid``   +2.875     not binding   about 1.3     output
+out                                                                  buffers
+                                                                     sized
+============================  =========  ============  ============  ==========
 
 The slacks at the north pins were read from route-4's final database with its
 extracted parasitics and eco/func_b.sdc. The route-4 estimate is the
