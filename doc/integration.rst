@@ -80,8 +80,7 @@ not the bit index, gives each position. ``res_ready``, which enables every
 result register, lies in the middle of the result pins. The
 command, result and sample ports are registered, and their registers are
 placed next to their pins (doc/plan.rst, Floorplan). Revision B moves the
-result stream to the east edge, in slice 2's channel, and will be handed over
-with separate views.
+result stream to the east edge, in slice 2's channel (see Revision B below).
 
 Supply pins
 ~~~~~~~~~~~
@@ -204,6 +203,49 @@ clock-to-output delay and transition as tables over the load, and each pin
 its capacitance. ``scan_en`` and ``scan_mode`` have no arcs, since functional
 mode holds them at 0, and scan shift is described by its constraints alone.
 VDD and VSS appear as pins without arcs. The models carry no power data.
+
+Revision B
+----------
+
+Revision B is the block after an interface ECO on revision A's routed
+database, for a chip floorplan that takes the result stream on the east edge.
+Its function, latency, clock trees, supply pins, scan chains and every pin
+other than the result stream are those of revision A. The chip integrates
+one of the two revisions, and each has its own database, views and
+sign-off.
+
+=======================  ================================  ================================
+Item                     Revision A                        Revision B
+=======================  ================================  ================================
+routed database          build/flow/6_final.odb            build/revb/6_final.odb
+built by                 ``make final``                    ``make revb``, from revision A's
+                                                           final database
+views                    build/handoff/, ``make handoff``  build/handoff_b/, ``make
+                                                           handoff-b``
+functional constraints   constraints/func.sdc              constraints/func.sdc, then
+                                                           eco/func_b.sdc
+sign-off                 signoff/acq_engine.toml           signoff/acq_engine_b.toml
+result pins              north, east end of the centre     east, in slice 2's channel,
+                         column, Metal4                    Metal3
+command and result       3.5 ns                            4.35 ns
+budgets
+=======================  ================================  ================================
+
+The 66 result pins lie on the east edge from y 1265.04 to 1428.84 um, 2.52 um
+apart, with the shape of the west-edge pins. From north to south they are
+``res_data[63]`` to ``res_data[32]``, ``res_valid``, ``res_ready`` and
+``res_data[31]`` to ``res_data[0]``. The result registers stay at the
+north-east of the centre column, so each result net runs about 1.2 mm inside
+the block, and ``res_ready`` enters through an ``sg13g2_buf_8`` next to its
+pin. The command stream's pins do not move.
+
+In revision B the maximum input and output delays of the command and result
+streams are 4.35 ns. The other budgets, every minimum delay, the drivers and
+the loads are those of the port budget table above. The views of revision B
+have the same file names and cell name (``acq_engine``) as revision A's and
+are written by the same kind of session, with revision B's constraints for
+the functional mode. build/handoff_b/ also holds the routed database,
+acq_engine.odb.
 
 Open items
 ----------
