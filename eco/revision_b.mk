@@ -1,5 +1,4 @@
 # revision B
-# The interface ECO on revision A's final database, built into build/revb/ without rebuilding revision A.
 REVB := build/revb
 REVB_ECO_DB := $(REVB)/5_revb.odb
 REVB_FINAL := $(REVB)/6_final.odb
