@@ -98,11 +98,17 @@ do-handoff-b:
 	@test -s $(HANDOFF_B)/acq_engine.odb || { echo "FAIL  acq_engine.odb missing or empty"; exit 1; }
 	@$(call check_handoff,$(HANDOFF_B))
 
+# scan shift through revision B's netlist, into a folder of its own
+.PHONY: check-scan-b
+
+check-scan-b:
+	$(PIN) $(PYTHON_EXE) scripts/scan_shift.py --netlist $(REVB)/6_final.v --out $(OWN)/scan_b --jobs $(NUM_CORES)
+
 # sign-off of revision B and the own checks that apply to it
-# The scan and reset checks are revision A's, run on revision B's netlist and on the common RTL.
+# The reset check reads the RTL, which both revisions share.
 .PHONY: signoff-b
 
 signoff-b: revb
 	$(PIN) signoff run signoff/acq_engine_b.toml --out build/signoff/acq_engine_b; verdict=$$?; \
-	$(MAKE) --no-print-directory -k check-revb check-scan SCAN_NETLIST=$(REVB)/6_final.v check-reset-x; own=$$?; \
+	$(MAKE) --no-print-directory -k check-revb check-scan-b check-reset-x; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0

@@ -100,6 +100,17 @@ standard-cell area without macros.
      - not run
      - 1.356
      - 06-signed-off.rst
+   * - revb-1
+     - RTL 16553da, route-4, ECO 41f943f
+     - revision B ECO on route-4's final database, GDS, sign-off (FAIL on
+       record alone)
+     - +0.448 (sign-off)
+     - 0
+     - +0.058 (fast)
+     - not reported (incremental)
+     - 0
+     - 1.353
+     - 07-revision-b-trial.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
