@@ -254,6 +254,8 @@ Revision A is signed off on route-4 (README.rst, runs/). The views are
 written from that run's final database by ``make handoff``, whose check of
 the ten views passed (131 signal ports). The project's own target report still
 fails on clock skew and on one result register's distance from its pin
-(signoff/pending). Revision B has not been started, so it has no views yet.
+(signoff/pending). Revision B's views are written by ``make handoff-b`` from
+its trial on route-4 (runs/07-revision-b-trial.rst), whose check of the ten
+views passed. Its sign-off run failed only on the record of its figures.
 The SPEF files come from the flow's extraction, scaled to the sign-off
 corners, and not from the extraction that sign-off runs.
