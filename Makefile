@@ -314,3 +314,4 @@ check-targets-fault:
 
 # hand-off views
 include flow/handoff.mk
+include eco/revision_b.mk
