@@ -480,11 +480,10 @@ Metal3.
 =======================================  ====================================
 Pins, north to south                     Reason
 =======================================  ====================================
-``res_data[63]`` to ``res_data[32]``     bus in bit order
-``res_valid``, ``res_ready``             middle of the span, since
-                                         ``res_ready`` enables every result
-                                         register
-``res_data[31]`` to ``res_data[0]``      bus in bit order
+``res_ready``, ``res_valid``             north end of the span, nearest the
+                                         72 result registers that
+                                         ``res_ready`` enables
+``res_data[63]`` to ``res_data[0]``      bus in bit order
 =======================================  ====================================
 
 The script finds the channel from the two SRAMs of slice 2, the pin shape from
@@ -496,11 +495,12 @@ Budgets at 4.35 ns
 
 The period less the setup uncertainty leaves 8.435 ns, and an external delay
 of 4.35 ns leaves 4.085 ns inside the block, counted from the mean clock
-arrival at the registers (2.80 ns at the slow corner). An input also loses the
-scan flop's setup of 0.36 ns, so 3.72 ns remain from the pin to the register.
-An output loses the register's clock arrival above the mean (0.30 ns for the
-result registers) and its clock-to-output delay of about 0.57 ns, so about
-3.2 ns remain for the buffer and the wire.
+arrival at the registers (2.80 ns at the slow corner in route-4). The 5%
+derates take the capturing clock 0.14 ns early and the scan flop's setup is
+0.36 ns, so an input keeps about 3.58 ns from the pin to the register. An
+output starts at the register's clock arrival, derated late (0.455 ns above
+the mean for the result registers), and loses a clock-to-output delay of
+about 0.60 ns, so about 3.03 ns remain for the buffer and the wire.
 
 The result registers of ``result_if`` lie at x 1456 to 1627 um and y 1746 to
 1788 um. The middle of the east span is 710 to 880 um east of them and about
@@ -550,12 +550,15 @@ with a slew of about 2 ns. Each of the 65 output buffers is therefore sized to
 changed.
 
 Moving a pin away lengthens its wire, so every port's hold slack grows. Hold is
-repaired only where it misses by 0.02 ns after the edits, which revision A's
-worst endpoint (+0.047 ns at the fast corner) does not.
+repaired after the edits to the flow's hold margin of 0.05 ns at both
+corners, and setup repair can size the hold delay cell on ``res_ready``'s
+path, so its hold is read again on the extracted result.
 
 The repair reads revision A's extracted parasitics for every net that it does
 not change, and estimates only the moved and edited nets from placement, with
-the same corner scaling as revision A's flow.
+the same corner scaling as revision A's flow. The figures of this section
+were derived on route-4. Revision B is cut from route-7, the run with the
+designed clock tree (runs/09-revision-b.rst).
 
 Cells and nets
 ~~~~~~~~~~~~~~

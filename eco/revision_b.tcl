@@ -86,13 +86,10 @@ set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]] ge
 set track_step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
 set pin_pitch [expr {6 * $track_step}]
 
-# res_valid and res_ready in the middle, since res_ready enables every result register
-set result_ports {}
-for {set bit 63} {$bit >= 32} {incr bit -1} {
-    lappend result_ports "res_data\[$bit\]"
-}
-lappend result_ports res_valid res_ready
-for {set bit 31} {$bit >= 0} {incr bit -1} {
+# res_ready and res_valid at the north end, nearest the result registers, since res_ready enables all
+# 72 of them
+set result_ports [list res_ready res_valid]
+for {set bit 63} {$bit >= 0} {incr bit -1} {
     lappend result_ports "res_data\[$bit\]"
 }
 set count [llength $result_ports]
@@ -275,7 +272,7 @@ summary "after the pin buffer and output sizing"
 # setup with a margin that only the port paths fall under, then hold
 set setup_margin 0.3
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose
 summary "after repair, estimated where changed"
 
 # only new and changed cells move
