@@ -105,10 +105,10 @@ check-scan-b:
 	$(PIN) $(PYTHON_EXE) scripts/scan_shift.py --netlist $(REVB)/6_final.v --out $(OWN)/scan_b --jobs $(NUM_CORES)
 
 # sign-off of revision B and the own checks that apply to it
-# The reset check reads the RTL, which both revisions share.
+# The four-state reset check reads the RTL, which both revisions share, so it runs with revision A's.
 .PHONY: signoff-b
 
 signoff-b: revb
-	$(PIN) signoff run signoff/acq_engine_b.toml --out build/signoff/acq_engine_b; verdict=$$?; \
-	$(MAKE) --no-print-directory -k check-revb check-scan-b check-reset-x; own=$$?; \
+	$(PIN) signoff run signoff/acq_engine_b.toml --record --out build/signoff/acq_engine_b; verdict=$$?; \
+	$(MAKE) --no-print-directory -k check-revb check-scan-b; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0
