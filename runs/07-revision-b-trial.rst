@@ -128,10 +128,20 @@ wrong bit) and the four-state reset check. ``make check-revb-fault`` moved one
 clock buffer by 4.8 um in a copy, and the check failed on ``clock_tree`` with
 two nets changed.
 
+Record and second run
+---------------------
+
+The figures were then written to runs/signoff.csv by ``signoff run
+signoff/acq_engine_b.toml --only bench,size,placement,routing,power,timing,frozen,goals,record
+--record --out build/signoff/acq_engine_b_record``, whose 15 checks passed,
+with the same figures as the whole run. A second ``make signoff-b`` was
+started on the same build. When this record was written, 28 of its checks
+had passed and drc was still running, with goals and record after it, so the
+second run's verdict is not recorded here.
+
 Open
 ----
 
-The record check fails until runs/signoff.csv holds revision B's figures.
 The project's target report (``check-targets``) was not run on revision B.
 Its port register rule (150 um from the pin) cannot hold for the result
 registers, which stay on their clock leaves about 1.2 mm from the east pins,
