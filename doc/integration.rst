@@ -256,6 +256,6 @@ the ten views passed (131 signal ports). The project's own target report still
 fails on clock skew and on one result register's distance from its pin
 (signoff/pending). Revision B's views are written by ``make handoff-b`` from
 its trial on route-4 (runs/07-revision-b-trial.rst), whose check of the ten
-views passed. Its sign-off run failed only on the record of its figures.
+views passed. Its whole sign-off run on that database ended with SIGNOFF PASS.
 The SPEF files come from the flow's extraction, scaled to the sign-off
 corners, and not from the extraction that sign-off runs.

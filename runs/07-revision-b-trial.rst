@@ -135,9 +135,13 @@ The figures were then written to runs/signoff.csv by ``signoff run
 signoff/acq_engine_b.toml --only bench,size,placement,routing,power,timing,frozen,goals,record
 --record --out build/signoff/acq_engine_b_record``, whose 15 checks passed,
 with the same figures as the whole run. A second ``make signoff-b`` was
-started on the same build. When this record was written, 28 of its checks
-had passed and drc was still running, with goals and record after it, so the
-second run's verdict is not recorded here.
+started on the same build and ended, after 68 minutes, with::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS acq_engine_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Its own checks (``check-revb``, ``check-scan-b`` and ``check-reset-x``)
+passed, and ``make signoff-b`` exited with 0.
 
 Open
 ----
