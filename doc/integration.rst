@@ -258,8 +258,3 @@ written from that run's final database by ``make handoff``, whose check of
 the ten views passed (131 signal ports). The project's own target report still
 fails on clock skew and on one result register's distance from its pin
 (signoff/pending). Revision B's views are written by ``make handoff-b``.
-route-4's SPEF files were written before the flow's extraction was matched
-to sign-off's. They scale resistance and capacitance alike, with the fast
-corner at 0.80 of nominal, and read fast-corner hold 11 ps below sign-off's
-(+0.047 ns against +0.058 ns). Views from a build of the current flow carry
-the matched extraction.
