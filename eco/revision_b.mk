@@ -66,6 +66,19 @@ check-revb-fault: check-revb
 		| tee $(REVB_OWN)/fault/check.log
 	grep -q "^FAIL  clock_tree .*, [1-9][0-9]* differ" $(REVB_OWN)/fault/check.log
 
+# the project's target report on revision B: skew, SRAM lead, port registers of the pins that stay,
+# result pins on the east edge, and both streams at 4.35 ns
+.PHONY: check-targets-b check-targets-b-fault
+
+check-targets-b:
+	TARGETS_REVISION=b TARGETS_DB=$(REVB_FINAL) $(OPENROAD) scripts/report_targets.tcl
+
+check-targets-b-fault:
+	TARGETS_DB=$(REVB_FINAL) FAULT_DIR=$(REVB_OWN)/fault $(OPENROAD) tests/cases/result_pin_north.tcl
+	! TARGETS_REVISION=b TARGETS_DB=$(REVB_OWN)/fault/result_pin_north.odb $(OPENROAD) scripts/report_targets.tcl \
+		| tee $(REVB_OWN)/fault/check_targets.log
+	grep -q "^FAIL  revision_b_pins  65 of 66" $(REVB_OWN)/fault/check_targets.log
+
 # hand-off views of revision B, under the same names as revision A's in a folder of their own
 HANDOFF_B := build/handoff_b
 REVB_ABSTRACT_INPUTS = $(REVB_FINAL) eco/handoff_b.tcl
@@ -110,5 +123,5 @@ check-scan-b:
 
 signoff-b: revb
 	$(PIN) signoff run signoff/acq_engine_b.toml --record --out build/signoff/acq_engine_b; verdict=$$?; \
-	$(MAKE) --no-print-directory -k check-revb check-scan-b; own=$$?; \
+	$(MAKE) --no-print-directory -k check-revb check-scan-b check-targets-b; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0

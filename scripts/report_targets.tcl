@@ -16,6 +16,13 @@ if {[info exists ::env(TARGETS_DB)] && $::env(TARGETS_DB) ne ""} {
     }
 }
 
+# Revision B's database has its result pins on the east edge already, and its result registers stay
+# where revision A put them, on their frozen clock leaves.
+set revision [expr {[info exists ::env(TARGETS_REVISION)] ? $::env(TARGETS_REVISION) : "a"}]
+if {$revision ni {a b}} {
+    error "TARGETS_REVISION '$revision', a or b"
+}
+
 set failures 0
 proc result {ok name detail} {
     if {$ok} {
@@ -203,6 +210,11 @@ set worst_port ""
 set far {}
 set unregistered {}
 set ports [get_ports {cmd_data[*] cmd_valid cmd_ready res_data[*] res_valid res_ready smp_valid smp_i[*] smp_q[*]}]
+set kept {}
+if {$revision eq "b"} {
+    set kept [get_ports {res_data[*] res_valid res_ready}]
+    set ports [get_ports {cmd_data[*] cmd_valid cmd_ready smp_valid smp_i[*] smp_q[*]}]
+}
 foreach port $ports {
     set name [get_full_name $port]
     lassign [centre [[$block findBTerm $name] getBBox]] pin_x pin_y
@@ -234,6 +246,9 @@ result [expr {[llength $ports] > 0 && ![llength $far] && ![llength $unregistered
     [format "%d ports, worst %.1f um (%s), at most %.0f um; %d ports beyond%s%s" [llength $ports] $worst_distance \
         $worst_port $port_distance_limit [llength $far] [expr {[llength $far] ? ": [join $farthest {, }]" : ""}] \
         [expr {[llength $unregistered] ? "; no register found for [join $unregistered {, }]" : ""}]]
+if {[llength $kept]} {
+    puts "NOTE  port_registers  the [llength $kept] result ports' registers keep revision A's places and clock leaves"
+}
 
 # revision B
 # The result stream moves to the east edge, in slice 2's channel, and both streams get 4.35 ns. The
@@ -265,7 +280,7 @@ foreach pattern {res_data[*] res_valid res_ready} {
 set count [llength $result_ports]
 set die [$block getDieArea]
 set index 0
-foreach name $result_ports {
+foreach name [expr {$revision eq "a" ? $result_ports : {}}] {
     set y [expr {$channel_y0 + ($channel_y1 - $channel_y0) * ($index + 0.5) / $count}]
     set nearest [lindex $tracks 0]
     foreach track $tracks {
@@ -286,6 +301,7 @@ foreach name $result_ports {
 }
 
 # the committed constraints again, with their derates, then revision B's budget on both streams
+# The target for revision A is an estimate with the pins moved; on revision B it reads the pins in place.
 source $root/constraints/func.sdc
 estimate_parasitics -placement
 set revision_b_budget 4.35
