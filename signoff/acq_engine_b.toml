@@ -41,11 +41,11 @@ keep = ["clock_tree", "logic", "outline", "ports", "pins", "pin_order"]
 except = ["res_data*", "res_valid", "res_ready"]
 reason = "the result stream's 66 pins move from the north edge to the east edge, in slice 2's channel"
 
-# added cells and moved cells together, at most 4% of revision A's 78,578 instances
+# added cells and moved cells together, at most 4% of revision A's 78,404 instances (route-7, fill aside)
 [[goal]]
 figure = "revision_b_cells"
 value = "cells_added + cells_moved"
-max = 3143
+max = 3136
 
 # clock-domain crossings
 # In shift mode scan_mode bypasses every reset synchronizer and the tester holds both resets released,
