@@ -85,17 +85,20 @@ First review
    * - R10
      - SRAM input hold fails at the slow corner.
      - minor
-     - Hold repair at both corners with delay cells in front of the SRAM
-       inputs.
+     - The SRAMs are clocked 1.0 ns ahead of the flops (doc/plan.rst,
+       Clock tree), and hold repair covers what is left at both corners.
      - route-4 (runs/06-signed-off.rst) on sign-off's parasitics: worst
        hold at the SRAM address, data and enable pins +0.244 ns at the slow
        corner and +0.085 ns at the fast corner, with 978 delay cells
-       (``sg13g2_dlygate4sd3_1``) in front of 429 of the 1,292 inputs
+       (``sg13g2_dlygate4sd3_1``) in front of 429 of the 1,292 inputs.
+       route-7 (runs/08-designed-clock-tree.rst), with the lead: 36 delay
+       cells in front of 36 inputs
    * - R11
      - The SRAM read path has about 1.0 ns, not 1.5 ns.
      - minor
      - Every read data bit is captured by a register at the macro's pins,
-       with no gate in front.
+       with no gate in front, and the SRAMs' 1.0 ns clock lead adds as much
+       to the read margin.
      - runs/02-placed-trial.rst (placed); route-4 (runs/06-signed-off.rst)
        on sign-off's parasitics: worst read data setup from an SRAM clock
        pin +0.448 ns at the slow corner (+0.402 ns on estimated

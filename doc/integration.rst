@@ -236,8 +236,7 @@ budgets
 
 The 66 result pins lie on the east edge from y 1265.04 to 1428.84 um, 2.52 um
 apart, with the shape of the west-edge pins. From north to south they are
-``res_data[63]`` to ``res_data[32]``, ``res_valid``, ``res_ready`` and
-``res_data[31]`` to ``res_data[0]``. The result registers stay at the
+``res_ready``, ``res_valid`` and ``res_data[63]`` to ``res_data[0]``. The result registers stay at the
 north-east of the centre column, so each result net runs about 1.2 mm inside
 the block, and ``res_ready`` enters through an ``sg13g2_buf_8`` next to its
 pin. The command stream's pins do not move.
@@ -253,8 +252,11 @@ acq_engine.odb.
 Open items
 ----------
 
-Revision A is signed off on route-4 (README.rst, runs/). The views are
-written from that run's final database by ``make handoff``, whose check of
-the ten views passed (131 signal ports). The project's own target report still
-fails on clock skew and on one result register's distance from its pin
-(signoff/pending). Revision B's views are written by ``make handoff-b``.
+Revision A is signed off on route-7 and revision B on revb-2, its ECO on
+route-7's final database (README.rst, runs/). Each revision's views were
+written from its final database by ``make handoff`` and ``make handoff-b``,
+and the check of the ten views passed for both (131 signal ports). The
+clock tree of both is the designed one (doc/plan.rst, Clock tree), and
+revision B keeps revision A's, so in both the clock reaches the flops 2.71
+to 3.29 ns after the ``clk`` pin at the slow corner (1.18 to 1.48 ns at the
+fast corner), and the SRAMs about 1.0 ns earlier.
