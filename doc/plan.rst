@@ -349,14 +349,23 @@ far more than the lead there (about 0.45 ns) plus a register's hold. The
 SRAM taps are driven by ``sg13g2_buf_8`` straight from the end of their
 branch, ahead of the flops' leaf trees, and padded to the lead.
 
-=======================  =================  ===============================
-Figure                   Slow corner        Fast corner
-=======================  =================  ===============================
-trunk to a tap           8 stages, 1.5 ns   0.65 ns
-insertion at the flops   about 3.4 ns       about 1.35 ns
-skew between flops       0.6 ns at most     0.3 ns at most
-SRAM lead                1.0 ns             about 0.45 ns
-=======================  =================  ===============================
+The targets follow from the structure. Eight ``sg13g2_buf_16`` stages of
+up to 300 um take about 1.5 ns to a tap at the slow corner, the leaf trees
+below the flop taps and behind the gates 1.0 to 1.8 ns, so the flops'
+insertion is about 3.0 to 3.4 ns once balanced, and the skew is what one
+leaf tree spreads, up to about 0.6 ns for a 1,092-flop datapath tree that
+spans 1.2 mm.
+
+=======================  ===============  ===============  ===============  ===============
+Figure                   Target, slow     route-7, slow    Target, fast     route-7, fast
+=======================  ===============  ===============  ===============  ===============
+insertion at the flops   3.0 to 3.4 ns    2.71 to 3.29 ns  1.2 to 1.5 ns    1.18 to 1.48 ns
+skew between flops       0.6 ns at most   0.580 ns         0.3 ns at most   0.300 ns
+SRAM lead on the mean    1.0 ns           0.97 ns          about 0.45 ns    0.41 ns
+=======================  ===============  ===============  ===============  ===============
+
+route-7's figures are from its final database with extracted wires and no
+derates (runs/08-designed-clock-tree.rst).
 
 The project's own report holds the skew between any two flops to a tenth of
 the period (0.87 ns) at both corners, and the SRAM lead to 0.75 to 1.25 ns
@@ -443,13 +452,14 @@ The tree and global-route stages repair setup with margins of 0.1 and 0.2 ns
 and hold with 0.15 ns, since routing and extraction cost the first routed
 run 0.68 ns of setup and 0.15 ns of hold against the estimate.
 
-Measured on route-4 (flow as merged in commit d40f937), whose sign-off passed:
-setup +0.448 ns and hold +0.244 ns at the slow corner, hold +0.058 ns at the
-fast corner, 78,569 placed cells with 1.352 mm2 of cell area (64.0% of the
-core with the macros), 3.52 m of wire with no overflow at global routing,
-89.0 mW on the workload and 0.16% of static IR drop. Clock insertion is 2.42
-to 3.43 ns at the slow corner, so the skew of 1.008 ns is over the project's
-own bound of a tenth of the period (runs/06-signed-off.rst).
+Measured on route-7 (commit 07398d1), built and signed off by one ``make
+signoff`` from a clean checkout: setup +0.769 ns and hold +0.265 ns at the
+slow corner, hold +0.083 ns at the fast corner, 78,395 placed cells with
+1.283 mm2 of cell area (62.3% of the core with the macros), 3.43 m of wire
+with no overflow at global routing, 73.6 mW on the workload (20.7 mW of it
+in the clock tree) and 0.08% of static IR drop. The clock reaches the flops
+2.71 to 3.29 ns after the pin at the slow corner, a skew of 0.580 ns
+(runs/08-designed-clock-tree.rst).
 
 Revision B
 ----------

@@ -1,18 +1,18 @@
 name,figure,value
 acq_engine,bench_hypotheses,2048
-acq_engine,cell_area_um2,1.35238e+06
+acq_engine,cell_area_um2,1.28323e+06
 acq_engine,core_area_um2,4.1208e+06
 acq_engine,die_area_um2,4.21483e+06
-acq_engine,excepted_endpoints,1620
+acq_engine,excepted_endpoints,1612
 acq_engine,exceptions,20
-acq_engine,hold_slack_ns,0.05817
+acq_engine,hold_slack_ns,0.08261
 acq_engine,max_delays_ns,8
 acq_engine,period_ns,8.695
-acq_engine,power_mw,89.0278
-acq_engine,setup_slack_ns,0.448326
+acq_engine,power_mw,73.6153
+acq_engine,setup_slack_ns,0.769234
 acq_engine,synth_cells,112526
-acq_engine,timed_endpoints,38824
-acq_engine,wire_length_um,3.51924e+06
+acq_engine,timed_endpoints,38820
+acq_engine,wire_length_um,3.4348e+06
 acq_engine_b,bench_hypotheses,2048
 acq_engine_b,cell_area_um2,1.35288e+06
 acq_engine_b,core_area_um2,4.1208e+06
