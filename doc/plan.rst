@@ -82,8 +82,8 @@ Edge  Coherent path                                Noncoherent path (last block
                                                    of an interval)
 ====  ===========================================  ==============================
 E1    product registers, 2 x ``TAPS`` products
-E2    tree stage A, groups of 4 taps summed    coherent read address p
-                                                   sampled by the SRAM
+E2    tree stage A, groups of 4 taps summed;
+      coherent read address p sampled by the SRAM
 E3    tree stage B (partial sums ``PI``, ``PQ``);
       coherent read data registered
 E4    coherent sum registered                      noncoherent read address p
@@ -279,8 +279,8 @@ Pins                     Place
 ``clk``, ``rst_n``       north, centre
 command stream           north, west half of the centre column
 result stream            north, east end of the centre column, 2.4 um apart
-sample input,            west, in slice 1's channel
-``fe_clk``, ``fe_rst_n``
+sample input             west, in slice 1's channel, with ``fe_clk`` and
+                         ``fe_rst_n``
 scan ports               south, west of the code SRAM
 =======================  ====================================================
 

@@ -137,8 +137,8 @@ sequencer, ungated (286 flops)              2.967    2.987
 command decoder's weight gate 1             3.055    2.884
 command decoder's base gate (16 flops)      3.211    3.095
 SRAM clock pins (17)                        2.753    2.015
-all flops, earliest to latest               2.200    2.713
-                                            to 3.250 to 3.293
+earliest flop                               2.200    2.713
+latest flop                                 3.250    3.293
 skew at the slow corner                     1.050    0.580
 skew at the fast corner                     0.441    0.300
 ==========================================  =======  =======

@@ -103,7 +103,7 @@ standard-cell area without macros.
    * - revb-1
      - RTL 16553da, route-4, ECO 41f943f
      - revision B ECO on route-4's final database, GDS, sign-off (FAIL on
-       record alone)
+       record alone, then PASS)
      - +0.448 (sign-off)
      - 0
      - +0.058 (fast)
@@ -111,10 +111,45 @@ standard-cell area without macros.
      - 0
      - 1.353
      - 07-revision-b-trial.rst
+   * - route-6
+     - RTL 16553da, flow 9870fb6
+     - ``make signoff`` from a clean clone; sign-off (FAIL: nets named like
+       buffers, one antenna net)
+     - +0.675 (sign-off)
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 1.286
+     - 08-designed-clock-tree.rst
+   * - route-7
+     - RTL 16553da, flow 07398d1
+     - ``make signoff`` from a clean clone, sign-off (PASS)
+     - +0.769 (sign-off)
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 1.283
+     - 08-designed-clock-tree.rst
+   * - revb-2
+     - RTL 16553da, route-7, ECO c78c4dd
+     - revision B ECO on route-7's final database, GDS, sign-off
+       (PASS)
+     - +0.620 (sign-off)
+     - 0
+     - +0.083 (fast)
+     - not reported (incremental)
+     - 0
+     - 1.284
+     - 09-revision-b.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
 it, and on the routed runs as sign-off counts it (fill aside). From route-2
-on, the slow corner's wires are estimated and extracted with 11% more
-resistance and capacitance than nominal. runs/signoff.csv holds the figures
-of route-4's whole sign-off run, written by ``signoff run --record``.
+to route-5 the flow scaled wire resistance and capacitance alike by 1.11
+at the slow corner; from route-6 on it scales only the capacitance, by 1.12
+and 0.88, as sign-off does. The stages run with eight threads, except the
+revision B trial (revb-1, four threads). runs/signoff.csv holds the figures
+of route-7's and revb-2's whole sign-off runs, written by ``signoff run
+--record``.

@@ -14,17 +14,17 @@ acq_engine,synth_cells,112526
 acq_engine,timed_endpoints,38820
 acq_engine,wire_length_um,3.4348e+06
 acq_engine_b,bench_hypotheses,2048
-acq_engine_b,cell_area_um2,1.35288e+06
+acq_engine_b,cell_area_um2,1.28373e+06
 acq_engine_b,core_area_um2,4.1208e+06
 acq_engine_b,die_area_um2,4.21483e+06
-acq_engine_b,excepted_endpoints,1620
+acq_engine_b,excepted_endpoints,1612
 acq_engine_b,exceptions,20
-acq_engine_b,hold_slack_ns,0.05838
+acq_engine_b,hold_slack_ns,0.08261
 acq_engine_b,max_delays_ns,8
 acq_engine_b,period_ns,8.695
-acq_engine_b,power_mw,89.0726
-acq_engine_b,revision_b_cells,61
-acq_engine_b,setup_slack_ns,0.448326
+acq_engine_b,power_mw,73.6741
+acq_engine_b,revision_b_cells,59
+acq_engine_b,setup_slack_ns,0.620366
 acq_engine_b,synth_cells,112526
-acq_engine_b,timed_endpoints,38824
-acq_engine_b,wire_length_um,3.59448e+06
+acq_engine_b,timed_endpoints,38820
+acq_engine_b,wire_length_um,3.51054e+06
