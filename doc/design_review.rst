@@ -91,7 +91,7 @@ First review
        hold at the SRAM address, data and enable pins +0.244 ns at the slow
        corner and +0.085 ns at the fast corner, with 978 delay cells
        (``sg13g2_dlygate4sd3_1``) in front of 429 of the 1,292 inputs.
-       route-7 (runs/08-designed-clock-tree.rst), with the lead: 36 delay
+       route-7 (runs/08-designed-clock-tree.rst), with the SRAMs early: 36 delay
        cells in front of 36 inputs
    * - R11
      - The SRAM read path has about 1.0 ns, not 1.5 ns.

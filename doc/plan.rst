@@ -341,13 +341,13 @@ The SRAMs are clocked 1.0 ns ahead of the flops' mean at the slow corner.
 Their inputs need 0.85 to 1.04 ns of hold after the clock at the slow
 corner and 0.34 to 0.40 ns at the fast one, which without a lead took
 thousands of delay cells (3,582 in route-2). Their read data appear 6.45 to
-6.86 ns after the clock at the slow corner, so the lead also lengthens the
+6.86 ns after the clock at the slow corner, so the early clock also lengthens the
 read margin of about 1.1 ns by the same amount. Address, data and enables
 have over 5 ns of setup slack and lose 1.0 ns of it. Read data reach their
 registers no sooner than 2.35 ns after the SRAM clock at the fast corner,
-far more than the lead there (about 0.45 ns) plus a register's hold. The
+far more than their clock lead there (about 0.45 ns) plus a register's hold. The
 SRAM taps are driven by ``sg13g2_buf_8`` straight from the end of their
-branch, ahead of the flops' leaf trees, and padded to the lead.
+branch, ahead of the flops' leaf trees, and padded to the planned 1.0 ns.
 
 The targets follow from the structure. Eight ``sg13g2_buf_16`` stages of
 up to 300 um take about 1.5 ns to a tap at the slow corner, the leaf trees
