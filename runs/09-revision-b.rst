@@ -116,5 +116,8 @@ database, and their check passed (10 views, 131 signal ports).
 Not run
 -------
 
-``signoff run --release`` was not run on revision B, and ``make signoff``
-as one command for both revisions has not been run from a clean checkout.
+``signoff run signoff/acq_engine_b.toml --release`` on the same database
+ended with ``SIGNOFF PASS acq_engine_b: 31 passed``, and the same for
+revision A on route-7 with ``SIGNOFF PASS acq_engine: 30 passed``. ``make
+signoff`` as one command for both revisions has not been run from a clean
+checkout.
