@@ -41,11 +41,13 @@ keep = ["clock_tree", "logic", "outline", "ports", "pins", "pin_order"]
 except = ["res_data*", "res_valid", "res_ready"]
 reason = "the result stream's 66 pins move from the north edge to the east edge, in slice 2's channel"
 
-# added cells and moved cells together, at most 4% of revision A's 78,404 instances (route-7, fill aside)
+# added cells and moved cells together, in percent of revision A's placed cells (macros and fill aside),
+# at most 4%. Revision A's count is revision B's placed cells less those added plus those removed, so the
+# bound follows whichever revision A the run started from.
 [[goal]]
 figure = "revision_b_cells"
-value = "cells_added + cells_moved"
-max = 3136
+value = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 4
 
 # clock-domain crossings
 # In shift mode scan_mode bypasses every reset synchronizer and the tester holds both resets released,
