@@ -187,15 +187,13 @@ power-sources: floorplan
 
 # Revision B is built from revision A's final database, and the two are signed off side by side.
 # Each run writes its figures into runs/signoff.csv (--record), which lands with the run's record.
-# SIGNOFF_FLAGS="--release --record" applies the release bars in the same runs.
 .PHONY: signoff-a
-SIGNOFF_FLAGS ?= --record
 
 signoff: final
 	$(MAKE) --no-print-directory -j2 -k signoff-a signoff-b
 
 signoff-a: final
-	$(PIN) signoff run signoff/acq_engine.toml $(SIGNOFF_FLAGS) --out build/signoff/acq_engine; verdict=$$?; \
+	$(PIN) signoff run signoff/acq_engine.toml --record --out build/signoff/acq_engine; verdict=$$?; \
 	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0
 
