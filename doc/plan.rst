@@ -413,7 +413,10 @@ corner. Every later stage is a script in flow/ that reads the database of
 the stage before and writes its own, and ``make`` redoes a stage only when the
 content of its inputs changes. Every stage runs with eight threads
 (``NUM_CORES``) on cores 7 to 14, because the placer, router and repair
-give the same result again only at the same thread count.
+can give the same result again only at the same thread count. That is not
+enough: two clean builds in different clones (route-7, route-8) placed
+differently from the global placer's first iterations on, so each clean
+build is a revision A of its own (runs/10-clean-build.rst).
 
 =============  ==================================================================
 Stage          Work
@@ -577,7 +580,12 @@ Revision A's final database holds 78,578 instances besides its 120,391 fill
 cells: 77,099 logic cells (2,839 ``sg13g2_buf_16`` and 3 ``sg13g2_buf_8`` of
 the clock trees and 30 clock gates among them), 1,470 antenna diodes and
 9 SRAMs. Fill is removed and placed again around the changed cells, so it is
-not counted. 4% of 78,578 is 3,143 instances.
+not counted. 4% of 78,578 is 3,143 instances. Since each clean build gives
+a revision A of its own, the sign-off goal ``revision_b_cells`` in
+signoff/acq_engine_b.toml computes the share from the run's figures:
+cells added and moved, in percent of revision A's placed cells (revision
+B's placed cells less those added plus those removed), at most 4;
+scripts/check_revision_b.tcl counts against the start database itself.
 
 ==================================  ===================  =================
 Edit                                Cells                Counted against

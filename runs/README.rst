@@ -143,6 +143,28 @@ standard-cell area without macros.
      - 0
      - 1.284
      - 09-revision-b.rst
+   * - route-8
+     - RTL 16553da, flow 9f24400
+     - ``make signoff`` from a clean clone (sign-off refused its flags);
+       sign-off run again in the same clone, not finished when recorded
+     - +0.550 (flow)
+     - 0
+     - +0.107 (fast, flow)
+     - 0
+     - 0
+     - not recorded
+     - 10-clean-build.rst
+   * - revb-3
+     - RTL 16553da, route-8, ECO 9f24400
+     - revision B ECO on route-8's final database, GDS; sign-off not
+       finished when recorded
+     - +0.551 (flow)
+     - 0
+     - +0.107 (fast, flow)
+     - not reported (incremental)
+     - 0
+     - not recorded
+     - 10-clean-build.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
