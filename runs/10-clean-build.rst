@@ -103,19 +103,41 @@ would not have matched.
 Sign-off
 --------
 
-Both whole sign-off runs (``signoff run --record`` for ``acq_engine`` and
-``acq_engine_b``, side by side on cores 0 to 6) had passed every check up to
-the rule decks when this record was written (55 checks of the two runs
-together, timing, clocks, equivalence, placement, routing, power and
-mutants among them); DRC, LVS and the rest were still running, so no verdict
-is recorded here and runs/signoff.csv still holds route-7's and revb-2's
-figures.
+``make signoff CPUS=0-6 NUM_CORES=8`` ran both whole sign-offs with
+``--record`` side by side in 63 minutes (DRC 3,564 s and 3,697 s of it):
+
+    SIGNOFF PASS acq_engine_b: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS acq_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+From build/signoff/*/report.json, now in runs/signoff.csv:
+
+==========================  ===================  ===================
+Figure                      acq_engine           acq_engine_b
+                            (route-8)            (revb-3)
+==========================  ===================  ===================
+setup, func, slow           +0.550 ns            +0.551 ns
+hold, fast                  +0.107 ns            +0.107 ns
+setup, shift, slow          +2.879 ns            +2.879 ns
+clock skew                  0.506 ns             0.506 ns
+port skew                   0.103 ns             0.104 ns
+placed cells                77,756               77,758
+utilization                 62.17%               62.18%
+wire length                 3.43 m               3.50 m
+power                       73.9 mW              73.9 mW
+IR drop                     0.088% (1.06 mV)     0.088% (1.06 mV)
+revision_b_cells            (none)               0.086% (max 4)
+==========================  ===================  ===================
+
+The own checks: check-scan (eight chains, 0 wrong bits), check-reset-x (0
+unknown control outputs) and check-revb, check-scan-b and check-targets-b
+passed; check-targets on revision A failed its revision_b_result item as
+above, so ``make signoff`` exited with an error.
 
 Not run
 -------
 
 ``signoff run --release`` was not run on route-8 or revb-3, and no single
 ``make signoff`` from an empty build folder has yet run to its end at one
-commit with both sign-offs. A second clean clone at 6bc60e4 was started and
+commit with both sign-offs and every own check passing. A second clean clone at 6bc60e4 was started and
 stopped in detailed routing, since its sign-offs could not end within this
 working session.

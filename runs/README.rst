@@ -146,24 +146,23 @@ standard-cell area without macros.
    * - route-8
      - RTL 16553da, flow 9f24400
      - ``make signoff`` from a clean clone (sign-off refused its flags);
-       sign-off run again in the same clone, not finished when recorded
-     - +0.550 (flow)
+       sign-off run again in the same clone (PASS; own check-targets FAIL)
+     - +0.550 (sign-off)
      - 0
-     - +0.107 (fast, flow)
+     - +0.107 (fast)
      - 0
      - 0
-     - not recorded
+     - 1.277
      - 10-clean-build.rst
    * - revb-3
      - RTL 16553da, route-8, ECO 9f24400
-     - revision B ECO on route-8's final database, GDS; sign-off not
-       finished when recorded
-     - +0.551 (flow)
+     - revision B ECO on route-8's final database, GDS, sign-off (PASS)
+     - +0.551 (sign-off)
      - 0
-     - +0.107 (fast, flow)
+     - +0.107 (fast)
      - not reported (incremental)
      - 0
-     - not recorded
+     - 1.277
      - 10-clean-build.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
@@ -173,5 +172,5 @@ to route-5 the flow scaled wire resistance and capacitance alike by 1.11
 at the slow corner; from route-6 on it scales only the capacitance, by 1.12
 and 0.88, as sign-off does. The stages run with eight threads, except the
 revision B trial (revb-1, four threads). runs/signoff.csv holds the figures
-of route-7's and revb-2's whole sign-off runs, written by ``signoff run
+of route-8's and revb-3's whole sign-off runs, written by ``signoff run
 --record``.
