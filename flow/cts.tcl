@@ -70,6 +70,10 @@ set setup_margin 0.1
 set hold_margin 0.15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+
+# revision B's result stream, sized only
+set block [ord::get_db_block]
+source $::env(PROJECT_ROOT)/flow/revision_b_sizing.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose
