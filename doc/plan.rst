@@ -555,6 +555,26 @@ setup with a margin of 0.3 ns, which sizes the fan-out string. Every other
 endpoint of revision A has at least 0.45 ns of slack, so the margin reaches
 only the port paths.
 
+The ECO freezes the registers but not this string, so its depth is revision
+A's. In route-8 placement repair built the string behind an ``sg13g2_nor2b_1``
+from four ``sg13g2_buf_1`` (1.39 ns), and the project's estimate of revision B
+on that revision A read -0.171 ns at the slow corner (runs/10-clean-build.rst),
+while revision A's own pins left the path about 0.75 ns at 4.35 ns, so no
+repair at revision A's budget sizes it. Revision A's clock tree stage
+therefore ends with a pass for revision B (flow/revision_b_sizing.tcl): it
+moves the 66 result pins east in memory, spread over slice 2's channel as the
+target report does, times both streams at 4.35 ns on placement estimates and
+repairs setup with a margin of 0.3 ns by sizing cells only, without adding,
+removing or cloning any and without touching the hold buffers and delay
+cells that the stage's hold repair has just placed. The pins then return to
+their shapes, which the script compares with the saved ones, and the
+committed constraints are read again. Run once more on route-8's placed
+database, the tree stage with this pass took the result path from -0.311
+to +0.319 ns by sizing six cells, the ``nor2b`` and four of the string's
+buffers among them (report 4_cts_revision_b.txt), and ended with setup
++0.317 ns and hold +0.137 ns fast on placement estimates. Its margin
+matches the ECO's.
+
 Each result output is driven by an ``sg13g2_buf_1`` port buffer next to its
 register. With 250 fF on it, that buffer would be at 83% of its 0.3 pF limit
 with a slew of about 2 ns. Each of the 65 output buffers is therefore sized to

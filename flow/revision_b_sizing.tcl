@@ -6,9 +6,9 @@
 # revision A already. Revision A's own pins leave that tree about 1.6 ns of slack, so repair at
 # revision A's budget never sizes it. This pass moves the result pins east in memory, as
 # scripts/report_targets.tcl does for its revision B estimate, times both streams at 4.35 ns on
-# placement estimates, and lets the resizer size cells only: no buffer is added or removed and no
-# gate is cloned, so nothing moves. The pins then go back to their shapes, which are compared with
-# the ones saved, and the committed constraints are read again.
+# placement estimates, and lets the resizer size cells only: no buffer is added or removed, no gate
+# is cloned and no hold buffer or delay cell is touched. The pins then go back to their shapes,
+# which are compared with the ones saved, and the committed constraints are read again.
 #
 # Reads: ::block, ::reports. Writes the slacks before and after to $::reports/4_cts_revision_b.txt.
 
@@ -126,8 +126,21 @@ proc revision_b_sizing::run {} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    # The hold buffers and delay cells keep their cells, since hold repair put them where they are needed.
+    set hold_cells {}
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch] && ([string match hold* [$inst getName]] ||
+                [string match sg13g2_dlygate* [[$inst getMaster] getName]])} {
+            lappend hold_cells $inst
+            $inst setDoNotTouch 1
+        }
+    }
+    puts $out "  hold cells kept as they are: [llength $hold_cells]"
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal -verbose
+    foreach inst $hold_cells {
+        $inst setDoNotTouch 0
+    }
     puts $out "  after sizing:  [stream_slacks]"
     set sized 0
     foreach inst [$block getInsts] {
