@@ -164,6 +164,51 @@ standard-cell area without macros.
      - 0
      - 1.277
      - 10-clean-build.rst
+   * - route-9
+     - RTL 16553da, flow 94f0106
+     - ``make signoff`` from a clean clone; sign-off (PASS), own checks
+       pass
+     - +0.579 (sign-off)
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 1.286
+     - 11-release.rst
+   * - revb-4
+     - RTL 16553da, route-9, ECO 94f0106
+     - revision B ECO on route-9's final database, GDS; sign-off killed
+       for lack of memory inside ``make signoff``, then run alone by
+       ``make signoff-b`` in the same clone (PASS)
+     - +0.579 (sign-off)
+     - 0
+     - +0.091 (fast)
+     - not reported (incremental)
+     - 0
+     - 1.286
+     - 11-release.rst
+   * - route-10
+     - RTL 16553da, flow 94f0106
+     - ``make signoff`` from a clean clone; sign-off (FAIL: one load
+       301 fF), own checks pass
+     - +0.742 (sign-off)
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0
+     - 1.284
+     - 11-release.rst
+   * - revb-5
+     - RTL 16553da, route-10, ECO 94f0106
+     - revision B ECO on route-10's final database, GDS, sign-off (FAIL:
+       two loads 301 fF), own checks pass
+     - +0.664 (sign-off)
+     - 0
+     - +0.079 (fast)
+     - not reported (incremental)
+     - 0
+     - 1.284
+     - 11-release.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
@@ -172,5 +217,5 @@ to route-5 the flow scaled wire resistance and capacitance alike by 1.11
 at the slow corner; from route-6 on it scales only the capacitance, by 1.12
 and 0.88, as sign-off does. The stages run with eight threads, except the
 revision B trial (revb-1, four threads). runs/signoff.csv holds the figures
-of route-8's and revb-3's whole sign-off runs, written by ``signoff run
+of route-9's and revb-4's whole sign-off runs, written by ``signoff run
 --record``.
