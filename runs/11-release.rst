@@ -172,5 +172,8 @@ Not run
 -------
 
 ``signoff run --release`` was not run on route-10 or revb-5, since neither
-signed off. On revb-4 it was started at 20:54 UTC and had not ended when
-this record was written, so it has no result here.
+signed off. On revb-4 it was run (``--out
+build/signoff/acq_engine_b_release``, 15 minutes) and compared revb-4 with its
+record::
+
+    SIGNOFF PASS acq_engine_b: 31 passed; not applicable: rebuilt, levels, faults
