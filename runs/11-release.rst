@@ -168,8 +168,8 @@ runs/signoff.csv now holds route-9's and revb-4's figures, copied from that
 clone. route-9 and revb-4 are signed off from one clean build of 94f0106,
 but not by one ``make signoff``: revision B needed a second invocation.
 
-Not run
--------
+Release bars
+------------
 
 ``signoff run --release`` was not run on route-10 or revb-5, since neither
 signed off. On revb-4 it was run (``--out
