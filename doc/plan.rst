@@ -434,7 +434,11 @@ repair         in-flow extraction; sizing and hold repair with a full reroute,
                or the routed database kept when nothing misses
 eco            clock roots over the fan-out limit split, slow clock pins
                buffered, stronger drivers for slew and load misses, only the
-               touched nets routed again
+               touched nets routed again; then up to two load rounds
+               (flow/load_rounds.tcl): the routed design is extracted, and
+               each driver within 5% of a load or slew limit takes a stronger
+               cell, or a buffer where it is a register, before its nets are
+               routed again
 final          database, DEF, netlist, per-corner SPEF, timing by mode, GDS
 =============  ==================================================================
 
@@ -616,7 +620,16 @@ output buffers to ``sg13g2_buf_4``  65 sized             where moved
 fan-out of ``res_ready``            about 10 sized or    yes
                                     added
 hold repair                         none expected        yes
+load rounds after routing           a few added or       yes
+                                    sized
 ==================================  ===================  =================
+
+After detailed routing the ECO runs the same load rounds as revision A's
+ECO stage (flow/load_rounds.tcl): the design is extracted, and each driver
+within 5% of its load or slew limit takes a stronger cell or, where it is a
+frozen register, a ``sg13g2_buf_4`` beside it that takes over its loads. In
+revb-5 a register's output net grew from 271 to 301 fF when its load's cell
+was moved and the net routed again, one femtofarad over the limit.
 
 A sized cell is wider and is moved by legalization to the nearest free site,
 so the ECO should add or move fewer than 100 cells, about 0.13% of the

@@ -361,6 +361,12 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     detailed_route {*}$route_options
 }
 check_antennas -report_file $reports/5_revb_antennas.txt
+
+# loads and slews on the nets routed again; frozen drivers get a buffer
+source $::env(PROJECT_ROOT)/flow/antenna_rounds.tcl
+source $::env(PROJECT_ROOT)/flow/load_rounds.tcl
+load_rounds $out_dir 5_revb $reports/5_revb_drc.rpt $reports/5_revb_antennas.txt
+summary "routed, extracted"
 close $report
 
 write_db $out_dir/5_revb.odb

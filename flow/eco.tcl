@@ -160,20 +160,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # Each driver of a net over its slew or capacitance limit takes the next stronger cell of its kind.
 # repair_design is not used here. It counts antenna diodes as fan-out, and the buffers that it adds
 # are sized on the wire load model (EST-0027), since only the extracted nets carry parasitics.
-proc stronger_cell {master} {
-    if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
-        return ""
-    }
-    set best ""
-    foreach cell [get_lib_cells -quiet */${family}*] {
-        set name [get_name $cell]
-        if {[regexp "^${family}(\\d+)\$" $name -> other] && $other > $size && $name ni $::env(DONT_USE_CELLS) &&
-            ($best eq "" || $other < [lindex $best 0])} {
-            set best [list $other $name]
-        }
-    }
-    return [lindex $best 1]
-}
+source $::env(PROJECT_ROOT)/flow/load_rounds.tcl
 
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
@@ -259,6 +246,12 @@ set route_options [list -output_drc $reports/5_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 antenna_rounds $reports/5_eco_drc.rpt $reports/5_eco_antennas.txt
+
+# loads and slews on the nets routed again, against sign-off's limits, which are Liberty's
+set_max_capacitance 10 [current_design]
+set_max_transition 100 [current_design]
+load_rounds $flow_dir 5_eco $reports/5_eco_drc.rpt $reports/5_eco_antennas.txt
+summary "routed, extracted"
 close $report
 
 write_db $flow_dir/5_eco.odb
