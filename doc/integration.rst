@@ -252,11 +252,13 @@ acq_engine.odb.
 Open items
 ----------
 
-Revision A is signed off on route-7 and revision B on revb-2, its ECO on
-route-7's final database (README.rst, runs/). Each revision's views were
-written from its final database by ``make handoff`` and ``make handoff-b``,
-and the check of the ten views passed for both (131 signal ports). The
-clock tree of both is the designed one (doc/plan.rst, Clock tree), and
-revision B keeps revision A's, so in both the clock reaches the flops 2.71
-to 3.29 ns after the ``clk`` pin at the slow corner (1.18 to 1.48 ns at the
-fast corner), and the SRAMs about 1.0 ns earlier.
+Release 1.0 is revision A's route-11 and revision B's revb-6, its ECO on
+route-11's final database, both built and signed off by one ``make
+signoff`` at commit 12e8175 (README.rst, runs/12-release.rst). Each
+revision's views were written from its final database by ``make handoff``
+and ``make handoff-b``, and the check of the ten views passed for both (131
+signal ports). The clock tree of both is the designed one (doc/plan.rst,
+Clock tree), and revision B keeps revision A's, so in both the clock
+reaches the flops 2.885 to 3.413 ns after the ``clk`` pin at the slow
+corner (1.369 to 1.738 ns at the fast corner), and the SRAMs 0.93 to 0.97 ns
+earlier at the slow corner (0.42 to 0.50 ns at the fast corner).

@@ -468,6 +468,14 @@ in the clock tree) and 0.08% of static IR drop. The clock reaches the flops
 2.71 to 3.29 ns after the pin at the slow corner, a skew of 0.580 ns
 (runs/08-designed-clock-tree.rst).
 
+Release 1.0 is route-11 (commit 12e8175, runs/12-release.rst), built and
+signed off by one ``make signoff`` from a clean checkout: setup +0.579 ns
+and hold +0.316 ns at the slow corner, hold +0.091 ns at the fast corner,
+77,253 logic cells, 951 antenna diodes and 9 SRAMs, 1.286 mm2 of cell area
+(62.39% of the core with the macros), 3.42 m of wire, 74.14 mW on the
+workload and 0.10% of static IR drop. The clock reaches the flops 2.885 to
+3.413 ns after the pin at the slow corner, a skew of 0.528 ns.
+
 Revision B
 ----------
 
@@ -594,8 +602,9 @@ path, so its hold is read again on the extracted result.
 The repair reads revision A's extracted parasitics for every net that it does
 not change, and estimates only the moved and edited nets from placement, with
 the same corner scaling as revision A's flow. The figures of this section
-were derived on route-4. Revision B is cut from route-7, the run with the
-designed clock tree (runs/09-revision-b.rst).
+were derived on route-4. Revision B was first cut from route-7, the run
+with the designed clock tree (runs/09-revision-b.rst); release 1.0's
+revision B, revb-6, is cut from route-11 (runs/12-release.rst).
 
 Cells and nets
 ~~~~~~~~~~~~~~

@@ -209,6 +209,28 @@ standard-cell area without macros.
      - 0
      - 1.284
      - 11-release.rst
+   * - route-11
+     - RTL 16553da, flow 12e8175
+     - ``make signoff`` from a clean clone, alone on the machine; sign-off
+       (PASS, release bars PASS), own checks pass
+     - +0.579 (sign-off)
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 1.286
+     - 12-release.rst
+   * - revb-6
+     - RTL 16553da, route-11, ECO 12e8175
+     - revision B ECO on route-11's final database, GDS, sign-off (PASS,
+       release bars PASS), own checks pass, in the same ``make signoff``
+     - +0.579 (sign-off)
+     - 0
+     - +0.091 (fast)
+     - not reported (incremental)
+     - 0
+     - 1.286
+     - 12-release.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
@@ -217,5 +239,5 @@ to route-5 the flow scaled wire resistance and capacitance alike by 1.11
 at the slow corner; from route-6 on it scales only the capacitance, by 1.12
 and 0.88, as sign-off does. The stages run with eight threads, except the
 revision B trial (revb-1, four threads). runs/signoff.csv holds the figures
-of route-9's and revb-4's whole sign-off runs, written by ``signoff run
+of route-11's and revb-6's whole sign-off runs, written by ``signoff run
 --record``.
