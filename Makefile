@@ -36,6 +36,9 @@ FLOORPLAN := $(FLOW)/2_floorplan.odb
 PLACED := $(FLOW)/3_place.odb
 
 SRAM_VIEWS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/l*/RM_IHPSG13_*P_512x32_c2_bm_bist*)
+# Yosys names each cell's source as a path from the ORFS folder, where it runs, to the checkout. The
+# netlist keeps the path from the checkout only, so that it is the same in every folder.
+SOURCE_PREFIX = $(shell $(PYTHON_EXE) -c 'import os, sys; print(os.path.relpath(sys.argv[1], sys.argv[2]))' $(CURDIR) $(FLOW_HOME))
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk $(SRAM_VIEWS)
 FLOORPLAN_INPUTS = $(NETLIST).hash flow/config.mk flow/floorplan.tcl constraints/func.sdc
 PLACE_INPUTS = $(FLOORPLAN).hash flow/config.mk flow/place.tcl flow/layout_image.py constraints/func.sdc
@@ -43,7 +46,7 @@ PLACE_INPUTS = $(FLOORPLAN).hash flow/config.mk flow/place.tcl flow/layout_image
 .PHONY: synth floorplan place do-synth do-floorplan do-place
 
 synth:
-	@if $(call current,$(NETLIST),$(SYNTH_INPUTS),TAPS=$(TAPS)); then echo "synth: up to date"; \
+	@if $(call current,$(NETLIST),$(SYNTH_INPUTS),TAPS=$(TAPS) src=checkout); then echo "synth: up to date"; \
 	else $(MAKE) --no-print-directory do-synth; fi
 
 do-synth:
@@ -51,9 +54,10 @@ do-synth:
 	mkdir -p $(FLOW)/logs $(FLOW)/reports
 	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/reports
 	$(ORFS) synth
-	cp $(ORFS_RESULTS)/1_2_yosys.v $(NETLIST)
+	sed -e 's#"$(SOURCE_PREFIX)/#"#g' -e 's#|$(SOURCE_PREFIX)/#|#g' $(ORFS_RESULTS)/1_2_yosys.v > $(NETLIST)
+	! grep -n -m3 -F -e '$(SOURCE_PREFIX)/' -e '$(CURDIR)' $(NETLIST)
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/acq_engine/base/synth_stat.txt $(FLOW)/reports/synth_stat.txt
-	$(call stamp,$(NETLIST),$(SYNTH_INPUTS),TAPS=$(TAPS))
+	$(call stamp,$(NETLIST),$(SYNTH_INPUTS),TAPS=$(TAPS) src=checkout)
 
 floorplan: synth
 	@if $(call current,$(FLOORPLAN),$(FLOORPLAN_INPUTS)); then echo "floorplan: up to date"; \

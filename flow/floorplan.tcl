@@ -187,11 +187,13 @@ set die_y1 [expr {$core_y1 + $margin_y}]
 set slice1_channel_y0 [expr {$core_y0 + $ram_height + $halo}]
 set slice1_channel_y1 [expr {$core_y0 + $ram_height + $channel - $halo}]
 
+# Ports go by name. The handles that get_ports returns read as their objects' addresses, and sorting
+# those put the bus bits in an order that changed with the memory layout of the run.
 proc ports {patterns} {
     set names {}
     foreach pattern $patterns {
-        foreach port [lsort -dictionary [get_ports $pattern]] {
-            lappend names [get_full_name $port]
+        foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+            lappend names $name
         }
     }
     return $names

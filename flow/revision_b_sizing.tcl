@@ -74,8 +74,8 @@ proc revision_b_sizing::run {} {
 
     set result_ports {}
     foreach pattern {res_data[*] res_valid res_ready} {
-        foreach port [lsort -dictionary [get_ports $pattern]] {
-            lappend result_ports [get_full_name $port]
+        foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+            lappend result_ports $name
         }
     }
     if {[llength $result_ports] != 66} {

@@ -273,8 +273,8 @@ set channel_y1 [expr {max([$slice2(coh) yMin], [$slice2(nc) yMin]) - round($halo
 set tracks [[$block findTrackGrid $layer] getGridY]
 set result_ports {}
 foreach pattern {res_data[*] res_valid res_ready} {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-        lappend result_ports [get_full_name $port]
+    foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+        lappend result_ports $name
     }
 }
 set count [llength $result_ports]
