@@ -99,7 +99,7 @@ GDS := $(FLOW)/6_final.gds
 CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl flow/revision_b_sizing.tcl flow/clock_tree.tcl flow/rc.tcl constraints/func.sdc
 GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl flow/rc.tcl constraints/func.sdc
 ROUTE_INPUTS = $(GLOBAL_ROUTED).hash flow/route.tcl flow/antenna_rounds.tcl flow/rc.tcl
-REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl flow/antenna_rounds.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
+REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl flow/antenna_rounds.tcl flow/load_rounds.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
 ECO_INPUTS = $(REPAIRED).hash flow/eco.tcl flow/antenna_rounds.tcl flow/load_rounds.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
 FINAL_INPUTS = $(ECO_DB).hash flow/finish.tcl flow/timing.tcl flow/rc.tcl flow/extract.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc
 
@@ -180,6 +180,22 @@ do-final:
 	$(PIN) $(PYTHON_EXE) flow/layout_image.py $(FLOW)/6_final.def $(FLOW)/reports/6_final.png $(LEFS)
 	$(call stamp,$(GDS),$(FINAL_INPUTS))
 
+# the repair stage's path for a routed design that misses, on a copy of the routed database with a
+# setup miss planted
+REPAIR_CASE := $(FLOW)/repair_case
+
+.PHONY: check-repair-case
+
+check-repair-case: route
+	rm -rf $(REPAIR_CASE)
+	mkdir -p $(REPAIR_CASE)/reports
+	CASE_DIR=$(REPAIR_CASE) $(OPENROAD) tests/cases/repair_miss.tcl 2>&1 | tee $(REPAIR_CASE)/planted.log
+	$(PIN) env PROJECT_ROOT=$(CURDIR) FLOW_DIR=$(REPAIR_CASE) FLOW_SETTINGS=$(SETTINGS) NUM_CORES=$(NUM_CORES) \
+		openroad -threads $(NUM_CORES) -no_init -exit flow/repair.tcl 2>&1 | tee $(REPAIR_CASE)/repair.log
+	$(PYTHON_EXE) scripts/check_repair_case.py $(REPAIR_CASE)/reports/5_repair_summary.txt $(HOLD_MARGIN)
+
+HOLD_MARGIN = $(shell sed -n 's/^set env(HOLD_SLACK_MARGIN) {\(.*\)}/\1/p' $(SETTINGS))
+
 # The IR-drop check's feed points follow the floorplan's TopMetal1 straps.
 .PHONY: power-sources
 power-sources: floorplan
@@ -191,13 +207,16 @@ power-sources: floorplan
 
 # Revision B is built from revision A's final database, and the two are signed off side by side.
 # Each run writes its figures into runs/signoff.csv (--record), which lands with the run's record.
+# The file is rewritten whole by each run, so the two runs take a lock in turn and never overlap.
+RECORD_LOCK := build/signoff/record.lock
+RECORD = mkdir -p $(dir $(RECORD_LOCK)) && $(PIN) flock $(RECORD_LOCK) signoff run
 .PHONY: signoff-a
 
 signoff: final
 	$(MAKE) --no-print-directory -j2 -k signoff-a signoff-b
 
 signoff-a: final
-	$(PIN) signoff run signoff/acq_engine.toml --record --out build/signoff/acq_engine; verdict=$$?; \
+	$(RECORD) signoff/acq_engine.toml --record --out build/signoff/acq_engine; verdict=$$?; \
 	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0
 

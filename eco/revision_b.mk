@@ -122,6 +122,6 @@ check-scan-b:
 .PHONY: signoff-b
 
 signoff-b: revb
-	$(PIN) signoff run signoff/acq_engine_b.toml --record --out build/signoff/acq_engine_b; verdict=$$?; \
+	$(RECORD) signoff/acq_engine_b.toml --record --out build/signoff/acq_engine_b; verdict=$$?; \
 	$(MAKE) --no-print-directory -k check-revb check-scan-b check-targets-b; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0

@@ -46,12 +46,14 @@ extract_corners $flow_dir/parasitics/6_final
 
 # routed checks
 set checks [open $reports/6_final_checks.txt w]
-set markers 0
-if {[file exists $reports/5_route_drc.rpt]} {
-    set drc [open $reports/5_route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-    close $drc
+# The markers are those of the ECO stage's last detailed route, which every design goes through.
+set drc_report $reports/5_eco_drc.rpt
+if {![file readable $drc_report]} {
+    error "$drc_report is missing"
 }
+set drc [open $drc_report]
+set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+close $drc
 puts $checks "router DRC markers $markers"
 puts $checks "antenna violations [check_antennas]"
 set counts [dict create]

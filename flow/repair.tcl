@@ -11,11 +11,12 @@ foreach corner $::env(CORNERS) {
 }
 read_db $flow_dir/5_route.odb
 source $::env(PROJECT_ROOT)/flow/rc.tcl
-source $::env(PROJECT_ROOT)/flow/extract.tcl
-extract_corners $flow_dir/parasitics/5_route
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $flow_dir/parasitics/5_route/$corner.spef
-}
+
+# Extraction runs in a session of its own, as in the ECO stage. In this one it turns the router's
+# patches into non-orthogonal wires, which the detailed router cannot take up again.
+source $::env(PROJECT_ROOT)/flow/antenna_rounds.tcl
+source $::env(PROJECT_ROOT)/flow/load_rounds.tcl
+extract_routed $flow_dir/5_route.odb $flow_dir/parasitics/5_route
 
 set ::scan_controls_free 1
 set ::clock_tree_built 1
@@ -41,8 +42,7 @@ set summary $reports/5_repair_summary.txt
 file delete $summary
 timing_summary $summary "routed, extracted"
 
-# With nothing to repair, the routed database goes on as it is, since routing it again only risks it.
-# The file is copied, because extraction has dropped the router's patches from this session's copy.
+# With nothing to repair, the routed database goes on as it is.
 set worst_setup [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack_scene [sta::find_scene $corner] max}]]
 set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack_scene [sta::find_scene $corner] min}]]
 if {$worst_setup >= 0.0 && $worst_hold >= $::env(HOLD_SLACK_MARGIN) * 1e-9} {
@@ -53,6 +53,11 @@ if {$worst_setup >= 0.0 && $worst_hold >= $::env(HOLD_SLACK_MARGIN) * 1e-9} {
     exit
 }
 
+# cells as they stand, to find what the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 remove_fillers
 
 # Only hold buffers and resized cells go in here. Buffers that split a long net were sized on the wire
@@ -61,27 +66,72 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
+
+# New and resized cells take free sites, and every other cell keeps its place and its wires.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 check_placement -verbose
 
-# An incremental detailed route stopped on pins without access points (DRT-1231) next to the new
-# cells. Every signal net loses its wires and is routed again along its guides.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+# only the nets of new, resized or moved cells are routed again
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set clock_nets 0
+set signal_nets [llength [lsearch -all -not [lmap net [$block getNets] {$net isSpecial}] 1]]
+dict for {name net} $touched {
+    if {[$net getSigType] eq "CLOCK"} {
+        incr clock_nets
+    }
+    if {[set wire [$net getWire]] ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
 global_route -end_incremental
+set out [open $summary a]
+puts $out "cells added or changed: $changed, nets routed again: [dict size $touched] of $signal_nets ($clock_nets clock nets)"
+close $out
 
-# antennas, fill and detailed route
-source $::env(PROJECT_ROOT)/flow/antenna_rounds.tcl
-repair_antennas -ratio_margin 10
+# fill, detailed route and antennas
 filler_placement $fillers
 global_connect
 check_placement -verbose
-set route_options [list -output_drc $reports/5_repair_drc.rpt -verbose 1]
-detailed_route {*}$route_options
-
+detailed_route -output_drc $reports/5_repair_drc.rpt -verbose 1
 antenna_rounds $reports/5_repair_drc.rpt $reports/5_repair_antennas.txt
 
 write_db $flow_dir/5_repair.odb
+extract_routed $flow_dir/5_repair.odb $flow_dir/parasitics/5_repair
+timing_summary $summary "repaired, extracted"
+
+set markers 0
+if {[file exists $reports/5_repair_drc.rpt]} {
+    set drc [open $reports/5_repair_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+}
+set out [open $summary a]
+puts $out "router DRC markers $markers"
+puts $out "antenna violations [check_antennas]"
+close $out
