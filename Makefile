@@ -194,6 +194,14 @@ check-repair-case: route
 		openroad -threads $(NUM_CORES) -no_init -exit flow/repair.tcl 2>&1 | tee $(REPAIR_CASE)/repair.log
 	$(PYTHON_EXE) scripts/check_repair_case.py $(REPAIR_CASE)/reports/5_repair_summary.txt $(HOLD_MARGIN)
 
+# The summary of a repair that left a setup miss must fail the check.
+.PHONY: check-repair-case-fault
+
+check-repair-case-fault:
+	mkdir -p $(FLOW)
+	! $(PYTHON_EXE) scripts/check_repair_case.py tests/cases/repair_summary_missed.txt 0.05 | tee $(FLOW)/repair_case_fault.log
+	grep -q "^FAIL  setup_after  setup wns -0.020 ns" $(FLOW)/repair_case_fault.log
+
 HOLD_MARGIN = $(shell sed -n 's/^set env(HOLD_SLACK_MARGIN) {\(.*\)}/\1/p' $(SETTINGS))
 
 # The IR-drop check's feed points follow the floorplan's TopMetal1 straps.
@@ -251,7 +259,7 @@ check-placed-fault: place
 # The function checks run on cores 0 to 6 beside the flow, which keeps cores 7 to 14.
 CI := build/ci
 CI_CPUS ?= 0-6
-CI_CHECKS := function floorplan floorplan-fault placed placed-fault early
+CI_CHECKS := function floorplan floorplan-fault placed placed-fault repair-case-fault early
 
 .PHONY: ci ci-function ci-flow
 
@@ -281,6 +289,8 @@ ci-flow:
 	tail -n 3 $(CI)/placed.log
 	$(MAKE) --no-print-directory check-placed-fault > $(CI)/placed-fault.log 2>&1 && touch $(CI)/placed-fault.pass; \
 	tail -n 3 $(CI)/placed-fault.log
+	$(MAKE) --no-print-directory check-repair-case-fault > $(CI)/repair-case-fault.log 2>&1 && touch $(CI)/repair-case-fault.pass; \
+	tail -n 2 $(CI)/repair-case-fault.log
 	taskset -c $(CPUS) signoff run signoff/acq_engine.toml --early $(PLACED) > $(CI)/early.log 2>&1 && touch $(CI)/early.pass; \
 	tail -n 8 $(CI)/early.log
 
@@ -344,3 +354,4 @@ check-targets-fault:
 # hand-off views
 include flow/handoff.mk
 include eco/revision_b.mk
+include flow/repeat.mk

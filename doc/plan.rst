@@ -412,11 +412,9 @@ Synthesis is the flow's own (Yosys with ABC's area script) against the slow
 corner. Every later stage is a script in flow/ that reads the database of
 the stage before and writes its own, and ``make`` redoes a stage only when the
 content of its inputs changes. Every stage runs with eight threads
-(``NUM_CORES``) on cores 7 to 14, because the placer, router and repair
-can give the same result again only at the same thread count. That is not
-enough: two clean builds in different clones (route-7, route-8) placed
-differently from the global placer's first iterations on, so each clean
-build is a revision A of its own (runs/10-clean-build.rst).
+(``NUM_CORES``), because the placer, router and repair give the same result
+again only at the same thread count. With that, a build depends only on the
+committed files and the installed tools (see Repeatable builds below).
 
 =============  ==================================================================
 Stage          Work
@@ -430,8 +428,8 @@ cts            port buffers, the clock tree of flow/clock_tree.tcl and the
 grt            antenna diodes at the SRAM pins, global routing, repair with
                margins, antenna repair, fill
 route          detailed routing and up to two antenna rounds
-repair         in-flow extraction; sizing and hold repair with a full reroute,
-               or the routed database kept when nothing misses
+repair         extraction; sizing and hold repair, with only the touched nets
+               routed again, or the routed database kept when nothing misses
 eco            clock roots over the fan-out limit split, slow clock pins
                buffered, stronger drivers for slew and load misses, only the
                touched nets routed again; then up to two load rounds
@@ -475,6 +473,77 @@ and hold +0.316 ns at the slow corner, hold +0.091 ns at the fast corner,
 (62.39% of the core with the macros), 3.42 m of wire, 74.14 mW on the
 workload and 0.10% of static IR drop. The clock reaches the flops 2.885 to
 3.413 ns after the pin at the slow corner, a skew of 0.528 ns.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The repair stage extracts the routed design in a session of its own, as the
+ECO stage does, and reads the SPEF back. Extraction inside the session that
+edits the design turns the router's patches into non-orthogonal wires, which
+the detailed router cannot take up again (DRT-1010). When a corner misses setup
+or the fast corner's hold slack is under the 0.05 ns margin, the stage sizes
+cells and adds hold buffers, and only these cells move. Every other cell is
+locked during legalization, so it keeps its place and its wires. The nets of
+the new, resized or moved cells lose their wires and are routed again by an
+incremental global route and a detailed route, and the result is extracted
+once more for the stage's summary (reports/5_repair_summary.txt).
+
+The stage's first form routed every signal net again. It extracted in the
+same session and let legalization move any cell, so a cell could leave the
+wires that reached its pins, and an incremental detailed route stopped on
+pins without access points (DRT-1231) beside the new cells. Routing all
+76,000 nets again answered that stop but made every repair a full route, and
+in a clean build of 7781dff it ended in a crash of the global router
+(GRT-0183, heap underflow) while ``repair_antennas`` rerouted the new global
+routes. Both causes are now gone at their source. ``make check-repair-case``
+takes this path on purpose. It weakens the cells of the five worst setup
+paths of the routed database to the smallest cell of their kind, routes
+their nets again, runs the repair stage on that copy, and passes only when
+the planted miss was seen, the repair met setup and hold at both corners,
+at most 5% of the signal nets were routed again, and no router marker or
+antenna violation is left (scripts/check_repair_case.py).
+
+Repeatable builds
+~~~~~~~~~~~~~~~~~
+
+Two clean builds of one commit used to differ. route-9 and route-10 (commit
+94f0106, eight threads, cores 7 to 14 and 0 to 6) placed the bits of the
+command, result, sample and scan buses in different orders along their edges
+(3_place.def, PINS), and the global placer's residuals differed from its
+first iteration. The floorplan script sorted the pins of each bus with
+``lsort -dictionary`` on the handles that ``get_ports`` returns, which read
+as the ports' addresses (``_e024d856c4550000_p_Port``), so the order followed
+the memory layout of the run. The pins are now sorted by name, and bus bits
+are placed in bit order. The revision B sizing and the target report took the
+result pins in the same way and are changed alike. The synthesized netlist
+also held the path from the ORFS folder to the checkout in each cell's source
+attribute, and now holds the path within the checkout only. Synthesis fails
+if the checkout's path is left in the netlist.
+
+After these changes, two clones in different folders, one on cores 7 to 14
+and one on cores 0 to 6, both with eight threads, wrote byte-identical
+databases through the clock tree and global routing (commit cd3a0d9). The
+placer's, tree builder's and global router's results did not change with the
+number of cores in the affinity mask, so no thread pool setting beyond
+``-threads`` is pinned.
+
+Repeated builds are compared by content. ``make manifest`` writes
+flow/manifest.sha256 from a finished build, noting the commit
+(``RELEASE_COMMIT``) and thread count that the build was made with. ``make
+check-repeat`` compares a build with it result by result and names the first
+stage that differs. Each stage database is digested as the DEF that OpenROAD
+writes from it, so that a difference can be read with diff in the DEFs left
+in build/repeat. The globally routed database also gives its route guides,
+since its DEF carries no wires. Both netlists are digested as written. Each
+SPEF is digested without its ``*DATE`` line. Each GDS is digested with the
+time stamps of its BGNLIB and BGNSTR records set to zero, because these hold
+only the time of the write. Nothing else is left out. Two DEFs and two sets
+of guides written from one database were identical, as were two extractions
+of one routed database apart from the date. A second stream of the final DEF
+differed from the first only in those time stamps. ``make
+check-repeat-fault`` repeats the comparison on a copy of the build whose
+clock tree database has one cell moved by one site, and passes only when
+exactly that stage fails.
 
 Revision B
 ----------
