@@ -99,8 +99,8 @@ GDS := $(FLOW)/6_final.gds
 CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl flow/revision_b_sizing.tcl flow/clock_tree.tcl flow/rc.tcl constraints/func.sdc
 GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl flow/rc.tcl constraints/func.sdc
 ROUTE_INPUTS = $(GLOBAL_ROUTED).hash flow/route.tcl flow/antenna_rounds.tcl flow/rc.tcl
-REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl flow/antenna_rounds.tcl flow/load_rounds.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
-ECO_INPUTS = $(REPAIRED).hash flow/eco.tcl flow/antenna_rounds.tcl flow/load_rounds.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
+REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl flow/antenna_rounds.tcl flow/load_rounds.tcl flow/rewired.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
+ECO_INPUTS = $(REPAIRED).hash flow/eco.tcl flow/antenna_rounds.tcl flow/load_rounds.tcl flow/rewired.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
 FINAL_INPUTS = $(ECO_DB).hash flow/finish.tcl flow/timing.tcl flow/rc.tcl flow/extract.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc
 
 .PHONY: cts grt route repair eco final do-cts do-grt do-route do-repair do-eco do-final

@@ -35,6 +35,8 @@ foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 }
+source $::env(PROJECT_ROOT)/flow/rewired.tcl
+set connections [pin_nets]
 proc pin_shapes {bterm} {
     set shapes {}
     foreach bpin [$bterm getBPins] {
@@ -333,7 +335,12 @@ set instances [dict size $before]
 note [format "cells: %d added, %d sized, %d moved, %d removed of revision A's %d (%.2f%% added or moved)" \
     $added $sized $moved $removed $instances [expr {100.0 * ($added + $moved) / $instances}]]
 
-# Every net on a new, sized or moved cell, and on a moved pin, loses its wires and is routed again.
+# Every net on a new, sized or moved cell, on a cell connected otherwise, and on a moved pin, loses its
+# wires and is routed again.
+set rewired [rewired_nets $connections]
+dict for {name net} $rewired {
+    dict set touched $name $net
+}
 dict for {name net} $touched {
     if {[$net getSigType] eq "CLOCK"} {
         error "clock net $name would be routed again"
@@ -343,7 +350,7 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-note "nets routed again: [dict size $touched]"
+note "nets routed again: [dict size $touched], [dict size $rewired] of them with pins connected otherwise"
 
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fillers

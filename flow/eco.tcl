@@ -72,6 +72,8 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+source $::env(PROJECT_ROOT)/flow/rewired.tcl
+set connections [pin_nets]
 remove_fillers
 global_route -start_incremental
 
@@ -229,13 +231,17 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set rewired [rewired_nets $connections]
+dict for {name net} $rewired {
+    dict set touched $name $net
+}
 dict for {name net} $touched {
     if {[set wire [$net getWire]] ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
 global_route -end_incremental
-note "nets routed again: [dict size $touched]"
+note "nets routed again: [dict size $touched], [dict size $rewired] of them with pins connected otherwise"
 
 # fill and detailed route
 source $::env(PROJECT_ROOT)/flow/antenna_rounds.tcl

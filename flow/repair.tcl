@@ -16,6 +16,7 @@ source $::env(PROJECT_ROOT)/flow/rc.tcl
 # patches into non-orthogonal wires, which the detailed router cannot take up again.
 source $::env(PROJECT_ROOT)/flow/antenna_rounds.tcl
 source $::env(PROJECT_ROOT)/flow/load_rounds.tcl
+source $::env(PROJECT_ROOT)/flow/rewired.tcl
 extract_routed $flow_dir/5_route.odb $flow_dir/parasitics/5_route
 
 set ::scan_controls_free 1
@@ -58,6 +59,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set connections [pin_nets]
 remove_fillers
 
 # Only hold buffers and resized cells go in here. Buffers that split a long net were sized on the wire
@@ -99,6 +101,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set rewired [rewired_nets $connections]
+dict for {name net} $rewired {
+    dict set touched $name $net
+}
 set clock_nets 0
 set signal_nets [llength [lsearch -all -not [lmap net [$block getNets] {$net isSpecial}] 1]]
 dict for {name net} $touched {
@@ -111,7 +117,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 set out [open $summary a]
-puts $out "cells added or changed: $changed, nets routed again: [dict size $touched] of $signal_nets ($clock_nets clock nets)"
+puts $out "cells added or changed: $changed, nets routed again: [dict size $touched] of $signal_nets ($clock_nets clock nets, [dict size $rewired] with pins connected otherwise)"
 close $out
 
 # fill, detailed route and antennas

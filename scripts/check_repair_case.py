@@ -50,7 +50,7 @@ def main():
     result(worst_hold >= 0.0, "hold_after", f"hold wns {worst_hold:.3f} ns after the repair (margin asked {hold_margin:.3f} ns)")
 
     # a repair of a few cells routes a few nets again, not the whole design
-    changed = re.search(r"^cells added or changed: (\d+), nets routed again: (\d+) of (\d+) \((\d+) clock nets\)$", text, re.M)
+    changed = re.search(r"^cells added or changed: (\d+), nets routed again: (\d+) of (\d+) \((\d+) clock nets, (\d+) with pins connected otherwise\)$", text, re.M)
     if changed:
         nets, total = int(changed.group(2)), int(changed.group(3))
         result(0 < nets <= total / 20, "incremental_route", f"{nets} of {total} signal nets routed again, at most 5%")
