@@ -486,7 +486,11 @@ cells and adds hold buffers, and only these cells move. Every other cell is
 locked during legalization, so it keeps its place and its wires. The nets of
 the new, resized or moved cells lose their wires and are routed again by an
 incremental global route and a detailed route, and the result is extracted
-once more for the stage's summary (reports/5_repair_summary.txt).
+once more for the stage's summary (reports/5_repair_summary.txt). So do the
+nets of any pin that the repair connected otherwise, since the resizer swaps
+the inputs of commutative gates and may remove a buffer while the cell keeps
+its master and place (flow/rewired.tcl). The ECO stage and revision B's ECO
+use the same search.
 
 The stage's first form routed every signal net again. It extracted in the
 same session and let legalization move any cell, so a cell could leave the
