@@ -259,7 +259,7 @@ check-placed-fault: place
 # The function checks run on cores 0 to 6 beside the flow, which keeps cores 7 to 14.
 CI := build/ci
 CI_CPUS ?= 0-6
-CI_CHECKS := function floorplan floorplan-fault placed placed-fault repair-case-fault early
+CI_CHECKS := function floorplan floorplan-fault placed placed-fault repair-case-fault mutant-proofs mutant-proofs-fault early
 
 .PHONY: ci ci-function ci-flow
 
@@ -291,6 +291,10 @@ ci-flow:
 	tail -n 3 $(CI)/placed-fault.log
 	$(MAKE) --no-print-directory check-repair-case-fault > $(CI)/repair-case-fault.log 2>&1 && touch $(CI)/repair-case-fault.pass; \
 	tail -n 2 $(CI)/repair-case-fault.log
+	$(MAKE) --no-print-directory prove-mutants FORMAL=$(CI)/formal FORMAL_CPUS=$(CPUS) > $(CI)/mutant-proofs.log 2>&1 \
+		&& touch $(CI)/mutant-proofs.pass; tail -n 2 $(CI)/mutant-proofs.log
+	$(MAKE) --no-print-directory prove-mutants-fault FORMAL=$(CI)/formal FORMAL_CPUS=$(CPUS) > $(CI)/mutant-proofs-fault.log 2>&1 \
+		&& touch $(CI)/mutant-proofs-fault.pass; tail -n 2 $(CI)/mutant-proofs-fault.log
 	taskset -c $(CPUS) signoff run signoff/acq_engine.toml --early $(PLACED) > $(CI)/early.log 2>&1 && touch $(CI)/early.pass; \
 	tail -n 8 $(CI)/early.log
 
@@ -355,3 +359,4 @@ check-targets-fault:
 include flow/handoff.mk
 include eco/revision_b.mk
 include flow/repeat.mk
+include formal/formal.mk

@@ -63,7 +63,8 @@
       "+test=arith",
       "+test=align",
       "+test=peaks",
-      "+test=status"
+      "+test=status",
+      "+test=restart"
     ]
   },
   "spec": "doc/interface.rst",

@@ -131,6 +131,11 @@ status        framing errors, unnamed header      ``FRAMING``, next word a heade
               backpressure, polled dwell, dump    word third behind two buffered peaks,
               and abort, late START, a sample     ``LATE``, ``OVERRUN`` with the dwell
               burst at full ``fe_clk`` rate       completed, clear bit, ``N``
+restart       200 ns core reset in the            peaks of the dwell, no flag, idle, ``N``  Resets, R1
+              evaluation of a block, then a
+              one-block dwell of the defaults
+              at one sample per ``fe_clk``
+              cycle, then at the nominal rate
 ============  ==================================  ========================================  ==================
 
 Readings and limits
@@ -156,29 +161,116 @@ it. The flag event in the cycle of a clear is not aimed at.
 Mutant survivors
 ----------------
 
-``signoff run --only mutants`` passes (29 of 30 over all modules and 17 of 20
-in control logic in the run of commit 16553da). Four mutants survive. No
-legal input sequence was found that shows them at the ports, and none has
-been proved equivalent, so they stay listed here:
+Four mutants of ``signoff run --only mutants`` survived the runs of commit
+16553da. One of them is now caught by a testbench run, two are proved to
+change nothing at the ports, and one is still a survivor.
 
-===============================================  ==================================
-Mutant                                           Why no run catches it
-===============================================  ==================================
-``sync_2ff`` first stage of a FIFO pointer       ``clk`` runs during the 200 ns
-synchronizer never reset                         minimum reset and the write pointer
-                                                 is already 0, so the first stage is
-                                                 flushed to 0 before the release
-``valid1`` stuck at 1 in the coherent read       adds coherent reads whose data no
-enable of a slice                                later stage uses
-``!cancel`` stuck at 1 in the second-peak        updates the second peak after an
-search                                           abort, whose peaks are never sent;
-                                                 the next search starts afresh
-``u_seq.eval`` never reset                       the next-state logic clears it in
-                                                 the first cycle of the reset, before
-                                                 any write that it starts could
-                                                 reach a memory that a later dwell
-                                                 reads without first writing
-===============================================  ==================================
+=================================================  ==================================
+Mutant                                             Outcome
+=================================================  ==================================
+``u_seq.eval`` never reset                         caught by the ``restart`` run
+``sync_2ff`` first stage of the FIFO write         proved equivalent by the
+pointer synchronizer of bit 1 never reset          ``fifo_sync`` proof (about 30 s)
+``valid1`` stuck at 1 in the coherent read enable  proved equivalent by the
+of slice 3                                         ``coherent_read`` proof (about 50 s)
+``!cancel`` stuck at 1 in ``candidate_valid`` of   survivor, proof undecided
+slice 2's peak tracker
+=================================================  ==================================
+
+Each mutant is written as a patch of rtl/ in tests/cases/mutants/
+(``eval_without_reset``, ``fifo_sync_stage1_without_reset``,
+``coherent_read_without_valid1`` and ``second_peak_cancel_ignored``).
+
+Restart run
+~~~~~~~~~~~
+
+A core reset leaves the mutant's ``eval`` at the value it had, so a reset in
+the evaluation of a block lets the sequencer evaluate up to 512 more phases
+after the release. The ``restart`` run resets the core for 200 ns while a
+block of the ``short`` case is evaluated, with the input paused. It then
+loads the ``defaults`` case, a dwell of one block, starts it four samples
+ahead and presents one sample in every ``fe_clk`` cycle. The block is then
+complete before the mutant's stale evaluation ends, and all eight peaks must
+match the model. The same dwell at the nominal rate
+follows. With the sign-off configuration, ``--only
+design,bench,coverage,mutants`` passes all twelve runs (3.1 s of simulation
+in all, 0.03 s for ``restart``) and reports the mutant as caught by
+``test=restart``. The patched sources fail this run on every peak word.
+
+Proofs
+~~~~~~
+
+A proof builds a miter of one part of the design, read from rtl/ and from a
+copy with the mutant's patch applied (Yosys with ``read_slang``), and proves
+it with ABC's property directed reachability through SymbiYosys. A cover
+task shows that the assumptions still let the traffic through. Both designs
+start from one state with every register at zero, as in the mutation check
+itself, and resets may come at any step after it. A ``fifo_sync`` proof from
+any start state was still undecided after three minutes, so neither proof
+covers the state at power-up before the first reset. Every input of the part is free unless an assumption is listed.
+Equal outputs of the part give equal inputs to the rest of the design, so
+the ports cannot differ.
+
+=================  ======================================  ======================================  ==================================
+Proof              Part                                    Compared                                Assumptions
+=================  ======================================  ======================================  ==================================
+``fifo_sync``      sample input registers, reset           ``sample_incoming`` and ``fifo_data``   ``clk`` rises at least twice
+                   synchronizers and ``sample_fifo`` of    at every step of both clocks            between two rises of ``fe_clk``
+                   ``acq_engine``, cut at the read side                                            (seven at 8.695 and 61.09 ns);
+                                                                                                   ``scan_mode`` and ``scan_en``
+                                                                                                   low; resets of any length
+``coherent_read``  one ``acq_slice``, with the partial     slice outputs in every cycle; each      ``scan_en`` low
+                   sums as inputs and the SRAMs            SRAM's write enable, and its address
+                   replaced as below                       and data when it writes; the read
+                                                           addresses when both designs read
+=================  ======================================  ======================================  ==================================
+
+In ``fifo_sync`` both clocks and the asynchronous resets are modelled at
+their edges (``multiclock on``). The core reset synchronizer holds the read
+side in reset for two ``clk`` edges after ``rst_n`` rises, while the write
+side needs at least four ``fe_clk`` edges before bit 1 of its pointer can
+change, so the mutant's first stage takes 0 before the release. No minimum
+reset length is needed. Without the clock assumption the proof ends in a
+counterexample.
+
+In ``coherent_read`` the SRAM models keep no data. A read registers a word
+that is an input shared by both designs. This is sound because the memories
+of both designs hold the same words while their writes agree, which the
+proof asserts, and a read that only one design makes gets any word. The
+mutant's extra reads change only the coherent SRAM's output register, and a
+coherent sum is written only three cycles after a read with ``valid1`` high.
+
+=========================  =========================================================
+Target                     Work
+=========================  =========================================================
+``prove-mutants``          both proofs, one ``PASS``, ``CEX`` or ``FAIL`` line each
+                           with its time; exits non-zero on a counterexample, an
+                           error or a time-out (``PROOF_TIMEOUT``, 1,200 s)
+``prove-mutants-fault``    the ``fifo_sync`` proof on bit 2 of the next read pointer
+                           inverted (fifo_read_pointer_bit2_inverted.patch, caught by
+                           ``reset_core``); passes only on a counterexample
+``prove-mutants-open``     the second peak proof that is still undecided
+=========================  =========================================================
+
+The targets are in formal/formal.mk and write to ``FORMAL`` (build/formal),
+pinned to the cores in ``FORMAL_CPUS`` (0 to 6).
+
+Second peak after an abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant takes a candidate in the cycle after an abort that cuts the
+second peak search. It can change the second peak and ``search_done`` of
+the slice, but the sequencer reads neither before the next search starts,
+which clears both and replaces the second peak with the first candidate more
+than 3 phases from the first peak. No proof of this was completed. A miter of
+the sequencer and the tracker was undecided after 25 minutes of PDR and 25
+minutes of ABC's ``dprove``. The model of ``prove-mutants-open`` has one
+sequencer watching both trackers, under the conditions that the command
+decoder and the slice put on them: START and DUMP only while idle, a tracker
+update only six cycles after an evaluation, and the dwell settings changed
+only while idle. It was undecided after 45 minutes of PDR. Bounded checks
+cannot reach the mutant, because its effect needs a full search of 512
+phases after an evaluation. It stays listed.
 
 Own checks
 ----------

@@ -1438,6 +1438,44 @@ module acq_engine_tb;
     expect_quiet(100, "status end");
   endtask
 
+  // a dwell at the full sample rate straight after a core reset that cut an evaluation
+  task automatic test_restart();
+    logic [31:0] start;
+    logic [31:0] count;
+    logic [4:0] flags;
+    logic [2:0] state;
+    power_on();
+    use_case("short");
+    configure();
+    resume_samples();
+    resync(count);
+
+    note("core reset in the evaluation of a block, with the input paused");
+    start_dwell(12, start);
+    wait_count(start + case_taps);
+    cycles(case_taps + 200);
+    samples_on = 1'b0;
+    pulse_resets(1'b1, 1'b0, RESET_MIN, "core reset in an evaluation");
+
+    note("one-block dwell of the reset values, one sample in every fe_clk cycle");
+    use_case("defaults");
+    configure();
+    sample_period = 1;
+    start_dwell(4, start);
+    resume_samples();
+    expect_peaks(start, "one-block dwell at the full sample rate after a core reset");
+    pause_samples();
+    sample_period = 4;
+    read_status(1'b0, flags, state, count);
+    check(flags == 5'd0 && state == IDLE && count == next_count,
+          $sformatf("restart: status flags %b state %0d N %0d, expected none, idle, N %0d", flags, state, count, next_count));
+
+    note("the same dwell at the nominal rate");
+    resume_samples();
+    run_dwell(12, "one-block dwell at the nominal rate", start);
+    expect_quiet(100, "restart end");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
@@ -1453,6 +1491,7 @@ module acq_engine_tb;
       "align": test_align();
       "peaks": test_peaks();
       "status": test_status();
+      "restart": test_restart();
       default: abandon($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d checks, %0d words received, %0d samples counted", test_name, checks, words_received, next_count);
