@@ -74,8 +74,10 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 # revision B's result stream, sized only
 set block [ord::get_db_block]
 source $::env(PROJECT_ROOT)/flow/revision_b_sizing.tcl
+# Cells are not mirrored here. The global route stage's legalization puts every cell back in its row's
+# orientation, and optimize_mirroring broke ties by the memory layout of the run, which the checkout's
+# path changes.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # reports
