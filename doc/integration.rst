@@ -252,13 +252,17 @@ acq_engine.odb.
 Open items
 ----------
 
-Release 1.0 is revision A's route-11 and revision B's revb-6, its ECO on
-route-11's final database, both built and signed off by one ``make
-signoff`` at commit 12e8175 (README.rst, runs/12-release.rst). Each
+Release 1.0.1 is revision A's route-12 and revision B's revb-7, its ECO on
+route-12's final database, both built and signed off by one ``make
+signoff`` at commit 5969abe (README.rst, runs/13-release.rst). Each
 revision's views were written from its final database by ``make handoff``
 and ``make handoff-b``, and the check of the ten views passed for both (131
 signal ports). The clock tree of both is the designed one (doc/plan.rst,
 Clock tree), and revision B keeps revision A's, so in both the clock
-reaches the flops 2.885 to 3.413 ns after the ``clk`` pin at the slow
-corner (1.369 to 1.738 ns at the fast corner), and the SRAMs 0.93 to 0.97 ns
-earlier at the slow corner (0.42 to 0.50 ns at the fast corner).
+reaches the flops 2.904 to 3.421 ns after the ``clk`` pin at the slow
+corner (1.346 to 1.706 ns at the fast corner), and the SRAMs 0.86 to 0.96 ns
+earlier at the slow corner (0.43 to 0.45 ns at the fast corner). The pins
+of the command, result, sample and scan buses lie in bit order within their
+spans from this release on. In release 1.0 their order within each span
+followed the run that placed them, so an integration that took release 1.0's
+LEF must take the new pin places.

@@ -466,13 +466,16 @@ in the clock tree) and 0.08% of static IR drop. The clock reaches the flops
 2.71 to 3.29 ns after the pin at the slow corner, a skew of 0.580 ns
 (runs/08-designed-clock-tree.rst).
 
-Release 1.0 is route-11 (commit 12e8175, runs/12-release.rst), built and
-signed off by one ``make signoff`` from a clean checkout: setup +0.579 ns
-and hold +0.316 ns at the slow corner, hold +0.091 ns at the fast corner,
-77,253 logic cells, 951 antenna diodes and 9 SRAMs, 1.286 mm2 of cell area
-(62.39% of the core with the macros), 3.42 m of wire, 74.14 mW on the
-workload and 0.10% of static IR drop. The clock reaches the flops 2.885 to
-3.413 ns after the pin at the slow corner, a skew of 0.528 ns.
+Release 1.0.1 is route-12 (commit 5969abe, runs/13-release.rst), built and
+signed off by one ``make signoff`` from a clean checkout: setup +0.591 ns
+and hold +0.301 ns at the slow corner, hold +0.093 ns at the fast corner,
+77,275 logic cells, 1,017 antenna diodes and 9 SRAMs, 1.287 mm2 of cell area
+(62.40% of the core with the macros), 3.45 m of wire, 74.14 mW on the
+workload and 0.09% of static IR drop. The clock reaches the flops 2.904 to
+3.421 ns after the pin at the slow corner, a skew of 0.517 ns. Clean builds
+of the flow as it stands (route-14 and route-15, commit 09a1b45) give the
+same results from the global route stage on. Release 1.0 was route-11
+(commit 12e8175, runs/12-release.rst).
 
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
@@ -530,6 +533,18 @@ databases through the clock tree and global routing (commit cd3a0d9). The
 placer's, tree builder's and global router's results did not change with the
 number of cores in the affinity mask, so no thread pool setting beyond
 ``-threads`` is pinned.
+
+One cause lay inside the tools. Clean builds of 5969abe in /work/rel6 and
+/work/otherfolder gave the same digests for every stage result except the
+clock tree database, where ``optimize_mirroring`` had flipped two cells the
+other way (DPL-0022, HPWL after 3,017,260.9 and 3,017,268.7 um). Its ties
+follow the memory layout of the run, which changes with the length of the
+checkout's path. A rerun of the stage in each folder repeated that folder's
+result, and clones in /work/main and /work/rpt-b (10 and 11 characters, like
+/work/rel6) matched /work/rel6. The mirroring reached nothing downstream,
+because the global route stage's legalization puts every cell back in its
+row's orientation (33,873 mirrored cells in 4_cts.def, none in 5_grt.def), so
+the clock tree stage no longer mirrors cells.
 
 Repeated builds are compared by content. ``make manifest`` writes
 flow/manifest.sha256 from a finished build, noting the commit
@@ -676,8 +691,8 @@ The repair reads revision A's extracted parasitics for every net that it does
 not change, and estimates only the moved and edited nets from placement, with
 the same corner scaling as revision A's flow. The figures of this section
 were derived on route-4. Revision B was first cut from route-7, the run
-with the designed clock tree (runs/09-revision-b.rst); release 1.0's
-revision B, revb-6, is cut from route-11 (runs/12-release.rst).
+with the designed clock tree (runs/09-revision-b.rst); release 1.0.1's
+revision B, revb-7, is cut from route-12 (runs/13-release.rst).
 
 Cells and nets
 ~~~~~~~~~~~~~~

@@ -231,6 +231,61 @@ standard-cell area without macros.
      - 0
      - 1.286
      - 12-release.rst
+   * - route-12
+     - RTL 16553da, flow 5969abe
+     - ``make signoff`` from a clean clone; sign-off (PASS, release bars
+       PASS), own checks pass; planted repair case passes
+     - +0.591 (sign-off)
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 1.287
+     - 13-release.rst
+   * - revb-7
+     - RTL 16553da, route-12, ECO 5969abe
+     - revision B ECO on route-12's final database, GDS, sign-off (PASS,
+       release bars PASS), own checks pass, in the same ``make signoff``
+     - +0.591 (sign-off)
+     - 0
+     - +0.093 (fast)
+     - not reported (incremental)
+     - 0
+     - 1.287
+     - 13-release.rst
+   * - route-13, revb-8
+     - RTL 16553da, flow 5969abe
+     - clean build in another folder on cores 0 to 6, GDS of both; every
+       stage result equal to route-12's but the clock tree database
+     - +0.591 (flow)
+     - 0
+     - +0.093 (fast, flow)
+     - 0
+     - 0 (router)
+     - as route-12
+     - 13-release.rst
+   * - route-14, revb-9
+     - RTL 16553da, flow 09a1b45
+     - clean build on cores 0 to 6, GDS of both; source of
+       flow/manifest.sha256; equal to route-12 from the global route on
+     - +0.591 (flow)
+     - 0
+     - +0.093 (fast, flow)
+     - 0
+     - 0 (router)
+     - as route-12
+     - 13-release.rst
+   * - route-15, revb-10
+     - RTL 16553da, flow 09a1b45
+     - clean build in a third folder on cores 7 to 14, GDS of both;
+       ``make check-repeat`` against route-14's manifest
+     - +0.591 (flow)
+     - 0
+     - +0.093 (fast, flow)
+     - 0
+     - 0 (router)
+     - as route-12
+     - 13-release.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
@@ -239,5 +294,5 @@ to route-5 the flow scaled wire resistance and capacitance alike by 1.11
 at the slow corner; from route-6 on it scales only the capacitance, by 1.12
 and 0.88, as sign-off does. The stages run with eight threads, except the
 revision B trial (revb-1, four threads). runs/signoff.csv holds the figures
-of route-11's and revb-6's whole sign-off runs, written by ``signoff run
+of route-12's and revb-7's whole sign-off runs, written by ``signoff run
 --record``.
