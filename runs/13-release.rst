@@ -168,3 +168,64 @@ connected otherwise) had repaired a planted miss of -2.734 ns on route-11's
 routed database with 3 nets routed again. The resizer swapped the pins of
 one gate there, which the touched-net search of that version did not see,
 and which flow/rewired.tcl now finds.
+
+Repeated builds
+---------------
+
+``make check-repeat`` compares a build with flow/manifest.sha256, which
+``make manifest`` wrote from route-14. Each run was compared at the end of
+its revision B stage::
+
+    route-12  (5969abe, /work/rel6)               repeat: 19 passed, 1 failed, first difference: acq_engine 4_cts def
+    route-13  (5969abe, /work/otherfolder)        repeat: 19 passed, 1 failed, first difference: acq_engine 4_cts def
+    route-14  (09a1b45, /work/otherfolder)        repeat: 20 passed, 0 failed
+    route-15  (09a1b45, /work/third-clean-build)  repeat: 20 passed, 0 failed
+
+route-12 and route-13 are clean builds of one commit in folders whose paths
+have 10 and 17 characters. Their clock tree databases differed in two
+mirrored cells and each differs from the manifest, which has no mirrored
+cell; their netlists, every other stage database, both SPEFs and both GDS
+files equal the manifest's. Reruns of the clock tree stage in each of the
+two folders repeated that folder's database, and clones in /work/main and
+/work/rpt-b had matched /work/rel6, so the difference followed the length
+of the path. 09a1b45 removes the mirroring, and route-14 and route-15 then
+wrote byte-identical clock tree databases in folders of 17 and 23
+characters.
+
+``make check-repeat-fault`` on route-12's build, with the manifest of
+5969abe, moved ``_099971_`` by one site in a linked copy of the clock tree
+database and failed that line only (``repeat: 19 passed, 1 failed``), as it
+must. The comparison takes about 7 seconds with six jobs.
+
+Before the clean builds, two clones at cd3a0d9 in /work/main (cores 7 to
+14) and /work/rpt-b (cores 0 to 6) ran to global routing and wrote
+byte-identical databases at every stage, which showed that the pin order
+and the netlist's paths had been the only differences up to there.
+
+route-14 took 95 minutes and route-15 111 minutes to revision B's GDS.
+
+Release bars on route-14
+------------------------
+
+The restart run joined the bench after route-12's sign-off (commit
+26c5b12), so route-12's bench, coverage, mutants and gatesim checks ran
+eleven runs. ``signoff run --release`` on both levels of route-14, in its
+clone fast-forwarded to aea7151 (no stage input changed, so no stage was
+redone), with the twelve runs and against route-12's record::
+
+    SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS acq_engine_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Its bench check passed 16 of 16 items, gatesim 24 of 24, mutants 29 of 30
+over all modules and 18 of 20 in control logic, and the record check 16 of
+16, with setup +0.591 ns and hold +0.093 ns as in route-12. ``make ci`` in a
+fresh clone of aea7151 with an empty HOME passed 9 of 9 checks in 795
+seconds.
+
+Not run
+-------
+
+No whole ``make signoff`` ran on the flow without mirroring (09a1b45).
+route-14's sign-off is the release bars above, from a clone whose build was
+made by ``make final`` and ``make revb``. The own checks were not run on
+route-13 to route-15, whose final results equal route-12's by digest.

@@ -267,7 +267,8 @@ standard-cell area without macros.
    * - route-14, revb-9
      - RTL 16553da, flow 09a1b45
      - clean build on cores 0 to 6, GDS of both; source of
-       flow/manifest.sha256; equal to route-12 from the global route on
+       flow/manifest.sha256; equal to route-12 from the global route on;
+       release bars PASS on both levels
      - +0.591 (flow)
      - 0
      - +0.093 (fast, flow)
@@ -278,7 +279,7 @@ standard-cell area without macros.
    * - route-15, revb-10
      - RTL 16553da, flow 09a1b45
      - clean build in a third folder on cores 7 to 14, GDS of both;
-       ``make check-repeat`` against route-14's manifest
+       ``make check-repeat`` against route-14's manifest, 20 of 20
      - +0.591 (flow)
      - 0
      - +0.093 (fast, flow)
