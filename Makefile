@@ -223,7 +223,7 @@ RECORD = mkdir -p $(dir $(RECORD_LOCK)) && $(PIN) flock $(RECORD_LOCK) signoff r
 signoff: final
 	$(MAKE) --no-print-directory -j2 -k signoff-a signoff-b
 
-signoff-a: final
+signoff-a: final handoff
 	$(RECORD) signoff/acq_engine.toml --record --out build/signoff/acq_engine; verdict=$$?; \
 	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0

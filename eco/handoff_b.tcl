@@ -2,6 +2,7 @@ source $::env(FLOW_SETTINGS)
 set revision_b $::env(REVB_DIR)
 set handoff $::env(HANDOFF_DIR)
 set view $::env(VIEW)
+source $::env(PROJECT_ROOT)/flow/view_note.tcl
 
 # abstract
 # Every layer that the block uses, TopMetal1 included, is blocked over its whole area. The chip
@@ -9,6 +10,7 @@ set view $::env(VIEW)
 if {$view eq "abstract"} {
     read_db $revision_b/6_final.odb
     write_abstract_lef -bloat_occupied_layers $handoff/acq_engine.lef
+    note_view $handoff/acq_engine.lef handoff-b
     exit
 }
 
@@ -39,6 +41,7 @@ if {$view in $::env(CORNERS)} {
         source $::env(PROJECT_ROOT)/$sdc
     }
     write_timing_model -library_name acq_engine_$view -cell_name acq_engine $handoff/acq_engine_$view.lib
+    note_view $handoff/acq_engine_$view.lib handoff-b
     exit
 }
 
@@ -47,3 +50,4 @@ foreach sdc $::env(MODE_SDC) {
     source $::env(PROJECT_ROOT)/$sdc
 }
 write_sdc -no_timestamp $handoff/acq_engine_$view.sdc
+note_view $handoff/acq_engine_$view.sdc handoff-b

@@ -81,11 +81,11 @@ check-targets-b-fault:
 
 # hand-off views of revision B, under the same names as revision A's in a folder of their own
 HANDOFF_B := build/handoff_b
-REVB_ABSTRACT_INPUTS = $(REVB_FINAL) eco/handoff_b.tcl
+REVB_ABSTRACT_INPUTS = $(REVB_FINAL) eco/handoff_b.tcl flow/view_note.tcl
 REVB_MODEL_INPUTS = $(REVB_FINAL) $(REVB_PARASITICS)/$(1).spef $(REVB_FUNC_SDC) $(SDC_HELPERS) $(SETTINGS) \
-	$(call corner_libs,$(2)) eco/handoff_b.tcl
+	$(call corner_libs,$(2)) eco/handoff_b.tcl flow/view_note.tcl
 REVB_MODE_INPUTS = $(REVB_FINAL) $(REVB_PARASITICS)/slow.spef $(REVB_PARASITICS)/fast.spef $(1) $(SDC_HELPERS) \
-	$(SETTINGS) $(call corner_libs,SLOW) $(call corner_libs,FAST) eco/handoff_b.tcl
+	$(SETTINGS) $(call corner_libs,SLOW) $(call corner_libs,FAST) eco/handoff_b.tcl flow/view_note.tcl
 copy_view_b = $(call refresh,$(HANDOFF_B)/$(1),$(2),cp $(2) $(HANDOFF_B)/$(1))
 handoff_b_session = VIEW=$(1) MODE_SDC="$(2)" HANDOFF_DIR=$(HANDOFF_B) $(REVB_ENV) $(OPENROAD) eco/handoff_b.tcl \
 	2>&1 | tee $(HANDOFF_B)/logs/$(1).log
@@ -121,7 +121,7 @@ check-scan-b:
 # The four-state reset check reads the RTL, which both revisions share, so it runs with revision A's.
 .PHONY: signoff-b
 
-signoff-b: revb
+signoff-b: revb handoff-b
 	$(RECORD) signoff/acq_engine_b.toml --record --out build/signoff/acq_engine_b; verdict=$$?; \
 	$(MAKE) --no-print-directory -k check-revb check-scan-b check-targets-b; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0

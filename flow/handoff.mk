@@ -7,13 +7,13 @@ HANDOFF_VIEWS := acq_engine.gds acq_engine.v acq_engine.def acq_engine.lef acq_e
 # inputs of the views that a session writes
 SDC_HELPERS := /opt/signoff/sdc.tcl
 corner_libs = $(shell sed -n 's/^set env($(1)_LIB_FILES) {\(.*\)}/\1/p' $(SETTINGS))
-ABSTRACT_INPUTS = $(FINAL) flow/handoff.tcl
+ABSTRACT_INPUTS = $(FINAL) flow/handoff.tcl flow/view_note.tcl
 SLOW_MODEL_INPUTS = $(FINAL) $(FINAL_PARASITICS)/slow.spef constraints/func.sdc $(SDC_HELPERS) \
-	$(SETTINGS) $(call corner_libs,SLOW) flow/handoff.tcl
+	$(SETTINGS) $(call corner_libs,SLOW) flow/handoff.tcl flow/view_note.tcl
 FAST_MODEL_INPUTS = $(FINAL) $(FINAL_PARASITICS)/fast.spef constraints/func.sdc $(SDC_HELPERS) \
-	$(SETTINGS) $(call corner_libs,FAST) flow/handoff.tcl
+	$(SETTINGS) $(call corner_libs,FAST) flow/handoff.tcl flow/view_note.tcl
 MODE_INPUTS = $(FINAL) $(FINAL_PARASITICS)/slow.spef $(FINAL_PARASITICS)/fast.spef constraints/$(1).sdc \
-	$(SDC_HELPERS) $(SETTINGS) $(call corner_libs,SLOW) $(call corner_libs,FAST) flow/handoff.tcl
+	$(SDC_HELPERS) $(SETTINGS) $(call corner_libs,SLOW) $(call corner_libs,FAST) flow/handoff.tcl flow/view_note.tcl
 
 # $(call refresh,VIEW,INPUTS,COMMAND) runs the command unless the view's inputs are unchanged
 refresh = if $(call current,$(1),$(2)); then echo "handoff: $(notdir $(1)) up to date"; \

@@ -2,6 +2,7 @@ source $::env(FLOW_SETTINGS)
 set flow_dir $::env(FLOW_DIR)
 set handoff $::env(HANDOFF_DIR)
 set view $::env(VIEW)
+source $::env(PROJECT_ROOT)/flow/view_note.tcl
 
 # abstract
 # Every layer that the block uses, TopMetal1 included, is blocked over its whole area. The chip
@@ -9,6 +10,7 @@ set view $::env(VIEW)
 if {$view eq "abstract"} {
     read_db $flow_dir/6_final.odb
     write_abstract_lef -bloat_occupied_layers $handoff/acq_engine.lef
+    note_view $handoff/acq_engine.lef handoff
     exit
 }
 
@@ -37,9 +39,11 @@ if {$view in $::env(CORNERS)} {
     proc set_driving_cell {args} {}
     source $::env(PROJECT_ROOT)/constraints/func.sdc
     write_timing_model -library_name acq_engine_$view -cell_name acq_engine $handoff/acq_engine_$view.lib
+    note_view $handoff/acq_engine_$view.lib handoff
     exit
 }
 
 # constraints of one mode, resolved so that they read without the signoff helpers
 source $::env(PROJECT_ROOT)/constraints/$view.sdc
 write_sdc -no_timestamp $handoff/acq_engine_$view.sdc
+note_view $handoff/acq_engine_$view.sdc handoff

@@ -67,3 +67,24 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched into eight chains after global placement"
+
+# hand-off views that the chip integrates, committed as the build writes them
+[[rebuilt]]
+committed = "handoff/revision_a/acq_engine.lef"
+built = "build/handoff/acq_engine.lef"
+
+[[rebuilt]]
+committed = "handoff/revision_a/acq_engine_slow.lib"
+built = "build/handoff/acq_engine_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/revision_a/acq_engine_fast.lib"
+built = "build/handoff/acq_engine_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/revision_a/acq_engine_func.sdc"
+built = "build/handoff/acq_engine_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/revision_a/acq_engine_shift.sdc"
+built = "build/handoff/acq_engine_shift.sdc"
