@@ -96,8 +96,9 @@ REPAIRED := $(FLOW)/5_repair.odb
 ECO_DB := $(FLOW)/5_eco.odb
 FINAL := $(FLOW)/6_final.odb
 GDS := $(FLOW)/6_final.gds
-CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl flow/revision_b_sizing.tcl flow/clock_tree.tcl flow/rc.tcl constraints/func.sdc
-GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl flow/rc.tcl constraints/func.sdc
+CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl flow/revision_b_sizing.tcl flow/clock_tree.tcl flow/scan_order.tcl \
+	flow/hold_margins.tcl flow/rc.tcl constraints/func.sdc
+GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl flow/hold_margins.tcl flow/rc.tcl constraints/func.sdc
 ROUTE_INPUTS = $(GLOBAL_ROUTED).hash flow/route.tcl flow/antenna_rounds.tcl flow/rc.tcl
 REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl flow/antenna_rounds.tcl flow/load_rounds.tcl flow/rewired.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
 ECO_INPUTS = $(REPAIRED).hash flow/eco.tcl flow/antenna_rounds.tcl flow/load_rounds.tcl flow/rewired.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
@@ -259,7 +260,8 @@ check-placed-fault: place
 # The function checks run on cores 0 to 6 beside the flow, which keeps cores 7 to 14.
 CI := build/ci
 CI_CPUS ?= 0-6
-CI_CHECKS := function floorplan floorplan-fault placed placed-fault repair-case-fault mutant-proofs mutant-proofs-fault early
+CI_CHECKS := function floorplan floorplan-fault placed placed-fault repair-case-fault views-fault mutant-proofs \
+	mutant-proofs-fault early
 
 .PHONY: ci ci-function ci-flow
 
@@ -291,6 +293,8 @@ ci-flow:
 	tail -n 3 $(CI)/placed-fault.log
 	$(MAKE) --no-print-directory check-repair-case-fault > $(CI)/repair-case-fault.log 2>&1 && touch $(CI)/repair-case-fault.pass; \
 	tail -n 2 $(CI)/repair-case-fault.log
+	$(MAKE) --no-print-directory compare-views-fault > $(CI)/views-fault.log 2>&1 && touch $(CI)/views-fault.pass; \
+	tail -n 2 $(CI)/views-fault.log
 	$(MAKE) --no-print-directory prove-mutants FORMAL=$(CI)/formal FORMAL_CPUS=$(CPUS) > $(CI)/mutant-proofs.log 2>&1 \
 		&& touch $(CI)/mutant-proofs.pass; tail -n 2 $(CI)/mutant-proofs.log
 	$(MAKE) --no-print-directory prove-mutants-fault FORMAL=$(CI)/formal FORMAL_CPUS=$(CPUS) > $(CI)/mutant-proofs-fault.log 2>&1 \
@@ -360,3 +364,16 @@ include flow/handoff.mk
 include eco/revision_b.mk
 include flow/repeat.mk
 include formal/formal.mk
+
+# hold slack by path class at the tree stage's estimate and after routed extraction
+HOLD_DRIFT := $(OWN)/hold_drift
+
+.PHONY: hold-drift
+
+hold-drift:
+	mkdir -p $(HOLD_DRIFT)
+	HOLD_DB=$(CTS_DB) HOLD_SPEF= HOLD_OUT=$(HOLD_DRIFT)/4_cts $(OPENROAD) scripts/hold_endpoints.tcl
+	HOLD_DB=$(FINAL) HOLD_SPEF=$(FINAL_PARASITICS) HOLD_OUT=$(HOLD_DRIFT)/6_final $(OPENROAD) scripts/hold_endpoints.tcl
+	for corner in fast slow; do \
+		$(PYTHON_EXE) scripts/hold_drift.py $(HOLD_DRIFT)/4_cts_$$corner.txt $(HOLD_DRIFT)/6_final_$$corner.txt || exit 1; \
+	done | tee $(HOLD_DRIFT)/drift.txt

@@ -234,12 +234,16 @@ foreach inst [$block getInsts] {
 }
 lappend tree_nets [[[$block findBTerm fe_clk] getNet] getName]
 # The nets go in as one plain string of database names, whose escaped brackets a Tcl list would brace.
-# The leaf trees take smaller buffers than the trunk. The tree builder also takes a net whose driver is
-# one of its own buffers for a finished tree (CTS-0105), and sg13g2_buf_16 is kept out of its list so
-# that the taps are not mistaken for one.
-set leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# The tree builder takes a net whose driver is one of its own buffers for a finished tree (CTS-0105),
+# and sg13g2_buf_16 is kept out of its list so that the taps are not mistaken for one.
+# A leaf buffer drives at most eight clock pins, which sg13g2_buf_4 does within the clock slew limit.
+# Offered sg13g2_buf_8 as well, the builder took it for nearly every leaf, at twice the internal power,
+# and the leaf trees were then the largest part of the clock network's power.
+# The builder's dummy loads are left out. They levelled the loads within a leaf tree, but the subtree
+# arrivals came out within 0.05 ns of those without them, and each load switched with its clock.
+set leaf_cells {sg13g2_buf_4}
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $leaf_cells -root_buf sg13g2_buf_8 \
-    -sink_clustering_enable -apply_ndr none \
+    -sink_clustering_enable -apply_ndr none -dont_use_dummy_load \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 detailed_placement
@@ -319,10 +323,12 @@ report_subtrees "clock arrival by subtree (kind, subtree, sinks; earliest, mean,
 # registers or SRAMs, ahead of a gate's clock pin for the gate's registers. The SRAMs are aimed
 # sram_lead earlier, which covers their 0.85 to 1.04 ns input hold at the slow corner and lengthens
 # the read margin by as much. Each pass measures the delay that one pad buffer gave in the last.
-set pad_cell sg13g2_buf_4
+# A pad buffer drives one buffer or gate input, so the smallest buffer serves. The first pass assumes
+# more delay than it gives, so that it stays short of the target.
+set pad_cell sg13g2_buf_1
 set sram_lead 1.0
 set tolerance 0.04
-set pad_delay 0.135
+set pad_delay 0.16
 set pads 0
 
 proc pad {root_pin count location name} {

@@ -46,6 +46,11 @@ repair_clock_inverters
 source $::env(PROJECT_ROOT)/flow/clock_tree.tcl
 estimate_parasitics -placement
 
+# scan chains in the order of the tree
+source $::env(PROJECT_ROOT)/flow/scan_order.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # constraints on the built tree
 # Port budgets count from the registers' mean clock arrival, which is only known now.
 set ::clock_tree_built 1
@@ -63,13 +68,12 @@ report_checks -corner slow -path_delay max -from $sram_clocks -group_path_count 
     -format full_clock_expanded -digits 3 > $reports/4_cts_sram_read.txt
 
 # timing repair
-# The SRAM inputs need about 1 ns of hold at the slow corner, so delay cells go in front of them. Routing
-# cost the first routed database 0.68 ns of setup and 0.15 ns of hold against the estimate, so both
-# are repaired with margins here and again at global route.
+# Routing cost the first routed database 0.68 ns of setup against the estimate, so setup is repaired
+# with a margin here and again at global route. Hold takes the margins of its path classes.
 set setup_margin 0.1
-set hold_margin 0.15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+source $::env(PROJECT_ROOT)/flow/hold_margins.tcl
+repair_hold 30
 
 # revision B's result stream, sized only
 set block [ord::get_db_block]

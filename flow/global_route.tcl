@@ -102,13 +102,20 @@ estimate_parasitics -global_routing
 timing_summary $summary "global route"
 
 # repair on global routes
-# The margins are those of the tree stage, with more for setup, which routing cost most.
+# Setup keeps more margin than at the tree stage, since routing cost it most. Hold keeps the tree
+# stage's margins by class, which this estimate, nearer the routed wires, meets with room.
 set setup_margin 0.2
-set hold_margin 0.15
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+
+# power recovery
+# Cells on paths with slack to spare are downsized first. The command keeps no margin of its own: on the
+# tree stage's estimate it took the worst path from 0.16 to 0.08 ns whatever margin it was given, so
+# the setup repair after it restores this stage's margin.
+repair_timing -recover_power 100 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+source $::env(PROJECT_ROOT)/flow/hold_margins.tcl
+repair_hold 30
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt

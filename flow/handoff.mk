@@ -82,3 +82,32 @@ handoff-fault:
 	head -c $$(($$(stat -c %s $(HANDOFF)/acq_engine.lef) / 2)) $(HANDOFF)/acq_engine.lef > $(HANDOFF_FAULT)/acq_engine.lef
 	@! ($(call check_handoff,$(HANDOFF_FAULT))) | tee $(HANDOFF_FAULT)/check.log
 	grep -q "^FAIL  acq_engine.lef lacks .* VDD VSS$$" $(HANDOFF_FAULT)/check.log
+
+# Both revisions' committed views against those of an earlier release: the outline, every pin's layer,
+# place and size, the supply pins, and the port timing of the Liberty models.
+VIEWS_BASE ?= 7f622a8
+VIEWS_NEW ?= handoff
+COMPARE := $(OWN)/compare_views
+
+.PHONY: compare-views compare-views-fault
+
+compare-views:
+	rm -rf $(COMPARE)
+	failed=0; \
+	for revision in a b; do \
+		mkdir -p $(COMPARE)/base/revision_$$revision; \
+		for view in acq_engine.lef acq_engine_slow.lib acq_engine_fast.lib; do \
+			git show $(VIEWS_BASE):handoff/revision_$$revision/$$view > $(COMPARE)/base/revision_$$revision/$$view || exit 1; \
+		done; \
+		echo "revision $$revision: $(VIEWS_NEW)/revision_$$revision against $(VIEWS_BASE)"; \
+		$(PYTHON_EXE) scripts/compare_views.py $(COMPARE)/base/revision_$$revision $(VIEWS_NEW)/revision_$$revision \
+			|| failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# A copy of revision A's views with one pin moved must fail.
+compare-views-fault:
+	rm -rf $(COMPARE)/fault
+	$(PYTHON_EXE) tests/cases/pin_moved.py handoff/revision_a $(COMPARE)/fault
+	! $(PYTHON_EXE) scripts/compare_views.py handoff/revision_a $(COMPARE)/fault | tee $(COMPARE)/fault.log
+	grep -q "^FAIL  signal_pins  130 of 131 .*; changed: cmd_valid$$" $(COMPARE)/fault.log
