@@ -239,13 +239,35 @@ lappend tree_nets [[[$block findBTerm fe_clk] getNet] getName]
 # A leaf buffer drives at most eight clock pins, which sg13g2_buf_4 does within the clock slew limit.
 # Offered sg13g2_buf_8 as well, the builder took it for nearly every leaf, at twice the internal power,
 # and the leaf trees were then the largest part of the clock network's power.
-# The builder's dummy loads are left out. They levelled the loads within a leaf tree, but the subtree
-# arrivals came out within 0.05 ns of those without them, and each load switched with its clock.
+# The builder's dummy loads are left out. They levelled the loads within a leaf tree, but without them
+# the flops' earliest and latest arrivals moved by 0.012 ns at most, and each load switched with its clock.
 set leaf_cells {sg13g2_buf_4}
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $leaf_cells -root_buf sg13g2_buf_8 \
     -sink_clustering_enable -apply_ndr none -dont_use_dummy_load \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+detailed_placement
+
+# slow leaves
+# A leaf buffer whose register clock pins slew over 0.15 ns at the slow corner, the ECO's own trigger,
+# takes sg13g2_buf_8. Long leaf nets reached 0.42 ns there on the estimate with sg13g2_buf_4.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set strong_leaf [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.15} {
+        continue
+    }
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sg13g2_buf_4"} {
+            $driver swapMaster $strong_leaf
+            incr upsized
+        }
+    }
+}
+clock_note "leaf buffers taken to sg13g2_buf_8 for clock slew: $upsized"
 detailed_placement
 
 # latency by subtree

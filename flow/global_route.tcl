@@ -107,12 +107,6 @@ timing_summary $summary "global route"
 set setup_margin 0.2
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-
-# power recovery
-# Cells on paths with slack to spare are downsized first. The command keeps no margin of its own: on the
-# tree stage's estimate it took the worst path from 0.16 to 0.08 ns whatever margin it was given, so
-# the setup repair after it restores this stage's margin.
-repair_timing -recover_power 100 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 source $::env(PROJECT_ROOT)/flow/hold_margins.tcl
 repair_hold 30

@@ -8,12 +8,12 @@ set scan_block [ord::get_db_block]
 set scan_dbu [$scan_block getDbUnitsPerMicron]
 
 # how much later the capturing flop may be clocked than the launching one, by corner
-# On the chains as stitched at placement, clock to Q and the link's wire less the scan input's hold
-# time came to at least 0.09 ns at the fast corner on 95% of the links, and 0.28 ns at the slow one on
-# 99%. Less the hold margins of 0.08 and 0.03 ns that leaves about 0.01 and 0.25 ns. The fast figure
-# is taken at 0.03 ns, which kept the added link length to a quarter, and the few links that it
-# misjudges are left to hold repair.
-set scan_allowance [dict create fast 0.03 slow 0.25]
+# On the chains as stitched at placement, hold slack plus skew (clock to Q and the link's wire, less the
+# scan input's hold time and the 0.05 ns uncertainty) came to at least 0.09 ns at the fast corner on
+# 95% of the links, and 0.28 ns at the slow one on 99%. Less the scan links' hold margin of 0.075 ns
+# that leaves about 0.015 and 0.2 ns. The fast figure is taken at 0.03 ns, which kept the added link
+# length to a quarter, and the few links that it misjudges are left to hold repair.
+set scan_allowance [dict create fast 0.03 slow 0.2]
 set scan_window 8
 
 proc scan_source {iterm} {
