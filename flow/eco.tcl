@@ -193,8 +193,11 @@ foreach name [dict keys $drivers] {
 }
 
 # last setup and hold misses, by sizing and hold buffers only
+# Hold keeps the flow's margin of 0.05 ns, the fast-corner hold that the release holds at sign-off. The
+# clock pins buffered above are clocked later, and with 0.02 ns here a scan link into one of them
+# ended at +0.025 ns.
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
 summary "after the edits, extracted where unchanged"
 
 # only new and changed cells move
