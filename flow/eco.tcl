@@ -193,11 +193,13 @@ foreach name [dict keys $drivers] {
 }
 
 # last setup and hold misses, by sizing and hold buffers only
-# Hold keeps the flow's margin of 0.05 ns, the fast-corner hold that the release holds at sign-off. The
-# clock pins buffered above are clocked later, and with 0.02 ns here a scan link into one of them
-# ended at +0.025 ns.
+# The clock pins buffered above are clocked later, which takes hold from the paths into them. The hold
+# cells added here are timed on estimated wires until they are routed, and in route-18 such a path
+# repaired to 0.050 ns read 0.024 ns once routed and extracted. Hold is therefore repaired to the flow's
+# margin of 0.05 ns and 0.03 ns more, so that 0.05 ns holds at sign-off.
+set eco_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.03}]
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
 summary "after the edits, extracted where unchanged"
 
 # only new and changed cells move
