@@ -258,10 +258,11 @@ detailed_route {*}$route_options
 
 antenna_rounds $reports/5_eco_drc.rpt $reports/5_eco_antennas.txt
 
-# loads and slews on the nets routed again, against sign-off's limits, which are Liberty's
+# loads and slews on the nets routed again, against sign-off's limits, which are Liberty's, and hold on the
+# extracted wires
 set_max_capacitance 10 [current_design]
 set_max_transition 100 [current_design]
-load_rounds $flow_dir 5_eco $reports/5_eco_drc.rpt $reports/5_eco_antennas.txt
+load_rounds $flow_dir 5_eco $reports/5_eco_drc.rpt $reports/5_eco_antennas.txt $::env(HOLD_SLACK_MARGIN)
 summary "routed, extracted"
 close $report
 

@@ -94,7 +94,9 @@ proc near_limit_drivers {} {
     return $drivers
 }
 
-proc load_rounds {directory name drc_report antenna_report} {
+# With a hold margin given, each round also repairs hold on the extracted wires, so that hold cells are
+# judged on the routed clock and data nets rather than on their estimates.
+proc load_rounds {directory name drc_report antenna_report {hold_margin ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     for {set round 1} {1} {incr round} {
@@ -106,7 +108,13 @@ proc load_rounds {directory name drc_report antenna_report} {
         dict for {driver checks} $drivers {
             note "  $driver: [join [lsort -unique $checks] {; }]"
         }
-        if {![dict size $drivers] || $round == 3} {
+        set hold_miss 0
+        if {$hold_margin ne ""} {
+            set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack_scene [sta::find_scene $corner] min}]]
+            set hold_miss [expr {$worst_hold < $hold_margin * 1e-9}]
+            note [format "load round %d: worst hold %.3f ns, margin %.3f ns" $round [expr {$worst_hold * 1e9}] $hold_margin]
+        }
+        if {(![dict size $drivers] && !$hold_miss) || $round == 3} {
             break
         }
 
@@ -152,6 +160,10 @@ proc load_rounds {directory name drc_report antenna_report} {
                 note "  [get_full_name $cell] ($master): loads moved to sg13g2_buf_4 $buffer"
                 incr index
             }
+        }
+
+        if {$hold_miss} {
+            repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose
         }
 
         # only new and changed cells move
