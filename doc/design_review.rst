@@ -218,3 +218,70 @@ the requirements and the plan in hand.
      - Revision B starts from the run with the designed clock tree, whose
        skew is within the bound.
      - route-7 (runs/08-designed-clock-tree.rst), revb-2
+
+Release 1.1 review
+------------------
+
+The changes of release 1.1 to the clock tree, the scan order and the repair
+margins were reviewed in the same way, with the requirements, the plan, the
+flow scripts and route-16's databases at the tree and global-route stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``repair_timing -recover_power`` at global route took 64 drivers of
+       SRAM inputs to ``sg13g2_buf_1`` (65 SRAM pins over their 0.6 ns
+       slew limit, 0.82 ns at worst), turned 27 repair buffers into delay
+       cells (the ``rst_n`` wire buffer then slewed 1.83 ns), and left
+       recovery checks at +0.080 ns against the stage's 0.2 ns.
+     - serious
+     - The power recovery is removed. route-17, built with it, missed
+       recovery by 0.685 ns after routing through those delay cells.
+     - route-17, route-18 (runs/14-power-recovery.rst)
+   * - P2
+     - The same recovery sized revision B's result path back down: its
+       estimate at 4.35 ns fell from +0.445 to +0.153 ns.
+     - medium
+     - Removed with P1.
+     - check-targets on route-18
+   * - P3
+     - The hold margins were read from the tree stage to the final
+       database, after later repairs, and the loss from global route to
+       routing was not measured. In route-12 global route left 0.15 ns and
+       extraction read 0.047 ns, so 0.075 ns could end below zero.
+     - medium
+     - Measured in route-18: with 0.075 ns at global route one endpoint
+       read -0.021 ns after extraction, and the repair stage took it to
+       +0.040 ns, routing 27 nets again with no router marker. The ECO
+       repairs hold again on extracted wires.
+     - route-18 (runs/14-power-recovery.rst)
+   * - P4
+     - With ``sg13g2_buf_4`` leaves, 60 register clock pins slewed over
+       0.15 ns at the slow corner on the estimate (0.42 ns at worst),
+       which the ECO would buffer one by one after hold repair.
+     - medium
+     - Such leaves take ``sg13g2_buf_8`` at the tree stage (29 in
+       route-18).
+     - route-18, sign-off ``clocks``
+   * - P5
+     - The slow-corner scan allowance of 0.25 ns assumed a 0.03 ns margin
+       there, but the repair margin holds at both corners, and a link with
+       0.209 ns of slow skew became the worst hold endpoint at global
+       route.
+     - low
+     - 0.2 ns at the slow corner. The fast figure already counts the
+       0.05 ns hold uncertainty, which is part of the measured slack.
+     - route-18's 4_scan_order.txt
+   * - P6
+     - "The longer insertion costs no port budget" is not exact: inputs
+       carry the derates of both clock paths, about 0.05 ns more.
+     - low
+     - The plan states the cost.
+     - sign-off ``slack``, check-targets

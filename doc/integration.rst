@@ -252,6 +252,23 @@ acq_engine.odb.
 Open items
 ----------
 
+Release 1.1 is revision A's route-18 and revision B's revb-11, built from
+commit 8307f82 (README.rst, runs/14-power-recovery.rst). It drops in for
+release 1.0.1: the outline, every pin's layer, place and size and both
+supply pins are unchanged in both revisions (``make compare-views``), and
+the Liberty models have the same pins and arcs. The clock tree is longer:
+the clock reaches the flops 3.243 to 3.849 ns after the ``clk`` pin at the
+slow corner (1.484 to 1.828 ns at the fast corner), against 2.904 to 3.421
+ns in release 1.0.1, and the SRAMs 0.88 to 0.95 ns earlier. The models
+carry that insertion, so their clock-to-output arcs are about 0.5 ns longer
+at the slow corner (0.79 ns at most, on ``res_data``) and their setup
+constraints about 0.5 ns shorter (0.96 ns at most, on ``scan_in``). The
+hold constraints are unchanged. A chip clock tree balanced to release
+1.0.1's models must be balanced again to these. The port budgets of the
+specification count from the flops' mean clock arrival and are met in both
+revisions. The views are committed in handoff/revision_a and
+handoff/revision_b.
+
 Release 1.0.1 is revision A's route-12 and revision B's revb-7, its ECO on
 route-12's final database, both built and signed off by one ``make
 signoff`` at commit 5969abe (README.rst, runs/13-release.rst). Each

@@ -326,15 +326,29 @@ and one for its SRAMs. Every gate is placed at the centre of the flops that
 it clocks, so that a gated subtree is as compact as an ungated one, and its
 enable has most of a cycle to cross from the centre column. Below the flop
 and gate taps and every gated net, the tool builds the leaf trees with
-clusters of at most eight sinks (the library's fan-out limit), buffers of
-``sg13g2_buf_2`` to ``sg13g2_buf_8`` and a buffer every 100 um.
+clusters of at most eight sinks (the library's fan-out limit), a buffer
+every 100 um, an ``sg13g2_buf_8`` at the root of each tree and
+``sg13g2_buf_4`` below it. Offered ``sg13g2_buf_8`` throughout, the tool
+chose it for nearly every leaf, and those leaves drew 17.1 of the 21.1 mW
+of the clock network in release 1.0.1 at twice the internal energy of
+``sg13g2_buf_4``, which drives eight clock pins within the slew limit. A
+leaf buffer whose clock pins still slew over 0.15 ns at the slow corner on
+the estimate, the ECO's own trigger, is then taken to ``sg13g2_buf_8``
+(29 of them in route-18), since a long leaf net reached 0.42 ns.
+The tool's dummy loads are not used. In release 1.0.1 it added 1,214 of
+them to even the loads within the leaf trees, and they drew 1.3 mW of their
+own. Built without them from the same placement, the flops' arrivals at
+the tree stage moved by 0.012 ns at most at either end of their range and
+the skew by 0.007 ns (runs/14-power-recovery.rst).
 ``sg13g2_buf_16`` is kept for the trunk and taps, since the tool takes a
 net that one of its own buffers drives for a finished tree.
 
 The subtrees are then balanced. Their mean arrivals at the slow corner are
 read with the estimated wires, the latest becomes the target, and every
-earlier subtree is delayed by ``sg13g2_buf_4`` buffers at its root (ahead
-of its tap, or ahead of its gate's clock pin), about 0.135 ns each. Three
+earlier subtree is delayed by ``sg13g2_buf_1`` buffers at its root (ahead
+of its tap, or ahead of its gate's clock pin), about 0.11 ns each. A pad
+buffer drives one buffer or gate input, so the smallest buffer serves, at a
+third of the internal energy of the ``sg13g2_buf_4`` of release 1.0.1. Three
 passes are made, each with the delay that one buffer gave in the last.
 
 The SRAMs are clocked 1.0 ns ahead of the flops' mean at the slow corner.
@@ -351,21 +365,28 @@ branch, ahead of the flops' leaf trees, and padded to the planned 1.0 ns.
 
 The targets follow from the structure. Eight ``sg13g2_buf_16`` stages of
 up to 300 um take about 1.5 ns to a tap at the slow corner, the leaf trees
-below the flop taps and behind the gates 1.0 to 1.8 ns, so the flops'
-insertion is about 3.0 to 3.4 ns once balanced, and the skew is what one
-leaf tree spreads, up to about 0.6 ns for a 1,092-flop datapath tree that
-spans 1.2 mm.
+below the flop taps and behind the gates 1.5 to 2.3 ns, so the flops'
+insertion is about 3.2 to 4.1 ns once balanced, and the skew is what one
+leaf tree spreads, up to about 0.7 ns for a 1,092-flop datapath tree that
+spans 1.2 mm. The insertion is 0.5 ns longer than with ``sg13g2_buf_8``
+leaves. The port budgets count from the flops' mean arrival, so the longer
+insertion costs them only its derates: an input path carries the 5% late
+and early derates on both clock paths with no common part credited, about
+0.05 ns more than before, and an output about 0.025 ns. The SRAM taps are
+padded to the same lead.
 
 =======================  ===============  ===============  ===============  ===============
-Figure                   Target, slow     route-7, slow    Target, fast     route-7, fast
+Figure                   Target, slow     route-18, slow   Target, fast     route-18, fast
 =======================  ===============  ===============  ===============  ===============
-insertion at the flops   3.0 to 3.4 ns    2.71 to 3.29 ns  1.2 to 1.5 ns    1.18 to 1.48 ns
-skew between flops       0.6 ns at most   0.580 ns         0.3 ns at most   0.300 ns
-SRAM lead on the mean    1.0 ns           0.97 ns          about 0.45 ns    0.41 ns
+insertion at the flops   3.2 to 4.1 ns    3.24 to 3.85 ns  1.4 to 1.9 ns    1.48 to 1.83 ns
+skew between flops       0.7 ns at most   0.605 ns         0.4 ns at most   0.344 ns
+SRAM lead on the mean    1.0 ns           0.88 to 0.95 ns  about 0.45 ns    0.41 to 0.44 ns
 =======================  ===============  ===============  ===============  ===============
 
-route-7's figures are from its final database with extracted wires and no
-derates (runs/08-designed-clock-tree.rst).
+route-18's figures are from its final database with extracted wires and no
+derates (check-targets, runs/14-power-recovery.rst). Release 1.0.1's tree,
+with ``sg13g2_buf_8`` leaves, gave 2.90 to 3.42 ns and a skew of 0.517 ns
+at the slow corner.
 
 The project's own report holds the skew between any two flops to a tenth of
 the period (0.87 ns) at both corners, and the SRAM lead to 0.75 to 1.25 ns
@@ -404,6 +425,27 @@ and none needs a lockup latch. No chain ends on a synchronizer's first stage.
 ``scan_in[i]`` and ``scan_out[i]`` are the ports of chain ``i``. The clock
 gates take ``scan_en`` as their test enable, and ``scan_mode`` bypasses the
 reset synchronizers.
+
+Once the clock tree is built, each chain is stitched again in the order of
+the tree (flow/scan_order.tcl). It keeps its flops, its ports and its last
+flop. The flops of one leaf buffer stay together, walked by distance, since
+they are clocked within a few picoseconds of each other. The next leaf is
+the first of the following eight in the old walk whose clock comes no later
+than the link can absorb: 0.03 ns later at the fast corner and 0.2 ns at
+the slow one. On the chains as stitched at placement, a link's hold slack
+plus its skew (clock to Q and the wire, less the scan input's hold time
+and the 0.05 ns uncertainty) came to at least 0.09 ns at the fast corner on
+95% of the links and 0.28 ns at the slow one on 99%. Less the scan links'
+hold margin of 0.075 ns (Implementation) that leaves 0.015 and 0.2 ns, and
+0.03 ns is taken at the fast corner because it kept the added link length
+to a quarter. Where none of the eight qualifies, the
+leaf that misses by least is taken and hold repair buffers the link. A
+shift link that runs from a later-clocked flop to an earlier-clocked one
+holds without a cell, so no lockup latch is used: no chain crosses a clock,
+and the links between gated subtrees are either ordered that way or
+buffered. The order lengthens the scan links by about a quarter, and the
+tree stage's report (4_scan_order.txt) gives each chain's link length and
+the links judged unsafe before and after.
 
 Implementation
 --------------
@@ -453,9 +495,54 @@ capacitance scaled alike by 1.11 and 0.89. Because each ``adjust_rc`` call
 scales the values as extracted, its fast corner came out at 0.80 of nominal,
 and its final stage read setup 3 ps above sign-off's and fast-corner hold 11
 ps below it (+0.047 ns).
-The tree and global-route stages repair setup with margins of 0.1 and 0.2 ns
-and hold with 0.15 ns, since routing and extraction cost the first routed
-run 0.68 ns of setup and 0.15 ns of hold against the estimate.
+The tree and global-route stages repair setup with margins of 0.1 and 0.2 ns,
+since routing and extraction cost the first routed run 0.68 ns of setup
+against the estimate. Hold is repaired with a margin for each class of path
+(flow/hold_margins.tcl). A class's margin is the hold slack that it lost
+from the tree stage's estimate to routed extraction at the fast corner in
+route-14, taken as the first percentile over the endpoints that came within
+0.4 ns (``make hold-drift``, scripts/hold_drift.py):
+
+=====================  =========  ============  ================  ========
+Class                  Endpoints  Least change  First percentile  Margin
+=====================  =========  ============  ================  ========
+scan shift links       9,019      -0.260 ns     -0.074 ns         0.075 ns
+other register inputs  7,537      -0.176 ns     -0.062 ns         0.075 ns
+SRAM inputs            405        -0.145 ns     -0.130 ns         0.13 ns
+=====================  =========  ============  ================  ========
+
+Scan and functional paths end at the same flops, so they share the larger
+margin. The SRAM inputs get the rest of theirs as a hold uncertainty on the
+SRAM clock pins while the repair runs. The few endpoints that lose more are
+caught by the global-route stage, which repairs with the same margins on
+its closer estimate, and by the repair and ECO stages on extracted wires. Release 1.0.1 used 0.15 ns for every class at both
+stages, which took 3,329 hold cells at the tree stage and 383 more at
+global route.
+
+With these margins at global route, route-18's routed design read
+-0.021 ns of hold at the fast corner on one endpoint after extraction, and
+the repair stage took it to +0.040 ns with 15 cells changed and 27 nets
+routed again. The later steps keep 0.05 ns of hold after the first
+extraction, and in the ECO 0.08 ns of hold and 0.02 ns of setup. The ECO
+buffers register clock pins that slew too much, which clocks those
+registers later, and its hold cells are timed on estimated wires until
+they are routed. With a hold margin of 0.02 ns, and then 0.05 ns, a scan
+link into such a register (``g_slice[3].u_slice.first_interval1``) ended
+at +0.025 and +0.024 ns in route-18, so the ECO keeps 0.03 ns more than
+the flow's 0.05 ns.
+
+No cell is downsized for power after global routing. ``repair_timing
+-recover_power`` keeps no margin of its own. Run at global route in
+route-16 it took 64 drivers of SRAM inputs down to ``sg13g2_buf_1`` (65
+SRAM pins then slewed over their 0.6 ns limit), turned 27 repair buffers
+of ``sg13g2_buf_8`` into delay cells, left recovery checks at +0.080 ns
+against the stage's 0.2 ns margin, and undid revision B's sizing of the
+result path, for 0.15% of cell area. In route-17 the routed design then
+missed setup by up to 1.661 ns, and the recovery checks of the reset
+network by 0.685 ns through two of those delay cells. The power of the
+combinational logic is 17% of
+the total (runs/14-power-recovery.rst), so the effort went to the clock
+network instead.
 
 Measured on route-7 (commit 07398d1), built and signed off by one ``make
 signoff`` from a clean checkout: setup +0.769 ns and hold +0.265 ns at the
@@ -465,6 +552,14 @@ with no overflow at global routing, 73.6 mW on the workload (20.7 mW of it
 in the clock tree) and 0.08% of static IR drop. The clock reaches the flops
 2.71 to 3.29 ns after the pin at the slow corner, a skew of 0.580 ns
 (runs/08-designed-clock-tree.rst).
+
+Release 1.1 is route-18 (commit 8307f82, runs/14-power-recovery.rst),
+built from a fresh clone and signed off with revision B's revb-11: setup
++0.332 ns and hold +0.178 ns at the slow corner, hold +0.078 ns at the fast
+corner, 73,180 logic cells with 996 antenna diodes and 9 SRAMs, 1.200 mm2 of
+cell area, 3.41 m of wire and 65.49 mW on the workload, 13.18 mW of it in
+the clock network. The clock reaches the flops 3.243 to 3.849 ns after the
+pin at the slow corner, a skew of 0.605 ns.
 
 Release 1.0.1 is route-12 (commit 5969abe, runs/13-release.rst), built and
 signed off by one ``make signoff`` from a clean checkout: setup +0.591 ns
@@ -563,6 +658,10 @@ differed from the first only in those time stamps. ``make
 check-repeat-fault`` repeats the comparison on a copy of the build whose
 clock tree database has one cell moved by one site, and passes only when
 exactly that stage fails.
+
+The manifest is route-18's (commit 8307f82, cores 7 to 14). route-19, a
+fresh clone of the same commit built on cores 0 to 6 at the same time,
+matched it in all 20 stage results, both revisions included.
 
 Revision B
 ----------

@@ -287,6 +287,49 @@ standard-cell area without macros.
      - 0 (router)
      - as route-12
      - 13-release.rst
+   * - route-16
+     - RTL 16553da, flow 215e32d with hold margins of 0.08 and 0.14 ns
+     - tree and global route with the new clock tree and scan order: 349
+       and 165 hold cells; stopped in detailed routing
+     - -0.472 (global route, before repair)
+     - -17.99
+     - +0.075 (fast, global route)
+     - 0
+     - not run
+     - not read
+     - 14-power-recovery.rst
+   * - route-17
+     - RTL 16553da, flow 215e32d
+     - with power recovery at global route: 292 and 175 hold cells; setup
+       -1.661 ns after routing; stopped in the repair stage
+     - -1.661 (extracted)
+     - -16.20
+     - -0.011 (fast)
+     - 0
+     - 0 (router)
+     - not read
+     - 14-power-recovery.rst
+   * - route-18, revb-11
+     - RTL 16553da, flow 8307f82
+     - release 1.1: clean build, GDS of both, sign-off of both
+     - +0.332
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0
+     - 1.200
+     - 14-power-recovery.rst
+   * - route-19, revb-12
+     - RTL 16553da, flow 8307f82
+     - clean build on cores 0 to 6; ``make check-repeat`` against
+       route-18's manifest, 20 of 20
+     - as route-18
+     - 0
+     - as route-18
+     - 0
+     - 0 (router)
+     - as route-18
+     - 14-power-recovery.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
@@ -295,5 +338,5 @@ to route-5 the flow scaled wire resistance and capacitance alike by 1.11
 at the slow corner; from route-6 on it scales only the capacitance, by 1.12
 and 0.88, as sign-off does. The stages run with eight threads, except the
 revision B trial (revb-1, four threads). runs/signoff.csv holds the figures
-of route-12's and revb-7's whole sign-off runs, written by ``signoff run
+of route-18's and revb-11's whole sign-off runs, written by ``signoff run
 --record``.

@@ -122,7 +122,10 @@ def main():
     print(f"  total {figures['power_mw']:.2f} mW: clock network {figures['clock_power_mw']:.2f}, registers "
           f"{figures['sequential_power_mw']:.2f}, combinational {figures['combinational_power_mw']:.2f}, "
           f"macros {figures['macro_power_mw']:.2f}")
+    logic = sum(1 for cell, _ in rows.values()
+                if not re.match(r"sg13g2_(fill|decap|antenna)|RM_", cell))
     print(f"  cell area {figures['cell_area_um2']:.0f} um2, placed cells {figures['placed_cells']:.0f}, "
+          f"logic cells {logic} (placed cells less SRAMs, fill and antenna diodes), "
           f"registers {figures['registers']:.0f}")
 
     # clock network by level
