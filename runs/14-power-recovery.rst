@@ -253,5 +253,7 @@ tables moved with the insertion::
     PASS  liberty_slow_timing  largest change 0.955 ns, limit inf ns
     compare_views: 0 failed
 
-Not run on release 1.1: ``signoff run --release`` and a whole ``make
+``.ci/run`` in a fresh clone of 42448e4 with an empty HOME passed all ten
+checks in 594 s, the comparison of hand-off views with a moved pin among
+them. Not run on release 1.1: ``signoff run --release`` and a whole ``make
 signoff`` in one command.
