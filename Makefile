@@ -41,7 +41,7 @@ SRAM_VIEWS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/l*/RM_IHPSG1
 SOURCE_PREFIX = $(shell $(PYTHON_EXE) -c 'import os, sys; print(os.path.relpath(sys.argv[1], sys.argv[2]))' $(CURDIR) $(FLOW_HOME))
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk $(SRAM_VIEWS)
 FLOORPLAN_INPUTS = $(NETLIST).hash flow/config.mk flow/floorplan.tcl constraints/func.sdc
-PLACE_INPUTS = $(FLOORPLAN).hash flow/config.mk flow/place.tcl flow/layout_image.py constraints/func.sdc
+PLACE_INPUTS = $(FLOORPLAN).hash flow/config.mk flow/place.tcl flow/spare_cells.tcl flow/layout_image.py constraints/func.sdc
 
 .PHONY: synth floorplan place do-synth do-floorplan do-place
 
@@ -98,10 +98,10 @@ FINAL := $(FLOW)/6_final.odb
 GDS := $(FLOW)/6_final.gds
 CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl flow/revision_b_sizing.tcl flow/clock_tree.tcl flow/scan_order.tcl \
 	flow/hold_margins.tcl flow/rc.tcl constraints/func.sdc
-GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl flow/hold_margins.tcl flow/rc.tcl constraints/func.sdc
-ROUTE_INPUTS = $(GLOBAL_ROUTED).hash flow/route.tcl flow/antenna_rounds.tcl flow/rc.tcl
-REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl flow/antenna_rounds.tcl flow/load_rounds.tcl flow/rewired.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
-ECO_INPUTS = $(REPAIRED).hash flow/eco.tcl flow/antenna_rounds.tcl flow/load_rounds.tcl flow/rewired.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
+GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl flow/fill.tcl flow/hold_margins.tcl flow/rc.tcl constraints/func.sdc
+ROUTE_INPUTS = $(GLOBAL_ROUTED).hash flow/route.tcl flow/antenna_rounds.tcl flow/fill.tcl flow/rc.tcl
+REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl flow/antenna_rounds.tcl flow/fill.tcl flow/load_rounds.tcl flow/rewired.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
+ECO_INPUTS = $(REPAIRED).hash flow/eco.tcl flow/antenna_rounds.tcl flow/fill.tcl flow/load_rounds.tcl flow/rewired.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
 FINAL_INPUTS = $(ECO_DB).hash flow/finish.tcl flow/timing.tcl flow/rc.tcl flow/extract.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc
 
 .PHONY: cts grt route repair eco final do-cts do-grt do-route do-repair do-eco do-final
@@ -224,10 +224,12 @@ RECORD = mkdir -p $(dir $(RECORD_LOCK)) && $(PIN) flock $(RECORD_LOCK) signoff r
 signoff: final
 	$(MAKE) --no-print-directory -j2 -k signoff-a signoff-b
 
+# Sign-off's exit status is kept in a file, so that the own checks run after a failed sign-off too and the
+# verdict is read after them. A recipe line that calls $(MAKE) runs even under make -n, so it does nothing else.
 signoff-a: final handoff
-	$(RECORD) signoff/acq_engine.toml --record --out build/signoff/acq_engine; verdict=$$?; \
-	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets; own=$$?; \
-	test $$verdict -eq 0 -a $$own -eq 0
+	$(RECORD) signoff/acq_engine.toml --record --out build/signoff/acq_engine; echo $$? > build/signoff/acq_engine.status
+	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets check-spares
+	test "$$(cat build/signoff/acq_engine.status)" = 0
 
 # checks
 
@@ -260,8 +262,8 @@ check-placed-fault: place
 # The function checks run on cores 0 to 6 beside the flow, which keeps cores 7 to 14.
 CI := build/ci
 CI_CPUS ?= 0-6
-CI_CHECKS := function floorplan floorplan-fault placed placed-fault repair-case-fault views-fault mutant-proofs \
-	mutant-proofs-fault early
+CI_CHECKS := function floorplan floorplan-fault placed placed-fault repair-case-fault views-fault views-obstruction-fault \
+	mutant-proofs mutant-proofs-fault early
 
 .PHONY: ci ci-function ci-flow
 
@@ -295,6 +297,8 @@ ci-flow:
 	tail -n 2 $(CI)/repair-case-fault.log
 	$(MAKE) --no-print-directory compare-views-fault > $(CI)/views-fault.log 2>&1 && touch $(CI)/views-fault.pass; \
 	tail -n 2 $(CI)/views-fault.log
+	$(MAKE) --no-print-directory compare-views-obstruction-fault > $(CI)/views-obstruction-fault.log 2>&1 \
+		&& touch $(CI)/views-obstruction-fault.pass; tail -n 2 $(CI)/views-obstruction-fault.log
 	$(MAKE) --no-print-directory prove-mutants FORMAL=$(CI)/formal FORMAL_CPUS=$(CPUS) > $(CI)/mutant-proofs.log 2>&1 \
 		&& touch $(CI)/mutant-proofs.pass; tail -n 2 $(CI)/mutant-proofs.log
 	$(MAKE) --no-print-directory prove-mutants-fault FORMAL=$(CI)/formal FORMAL_CPUS=$(CPUS) > $(CI)/mutant-proofs-fault.log 2>&1 \
@@ -361,6 +365,9 @@ check-targets-fault:
 
 # hand-off views
 include flow/handoff.mk
+include flow/spares.mk
+include flow/planted_fix.mk
+include flow/metal_eco.mk
 include eco/revision_b.mk
 include flow/repeat.mk
 include formal/formal.mk

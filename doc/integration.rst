@@ -59,9 +59,18 @@ Block and pins
 
 The die is 2337.6 by 1803.06 um. That is the core of doc/plan.rst with a
 margin of 11.52 um to the west and east and 11.34 um to the north and south,
-which keeps the cells on the routing grid. In the abstract, every layer that
-the block uses, Metal1 to TopMetal1, is blocked over the whole block, so the
-chip can route across it on TopMetal2 alone.
+which keeps the cells on the routing grid. The router may use these margins.
+
+In the abstract, every layer that the block uses, Metal1 to TopMetal1, is
+blocked by one rectangle from the die's origin to the furthest shape of the
+layout, so the chip can route across the block on TopMetal2 alone. Pins lie
+on the west, north and south edges of both revisions, so the rectangle
+reaches those edges. In revision B the result pins take it to the east edge
+as well. Revision A has no pin on the east edge, and its rectangle ends at
+the furthest wire in the east margin (x 2328.625 um in release 1.1). A strip
+8.975 um wide along the east edge is therefore open on every layer. The
+layout has nothing in it, but its width follows the routing of each build,
+so a chip that routes in it must check it again with every release.
 
 ======================================  ===============================  ======
 Ports                                   Edge                             Layer
@@ -249,25 +258,115 @@ are written by the same kind of session, with revision B's constraints for
 the functional mode. build/handoff_b/ also holds the routed database,
 acq_engine.odb.
 
+Comparison with earlier releases
+--------------------------------
+
+``make compare-views`` compares the abstract and both timing models of each
+revision in handoff/ (``VIEWS_NEW``) with those committed at each release in
+``VIEWS_BASES``, which are release 1.1 (commit c04e55e) and release 1.0.1
+(commit 7f622a8). Each release is printed under its own heading, and the
+target fails when any comparison fails. A comparison fails when:
+
+- a view is missing, or its pins, obstructions or timing arcs cannot be read,
+- the outline, the set of pins, or a pin's layer, place, size or direction
+  differs,
+- a model gains or loses a pin or an arc, or one of its tables changes size,
+- an obstruction lies outside the outline, or grows without being listed.
+
+The timing tables may change by any amount. For each corner and each kind of
+arc, named by its Liberty ``timing_type``, a line beginning with ``arcs``
+gives the largest change of a table entry, its pin and table, and how many
+arcs of that kind changed. A list by port group and table follows.
+
+Obstructions are compared layer by layer as the area that their rectangles
+cover. Area covered only by the new abstract is growth, and area covered
+only by the earlier one is shrinkage. Each is printed with its distance past
+the sides of the other extent and its area in um2. Shrinkage passes, because
+a chip that keeps clear of the earlier obstruction also keeps clear of the
+new one. Growth fails unless it lies wholly beyond one side of the earlier
+extent and within a distance listed for that layer and side in
+``OBSTRUCTION_GROWTH`` (flow/handoff.mk), where each entry has its reason. A
+listed growth still has to be checked against the chip's routing beside the
+block.
+
+``make compare-views-fault`` moves one pin of revision A's views by a track
+(tests/cases/pin_moved.py), and ``make compare-views-obstruction-fault``
+grows their Metal3 obstruction 4.8 um east (tests/cases/obstruction_grown.py).
+Each must fail, the second on ``obstruction_Metal3`` alone.
+
 Open items
 ----------
 
 Release 1.1 is revision A's route-18 and revision B's revb-11, built from
-commit 8307f82 (README.rst, runs/14-power-recovery.rst). It drops in for
-release 1.0.1: the outline, every pin's layer, place and size and both
-supply pins are unchanged in both revisions (``make compare-views``), and
-the Liberty models have the same pins and arcs. The clock tree is longer:
-the clock reaches the flops 3.243 to 3.849 ns after the ``clk`` pin at the
-slow corner (1.484 to 1.828 ns at the fast corner), against 2.904 to 3.421
-ns in release 1.0.1, and the SRAMs 0.88 to 0.95 ns earlier. The models
-carry that insertion, so their clock-to-output arcs are about 0.5 ns longer
-at the slow corner (0.79 ns at most, on ``res_data``) and their setup
-constraints about 0.5 ns shorter (0.96 ns at most, on ``scan_in``). The
-hold constraints are unchanged. A chip clock tree balanced to release
-1.0.1's models must be balanced again to these. The port budgets of the
-specification count from the flops' mean clock arrival and are met in both
-revisions. The views are committed in handoff/revision_a and
-handoff/revision_b.
+commit 8307f82 (README.rst, runs/14-power-recovery.rst). Its views are
+committed in handoff/revision_a and handoff/revision_b at commit c04e55e. It
+drops in for release 1.0.1 in its outline, pins and arcs
+but not in its port timing or revision A's obstructions. ``make
+compare-views`` at c04e55e found the committed views equal to release 1.1's
+and compared them with release 1.0.1's (7f622a8). The outline, every pin's
+layer, place and size and both supply pins are unchanged in both revisions,
+and each model has the same 133 pins and 184 arcs.
+
+Every arc changed, in both corners and both revisions. Revision A's lines
+against 7f622a8 read::
+
+    arcs  slow  hold_rising  largest +0.954 ns at scan_in[6] fall_constraint  (51 arcs changed of 51)
+    arcs  slow  max_clock_tree_path  largest +0.541 ns at clk cell_rise  (2 arcs changed of 2)
+    arcs  slow  min_clock_tree_path  largest +0.558 ns at clk cell_fall  (2 arcs changed of 2)
+    arcs  slow  rising_edge  largest +0.791 ns at res_data[61] cell_rise  (74 arcs changed of 74)
+    arcs  slow  setup_rising  largest -0.955 ns at scan_in[6] fall_constraint  (55 arcs changed of 55)
+    arcs  fast  hold_rising  largest +0.360 ns at scan_in[6] fall_constraint  (51 arcs changed of 51)
+    arcs  fast  max_clock_tree_path  largest +0.160 ns at clk cell_rise  (2 arcs changed of 2)
+    arcs  fast  min_clock_tree_path  largest +0.235 ns at clk cell_fall  (2 arcs changed of 2)
+    arcs  fast  rising_edge  largest +0.275 ns at res_data[61] cell_rise  (74 arcs changed of 74)
+    arcs  fast  setup_rising  largest -0.360 ns at scan_in[6] fall_constraint  (55 arcs changed of 55)
+
+Revision B's lines differ only in the clock-to-output arcs, whose largest
+change is +0.904 ns at the slow corner and +0.307 ns at the fast corner, both
+at ``res_data[61]``.
+
+The ``clk`` tree is longer. The models give its clock tree path as 2.376 to
+3.841 ns at the slow corner and 1.032 to 1.605 ns at the fast corner (rising
+edge), against 1.943 to 3.300 ns and 0.848 to 1.446 ns in release 1.0.1. The
+project's target report puts the flops 3.243 to 3.849 ns after the ``clk``
+pin at the slow corner (1.484 to 1.828 ns at the fast corner), against
+2.904 to 3.421 ns, and the SRAMs 0.88 to 0.95 ns earlier. The ``fe_clk``
+tree moved by less than 0.02 ns.
+
+The hold constraints grew and the setup constraints shrank by about the
+same amounts. At the slow corner ``cmd_valid`` must now be held 2.324 ns after
+the ``clk`` edge at the pin, against 1.871 ns (0.834 to 1.001 ns at the fast
+corner). The command stream and ``res_ready`` grew by 0.45 to 0.51 ns at the
+slow corner and 0.16 to 0.18 ns at the fast corner, about the added
+insertion. ``smp_valid`` grew by 0.60 to 0.64 ns and ``scan_in[6]`` by 0.92
+to 0.95 ns at the slow corner (1.584 to 2.503 ns on the rising edge). Release
+1.0.1 had a hold delay cell (``sg13g2_dlygate4sd3_1``) at each of these two
+pins and release 1.1 has none, as the final netlists of route-12 and
+route-18 show. ``smp_i`` and ``smp_q`` moved by 0.12 ns at most. The
+clock-to-output arcs of revision A grew at the slow corner by 0.50 ns on
+``cmd_ready``, 0.52 ns on ``res_valid``, 0.61 ns on ``scan_out`` and 0.79 ns
+on ``res_data``. A chip balanced and timed against release 1.0.1's models
+must be balanced and timed again against these, hold included. The port
+budgets of the specification count from the flops' mean clock arrival and
+are met in both revisions.
+
+Revision A's obstructions grew 0.96 um east on every layer, to x
+2328.625 um, and revision B's are unchanged::
+
+    PASS  obstruction_Metal2  1 rectangle, extent 0 0 2328.625 1803.06; grew 0.960 um east (x 2327.665 to 2328.625, y 0 to 1803.06 um, 1730.94 um2); listed
+
+The rectangle ends at the furthest routed wire in the east margin (Block and
+pins). Both releases route one net from slice 3's channel north around the
+east end of the two middle SRAMs, slice 3's and slice 2's noncoherent SRAMs,
+which stand flush with the core's east edge at x 2326.08 um. In route-12
+that net is ``net8097``, on Metal4 at x 2327.52 um, and the Metal5 pads of
+its vias end at 2327.665 um. In route-18 it is ``g_slice[3].u_slice.phase1[0]``, which runs
+on Metal2 from y 548.94 to 1134.42 um and steps two tracks east to x
+2328.48 um, where the Metal3 pad of its via ends at 2328.625 um. The open strip
+along the east edge narrowed from 9.935 to 8.975 um. No change of the flow
+was aimed at the margin. The router took another track in another placement,
+and a later build can move the edge either way. The growth is listed in
+``OBSTRUCTION_GROWTH`` for 7f622a8 and passes.
 
 Release 1.0.1 is revision A's route-12 and revision B's revb-7, its ECO on
 route-12's final database, both built and signed off by one ``make

@@ -447,6 +447,96 @@ buffered. The order lengthens the scan links by about a quarter, and the
 tree stage's report (4_scan_order.txt) gives each chain's link length and
 the links judged unsafe before and after.
 
+Spare cells
+-----------
+
+A fix found after the base layers are frozen must be made in metal and vias
+alone, from cells that are already placed. The placement stage therefore
+adds groups of spare cells (flow/spare_cells.tcl) once the logic is placed,
+repaired and legalized, and legalizes the logic again around them. Every group holds the
+same mix, chosen from the logic that a late fix in this design would need:
+a wrong flag or enable, a missing term in a decode, or one more state bit.
+
+=====================  =====  ============================================
+Cell                   Count  Use
+=====================  =====  ============================================
+``sg13g2_inv_2``       2      inversions, and a constant from a tie
+``sg13g2_buf_2``       2      a repeater for a long new connection
+``sg13g2_nand2_1``     2      decode terms
+``sg13g2_nor2_1``      2      decode terms
+``sg13g2_a21oi_1``     2      set and hold terms of a flag
+``sg13g2_o21ai_1``     2      clear and enable terms of a flag
+``sg13g2_mux2_1``      2      a select, or a flop's enable
+``sg13g2_xor2_1``      1      a compare or a parity bit
+``sg13g2_sdfrbpq_1``   2      a state or flag bit, with its reset
+=====================  =====  ============================================
+
+The flops are the design's own scan flop with reset, so a new state bit
+resets like its neighbours. No spare clock gate is placed: a new gate would
+have to be inserted into a built leaf, which moves that leaf's arrival, and a
+spare flop with a mux serves as an enabled register instead.
+
+Each group's inputs are tied low through tie cells of its own
+(``sg13g2_tielo``, at most seven loads each), so that a fix frees an input by
+cutting its wire to the tie net. Outputs are left open. The spare flops are
+not clocked: their clock pins are tied low like the other inputs, so that
+they add no load to the tree and draw only leakage, and they stay in reset.
+A fix that uses one connects its clock pin to the nearest leaf net of the
+tree. The spare flops stay out of the scan chains.
+
+The number of groups follows the placed logic. Two percent of the logic cells
+at placement, divided by the 17 cells of a group, sets the first count. A
+weighted k-means over 20 um bins of logic, seeded from the densest bin,
+spreads those groups where the logic is dense. Each bin stands at the mean
+of its cells, and each centre is moved to the nearest bin that lies on a row
+clear of the SRAMs and keep-outs. Groups are then added at the bin farthest
+from any centre until every bin lies within 130 um of one. A group takes
+three abutting rows of free sites (about 30 by 11 um) nearest its centre,
+and is locked there before the logic is legalized again around it, so
+that it stays compact. The remaining 20 um of the 150 um reach allows for a
+group's own size and for the search for free rows. Each group is named
+after the region that most of its nearby registers belong to: a slice's
+channel, the sequencer, the command decoder, the result path, the code
+generator, the weight window or the centre column
+(build/flow/reports/3_spares.txt).
+
+The spares and their ties are locked from the start and set dont_touch once
+their supplies are connected, so no later repair, resizing, buffer removal, scan stitching or legalization
+moves or changes them. ``make check-spares`` (scripts/report_spares.tcl)
+counts them by kind and region against the placement stage's database, and
+fails on a spare that was removed, resized, moved, unlocked or connected to
+a functional net, on a logic cell more than 150 um from the nearest complete
+group, and on spares outside 1.5 to 3% of the logic cells after layout.
+``make check-spares-fault`` runs it on a copy with one spare moved, one
+resized, one connected and one removed. Revision B keeps revision A's spares
+(``check-spares-b``).
+
+Decoupling
+----------
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed once, at
+the global-route stage, before the first detailed route, and they stay
+(flow/fill.tcl). Releases up to 1.1 placed plain fillers only, on the belief
+that the kit's decap cells break M1.b next to routed Metal1. Their supply
+pins are large Metal1 fingers inside the cell, and the LEF draws them exactly
+as the GDS does. Release 1.1's routed database holds no routed Metal1 at all:
+signals use Metal2 to Metal5, and the only signal Metal1 is the lower
+enclosure of each Via1 at a cell pin. tests/cases/decap_after_route.tcl swaps
+the plain fillers of a 60 um square of dense logic for decap cells on that
+routed database, and the kit's Metal1 rules find no M1.b marker there, nor
+with the decap cells placed before detailed routing. The cells are still
+placed before the first detailed route and never moved, so that the router
+sees their fingers, and the later stages take out and put back only the
+plain fillers. ``filler_placement`` takes the decap cells, which are
+CORE SPACER cells like the fillers, for empty sites and fills over them, so
+the rows are filled by the flow's own procedure.
+
+The free sites within 10 um of a clock-tree buffer take decap cells first,
+nearest first, then those within 5 um of a slice's datapath registers. Three
+quarters of the free sites stay for plain fillers, since the hold and load
+repairs after routing can only use sites that hold a plain filler. The stage reports
+the decap cells by class (build/flow/reports/5_decaps.txt).
+
 Implementation
 --------------
 

@@ -48,6 +48,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_fill_* $master]} {
         dict incr counts fill
+    } elseif {[string match sg13g2_decap_* $master]} {
+        dict incr counts decap
+    } elseif {[string match spare_g*_tie_* [$inst getName]]} {
+        dict incr counts spare_tie
+    } elseif {[string match spare_g* [$inst getName]]} {
+        dict incr counts spare
     } elseif {$master eq "sg13g2_antennanp"} {
         dict incr counts diode
     } elseif {[[$inst getMaster] isBlock]} {

@@ -8,7 +8,7 @@ REVB_FUNC_SDC := constraints/func.sdc eco/func_b.sdc
 REVB_ENV = REVB_DIR=$(REVB) REVB_START_DB=$(FINAL) REVB_START_PARASITICS=$(FINAL_PARASITICS)
 
 REVB_ECO_INPUTS = $(GDS).hash $(FINAL_PARASITICS)/slow.spef $(FINAL_PARASITICS)/fast.spef eco/revision_b.tcl \
-	flow/rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/load_rounds.tcl flow/rewired.tcl $(REVB_FUNC_SDC)
+	flow/rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/fill.tcl flow/load_rounds.tcl flow/rewired.tcl $(REVB_FUNC_SDC)
 REVB_FINAL_INPUTS = $(REVB_ECO_DB).hash eco/finish_b.tcl eco/timing_b.tcl flow/rc.tcl flow/extract.tcl \
 	flow/layout_image.py $(REVB_FUNC_SDC) constraints/shift.sdc
 
@@ -122,6 +122,6 @@ check-scan-b:
 .PHONY: signoff-b
 
 signoff-b: revb handoff-b
-	$(RECORD) signoff/acq_engine_b.toml --record --out build/signoff/acq_engine_b; verdict=$$?; \
-	$(MAKE) --no-print-directory -k check-revb check-scan-b check-targets-b; own=$$?; \
-	test $$verdict -eq 0 -a $$own -eq 0
+	$(RECORD) signoff/acq_engine_b.toml --record --out build/signoff/acq_engine_b; echo $$? > build/signoff/acq_engine_b.status
+	$(MAKE) --no-print-directory -k check-revb check-scan-b check-targets-b check-spares-b
+	test "$$(cat build/signoff/acq_engine_b.status)" = 0

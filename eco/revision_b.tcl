@@ -51,7 +51,8 @@ foreach bterm [$block getBTerms] {
     dict set pins_before [$bterm getName] [pin_shapes $bterm]
 }
 
-remove_fillers
+source $::env(PROJECT_ROOT)/flow/fill.tcl
+remove_plain_fillers
 global_route -start_incremental
 
 # result pins on the east edge
@@ -280,6 +281,7 @@ summary "after repair, estimated where changed"
 # only new and changed cells move
 set added 0
 set sized 0
+set held_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -288,13 +290,12 @@ foreach inst [$block getInsts] {
         incr sized
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend held_cells $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
@@ -352,17 +353,16 @@ dict for {name net} $touched {
 global_route -end_incremental
 note "nets routed again: [dict size $touched], [dict size $rewired] of them with pins connected otherwise"
 
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fillers
+place_plain_fillers
 global_connect
 check_placement -verbose
 set route_options [list -output_drc $reports/5_revb_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    remove_fillers
+    remove_plain_fillers
     repair_antennas -ratio_margin 10
-    filler_placement $fillers
+    place_plain_fillers
     global_connect
     check_placement -verbose
     detailed_route {*}$route_options

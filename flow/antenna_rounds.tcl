@@ -1,4 +1,4 @@
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+source $::env(PROJECT_ROOT)/flow/fill.tcl
 
 # Each antenna round reruns the router's first passes, so at most four are made. Rerouting after the
 # ECO's edits has left one net over the limit after two. The fillers leave no room for diodes, so they
@@ -6,9 +6,9 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc antenna_rounds {drc_report antenna_report} {
     set route_options [list -output_drc $drc_report -verbose 1]
     for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
-        remove_fillers
+        remove_plain_fillers
         repair_antennas -ratio_margin 10
-        filler_placement $::fillers
+        place_plain_fillers
         global_connect
         check_placement -verbose
         detailed_route {*}$route_options

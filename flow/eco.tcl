@@ -73,8 +73,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 source $::env(PROJECT_ROOT)/flow/rewired.tcl
+source $::env(PROJECT_ROOT)/flow/fill.tcl
 set connections [pin_nets]
-remove_fillers
+remove_plain_fillers
 global_route -start_incremental
 
 # clock fan-out
@@ -147,7 +148,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
         continue
     }
     lassign [$inst getLocation] x y
@@ -204,19 +205,19 @@ summary "after the edits, extracted where unchanged"
 
 # only new and changed cells move
 set changed {}
+set held_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend held_cells $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 note "cells added or changed: [llength $changed]"
@@ -250,7 +251,7 @@ note "nets routed again: [dict size $touched], [dict size $rewired] of them with
 
 # fill and detailed route
 source $::env(PROJECT_ROOT)/flow/antenna_rounds.tcl
-filler_placement $fillers
+place_plain_fillers
 global_connect
 check_placement -verbose
 set route_options [list -output_drc $reports/5_eco_drc.rpt -verbose 1]

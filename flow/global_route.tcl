@@ -120,9 +120,10 @@ timing_summary $summary "global route, repaired"
 repair_antennas -iterations 5 -ratio_margin 10
 check_antennas -report_file $reports/5_antennas_groute.txt
 
-# fill
-# Plain fillers only: IHP's decap cells break M1.b next to routed Metal1.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# decap cells and fill
+source $::env(PROJECT_ROOT)/flow/fill.tcl
+place_decaps $reports/5_decaps.txt
+place_plain_fillers
 global_connect
 check_placement -verbose
 write_db $flow_dir/5_grt.odb

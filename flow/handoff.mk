@@ -83,26 +83,44 @@ handoff-fault:
 	@! ($(call check_handoff,$(HANDOFF_FAULT))) | tee $(HANDOFF_FAULT)/check.log
 	grep -q "^FAIL  acq_engine.lef lacks .* VDD VSS$$" $(HANDOFF_FAULT)/check.log
 
-# Both revisions' committed views against those of an earlier release: the outline, every pin's layer,
-# place and size, the supply pins, and the port timing of the Liberty models.
-VIEWS_BASE ?= 7f622a8
+# Both revisions' committed views against those of each earlier release: the outline, every pin's layer,
+# place and size, the supply pins, the obstructions by layer, and the port timing of the Liberty models.
+# Each base is written as release=commit.
+VIEWS_BASES ?= 1.1=c04e55e 1.0.1=7f622a8
 VIEWS_NEW ?= handoff
 COMPARE := $(OWN)/compare_views
 
-.PHONY: compare-views compare-views-fault
+# Obstruction growth that a comparison accepts, as commit/revision/layer:side:um.
+# Revision A's abstract blocks every layer up to the furthest shape of the block, which is a routed wire in
+# the die's east margin, since no pin lies on that edge. Release 1.1 (route-18) routes slice 3's
+# phase1[0] there on Metal2 two tracks further east than release 1.0.1's furthest wire, so every layer's
+# obstruction grew 0.96 um east, and 8.975 um of the margin stays open.
+OBSTRUCTION_GROWTH := $(foreach layer,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,7f622a8/a/$(layer):east:0.96)
+
+.PHONY: compare-views compare-views-fault compare-views-obstruction-fault
 
 compare-views:
 	rm -rf $(COMPARE)
-	failed=0; \
-	for revision in a b; do \
-		mkdir -p $(COMPARE)/base/revision_$$revision; \
-		for view in acq_engine.lef acq_engine_slow.lib acq_engine_fast.lib; do \
-			git show $(VIEWS_BASE):handoff/revision_$$revision/$$view > $(COMPARE)/base/revision_$$revision/$$view || exit 1; \
+	@failed=0; \
+	for base in $(VIEWS_BASES); do \
+		release=$${base%%=*}; commit=$${base#*=}; \
+		echo; \
+		echo "== $(VIEWS_NEW) against release $$release ($$commit)"; \
+		for revision in a b; do \
+			mkdir -p $(COMPARE)/$$commit/revision_$$revision; \
+			for view in acq_engine.lef acq_engine_slow.lib acq_engine_fast.lib; do \
+				git show $$commit:handoff/revision_$$revision/$$view > $(COMPARE)/$$commit/revision_$$revision/$$view || exit 1; \
+			done; \
+			allowed=; \
+			for entry in $(OBSTRUCTION_GROWTH); do \
+				case $$entry in $$commit/$$revision/*) allowed="$$allowed --allow-obstruction $${entry##*/}";; esac; \
+			done; \
+			echo "revision $$revision: $(VIEWS_NEW)/revision_$$revision against $$commit"; \
+			$(PYTHON_EXE) scripts/compare_views.py $(COMPARE)/$$commit/revision_$$revision $(VIEWS_NEW)/revision_$$revision \
+				$$allowed || failed=$$((failed + 1)); \
 		done; \
-		echo "revision $$revision: $(VIEWS_NEW)/revision_$$revision against $(VIEWS_BASE)"; \
-		$(PYTHON_EXE) scripts/compare_views.py $(COMPARE)/base/revision_$$revision $(VIEWS_NEW)/revision_$$revision \
-			|| failed=$$((failed + 1)); \
 	done; \
+	echo "compare-views: $$failed of $$(( $(words $(VIEWS_BASES)) * 2 )) comparisons failed"; \
 	test $$failed -eq 0
 
 # A copy of revision A's views with one pin moved must fail.
@@ -111,3 +129,12 @@ compare-views-fault:
 	$(PYTHON_EXE) tests/cases/pin_moved.py handoff/revision_a $(COMPARE)/fault
 	! $(PYTHON_EXE) scripts/compare_views.py handoff/revision_a $(COMPARE)/fault | tee $(COMPARE)/fault.log
 	grep -q "^FAIL  signal_pins  130 of 131 .*; changed: cmd_valid$$" $(COMPARE)/fault.log
+
+# A copy of revision A's views whose Metal3 obstruction grew must fail on that layer alone.
+compare-views-obstruction-fault:
+	rm -rf $(COMPARE)/obstruction_fault
+	$(PYTHON_EXE) tests/cases/obstruction_grown.py handoff/revision_a $(COMPARE)/obstruction_fault
+	! $(PYTHON_EXE) scripts/compare_views.py handoff/revision_a $(COMPARE)/obstruction_fault \
+		| tee $(COMPARE)/obstruction_fault.log
+	grep -q "^FAIL  obstruction_Metal3  .*; grew 4.800 um east .*; not listed$$" $(COMPARE)/obstruction_fault.log
+	test "$$(grep -c '^FAIL' $(COMPARE)/obstruction_fault.log)" -eq 1

@@ -1,3 +1,4 @@
+import re
 import sys
 
 import klayout.db as db
@@ -34,6 +35,36 @@ for layer in view.each_layer():
         layer.transparent = True
     else:
         layer.visible = False
+
+# spare cell groups framed in red
+units = 1000
+groups = {}
+with open(def_file) as handle:
+    for line in handle:
+        match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            units = int(match.group(1))
+        match = re.match(r"\s*- (spare_g\d+)_\S+ \S+ .*\( (-?\d+) (-?\d+) \)", line)
+        if match:
+            x, y = int(match.group(2)), int(match.group(3))
+            box = groups.setdefault(match.group(1), [x, y, x, y])
+            groups[match.group(1)] = [min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y)]
+if groups:
+    layout = view.cellview(0).layout()
+    scale = 1.0 / units / layout.dbu
+    marker = layout.layer(db.LayerInfo(1999, 0, "spare groups"))
+    top = view.cellview(0).cell
+    margin = 8.0 * units
+    for x0, y0, x1, y1 in groups.values():
+        top.shapes(marker).insert(db.Box(int((x0 - margin) * scale), int((y0 - margin) * scale),
+                                         int((x1 + margin) * scale), int((y1 + margin) * scale)))
+    node = lay.LayerPropertiesNode()
+    node.source = "1999/0@1"
+    node.frame_color = 0xff0000
+    node.fill_color = 0xff0000
+    node.dither_pattern = 1
+    node.width = 3
+    view.insert_layer(view.end_layers(), node)
 
 view.zoom_fit()
 view.save_image(image, 1600, 1240)

@@ -122,7 +122,7 @@ proc load_rounds {directory name drc_report antenna_report {hold_margin ""}} {
         foreach inst [$block getInsts] {
             dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
         }
-        remove_fillers
+        remove_plain_fillers
         global_route -start_incremental
         set index 0
         dict for {driver checks} $drivers {
@@ -167,18 +167,18 @@ proc load_rounds {directory name drc_report antenna_report {hold_margin ""}} {
         }
 
         # only new and changed cells move
+        set held_cells {}
         foreach inst [$block getInsts] {
             set inst_name [$inst getName]
             if {[dict exists $before $inst_name] && [lindex [dict get $before $inst_name] 0] eq [[$inst getMaster] getName] &&
                 [$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
+                lappend held_cells $inst
             }
         }
         detailed_placement
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-                $inst setPlacementStatus PLACED
-            }
+        foreach inst $held_cells {
+            $inst setPlacementStatus PLACED
         }
         check_placement -verbose
 
@@ -206,7 +206,7 @@ proc load_rounds {directory name drc_report antenna_report {hold_margin ""}} {
         }
         global_route -end_incremental
         note "load round $round: nets routed again: [dict size $touched]"
-        filler_placement $::fillers
+        place_plain_fillers
         global_connect
         check_placement -verbose
         detailed_route -output_drc $drc_report -verbose 1

@@ -376,11 +376,23 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Spare groups follow the legalized logic, and the logic then makes room around them.
+source $::env(PROJECT_ROOT)/flow/spare_cells.tcl
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+
 # repair's buffers need their supplies too
 global_connect
+
+# Spares stay where they were legalized, and no later repair may size, buffer or remove them. They are
+# marked only now because global_connect skips a cell that is already marked.
+foreach inst $spare_insts {
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+}
 
 # reports
 estimate_parasitics -placement

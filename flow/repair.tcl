@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set connections [pin_nets]
-remove_fillers
+remove_plain_fillers
 
 # Only hold buffers and resized cells go in here. Buffers that split a long net were sized on the wire
 # load model (EST-0027), because only the extracted nets carry parasitics, so slew, load and setup
@@ -70,18 +70,18 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_ga
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
 
 # New and resized cells take free sites, and every other cell keeps its place and its wires.
+set held_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
         [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend held_cells $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
@@ -121,7 +121,7 @@ puts $out "cells added or changed: $changed, nets routed again: [dict size $touc
 close $out
 
 # fill, detailed route and antennas
-filler_placement $fillers
+place_plain_fillers
 global_connect
 check_placement -verbose
 detailed_route -output_drc $reports/5_repair_drc.rpt -verbose 1

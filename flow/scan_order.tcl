@@ -76,7 +76,7 @@ set successor [dict create]
 set heads [dict create]
 foreach inst [$scan_block getInsts] {
     set scd [$inst findITerm SCD]
-    if {$scd eq "NULL"} {
+    if {$scd eq "NULL" || [string match spare_g* [$inst getName]]} {
         continue
     }
     set source [scan_source $scd]

@@ -79,16 +79,16 @@ Runs
 ----
 
 =========  =======  ===================  ========  ==========================================
-Run        Commit   Folder               Cores     What it showed
+Run        Commit   Build                Cores     What it showed
 =========  =======  ===================  ========  ==========================================
-route-16   215e32d  /work/main           7 to 14   hold margins of 0.08 and 0.14 ns: 349 hold
+route-16   215e32d  working checkout     7 to 14   hold margins of 0.08 and 0.14 ns: 349 hold
            with                                    cells at the tree stage and 165 at global
            0.08 ns                                 route; stopped in detailed routing
-route-17   215e32d  /work/wt2            0 to 6    margins of 0.075 and 0.13 ns: 292 and 175;
+route-17   215e32d  second checkout      0 to 6    margins of 0.075 and 0.13 ns: 292 and 175;
                                                    routed, then stopped in the repair stage
-route-18   8307f82  /work/rel7           7 to 14   the release build (b2ea8fb through the
+route-18   8307f82  fresh clone          7 to 14   the release build (b2ea8fb through the
                                                    repair stage), with revb-11
-route-19   8307f82  /work/rel8           0 to 6    a second clean build, with revb-12;
+route-19   8307f82  second fresh clone   0 to 6    a second clean build, with revb-12;
                                                    20 of 20 stage digests equal route-18's
 =========  =======  ===================  ========  ==========================================
 
@@ -171,9 +171,9 @@ Sign-off
    :width: 420
 
 route-18 and revb-11 were signed off on the same build folder, side by
-side: revision A by ``make signoff-a`` in /work/rel7 on cores 7 to 14, and
-revision B by ``signoff run signoff/acq_engine_b.toml --record`` in a
-second checkout of the same commit on cores 0 to 6, whose recorded rows
+side: revision A by ``make signoff-a`` in route-18's clone on cores 7 to
+14, and revision B by ``signoff run signoff/acq_engine_b.toml --record`` in
+a second checkout of the same commit on cores 0 to 6, whose recorded rows
 were merged into runs/signoff.csv. A dry run of ``make signoff-a`` had
 started revision A's sign-off once before, because the recipe line calls
 ``$(MAKE)``. That run recorded the same figures, and the second run's report
@@ -252,6 +252,11 @@ tables moved with the insertion::
     scan_in[*]   setup_rising         fall_constraint  -0.955
     PASS  liberty_slow_timing  largest change 0.955 ns, limit inf ns
     compare_views: 0 failed
+
+The script then kept only the last timing group of each pin, so it counted
+the pins with arcs, and the hold arcs and the minimum clock tree paths went
+uncompared. doc/integration.rst (Open items) gives the comparison arc by
+arc, with the hold arcs.
 
 ``.ci/run`` in a fresh clone of 42448e4 with an empty HOME passed all ten
 checks in 594 s, the comparison of hand-off views with a moved pin among

@@ -334,9 +334,10 @@ proc first_stage {inst clock} {
     return 0
 }
 
+# spare flops stay out of the chains
 set total_scan 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare_g* [$inst getName]]} {
         incr total_scan
     }
 }

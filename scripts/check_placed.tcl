@@ -93,9 +93,15 @@ set setup_lines [split [string trim [read $handle]] \n]
 close $handle
 set unconstrained {}
 set reset_only {}
+set spare_pins {}
 foreach line $setup_lines {
     set line [string trim $line]
     if {$line eq "" || [string match "Warning:*" $line]} {
+        continue
+    }
+    # spare flops are unclocked until a metal fix uses one
+    if {[string match spare_g*_sdfrbpq_* $line]} {
+        lappend spare_pins $line
         continue
     }
     set sources [driving_ports $line]
@@ -106,8 +112,16 @@ foreach line $setup_lines {
     }
 }
 set other_warnings [lsearch -all -inline -not -regexp $setup_lines {unconstrained endpoint|^\s+\S+$|^$}]
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g*_sdfrbpq_* [$inst getName]]} {
+        incr spare_flops
+    }
+}
+set other_warnings [lsearch -all -inline -not -exact $other_warnings \
+    "Warning: There are $spare_flops unclocked register/latch pins."]
 result [expr {[llength $unconstrained] == 0 && [llength $other_warnings] == 0}] constrained \
-    "[llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 4], other warnings [lrange $other_warnings 0 2]; [llength $reset_only] bounded by the reset ports' set_max_delay: $reset_only"
+    "[llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 4], other warnings [lrange $other_warnings 0 2]; [llength $reset_only] bounded by the reset ports' set_max_delay: $reset_only; [llength $spare_pins] pins of the $spare_flops unclocked spare flops"
 
 # macros
 set core [$block getCoreArea]

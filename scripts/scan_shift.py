@@ -250,7 +250,8 @@ def trace_chains(netlist, ports, kinds):
                         pending.append((netlist.find(out[0]), parity ^ (kinds[cell][0] == "inverter")))
         return flops, ends
 
-    scan_cells = {name for name in netlist.instances if scan_cell(name)}
+    # spare flops stay out of the chains until a metal fix uses one
+    scan_cells = {name for name in netlist.instances if scan_cell(name) and not name.startswith("spare_g")}
     chains = []
     for index in range(CHAINS):
         start = f"scan_in[{index}]"

@@ -1,0 +1,32 @@
+set out_dir $::env(FAULT_DIR)
+file mkdir $out_dir
+read_db $::env(FIX_DB)
+set block [ord::get_db_block]
+
+# the first spare that the fix used, moved one site east
+set handle [open $::env(FIX_USED)]
+set name ""
+while {[gets $handle line] >= 0} {
+    if {[regexp {^(spare_\S+)} $line -> name]} {
+        break
+    }
+}
+close $handle
+if {$name eq ""} {
+    error "no spare cell listed in $::env(FIX_USED)"
+}
+set moved [$block findInst $name]
+if {$moved eq "NULL"} {
+    error "spare cell $name not found in $::env(FIX_DB)"
+}
+
+# The spare is dont_touch, which the database holds against a move too.
+set guarded [$moved isDoNotTouch]
+$moved setDoNotTouch 0
+set site_width [[[$moved getMaster] getSite] getWidth]
+lassign [$moved getLocation] x y
+$moved setLocation [expr {$x + $site_width}] $y
+$moved setDoNotTouch $guarded
+puts "spare_moved: $name ([[$moved getMaster] getName]) moved from $x to [expr {$x + $site_width}]"
+
+write_db $out_dir/6_final.odb
