@@ -262,8 +262,8 @@ check-placed-fault: place
 # The function checks run on cores 0 to 6 beside the flow, which keeps cores 7 to 14.
 CI := build/ci
 CI_CPUS ?= 0-6
-CI_CHECKS := function floorplan floorplan-fault placed placed-fault repair-case-fault views-fault views-obstruction-fault \
-	mutant-proofs mutant-proofs-fault early
+CI_CHECKS := function floorplan floorplan-fault placed placed-fault spares spares-fault repair-case-fault views-fault \
+	views-obstruction-fault mutant-proofs mutant-proofs-fault early
 
 .PHONY: ci ci-function ci-flow
 
@@ -293,6 +293,10 @@ ci-flow:
 	tail -n 3 $(CI)/placed.log
 	$(MAKE) --no-print-directory check-placed-fault > $(CI)/placed-fault.log 2>&1 && touch $(CI)/placed-fault.pass; \
 	tail -n 3 $(CI)/placed-fault.log
+	$(MAKE) --no-print-directory check-spares SPARES_DB=$(PLACED) > $(CI)/spares.log 2>&1 && touch $(CI)/spares.pass; \
+	tail -n 3 $(CI)/spares.log
+	$(MAKE) --no-print-directory check-spares-fault SPARES_DB=$(PLACED) > $(CI)/spares-fault.log 2>&1 \
+		&& touch $(CI)/spares-fault.pass; tail -n 2 $(CI)/spares-fault.log
 	$(MAKE) --no-print-directory check-repair-case-fault > $(CI)/repair-case-fault.log 2>&1 && touch $(CI)/repair-case-fault.pass; \
 	tail -n 2 $(CI)/repair-case-fault.log
 	$(MAKE) --no-print-directory compare-views-fault > $(CI)/views-fault.log 2>&1 && touch $(CI)/views-fault.pass; \

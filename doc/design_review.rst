@@ -285,3 +285,89 @@ flow scripts and route-16's databases at the tree and global-route stages.
      - low
      - The plan states the cost.
      - sign-off ``slack``, check-targets
+
+Release 1.2 review
+------------------
+
+Before the release build, the requirements, the plan's sections on spare
+cells and decoupling, and the new and changed scripts (flow/spare_cells.tcl,
+flow/fill.tcl, the stages after placement, scripts/report_spares.tcl and the
+first form of the metal-only ECO stage) were read by a reviewer who had not
+written them, looking for what would break a metal-only fix. The findings
+were tried on copies of the trial placement's databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The tie nets had been renamed ``spare_gNN_tie_I_net``, because
+       Yosys refuses a net named like an instance (sign-off's structure
+       check failed on the first trial), but scripts/report_spares.tcl and
+       the ECO stage still looked for the tie cell's own name. The report
+       failed 5,239 of 5,248 checks on a correct database.
+     - serious
+     - Both follow the new name.
+     - check-spares on the trial placement (12 checks, 0 failed)
+   * - M2
+     - The repair, ECO, load-round and revision B stages set every locked
+       cell to PLACED after their legalization, spares included. A later
+       legalization then re-oriented 1,099 of 2,231 spares and ties in a
+       replay on a copy.
+     - serious
+     - Each stage unlocks only the cells that it locked.
+     - check-spares and check-spares-b on the release databases
+   * - M3
+     - Groups legalized with the logic spread over up to 228 um (649 of
+       2,231 cells beyond 15 um of their centre), so a logic cell could
+       pass the reach check on one spare inverter while the nearest spare
+       flop was far away.
+     - serious
+     - A group takes three abutting rows of free sites and is locked
+       before the logic is legalized around it. The trial's second
+       legalization moved no cell more than 26.5 um.
+     - check-spares (reach to the nearest complete group)
+   * - M4
+     - The ECO stage's netlist patch and the planted fix's RTL patch
+       shared the variable ``FIX_PATCH``.
+     - serious
+     - The netlist patch is ``FIX_NETLIST_PATCH``.
+     - ``make -n metal-eco`` with both files included
+   * - M5
+     - The ECO stage's detailed route may move wires of nets that the fix
+       does not touch, clock trunks included, and nothing bounds it.
+     - serious
+     - The stage counts the nets whose wires changed and the layers, and
+       the fixed copy is timed by sign-off.
+     - the planted fix's qualification (runs/15-metal-ready.rst)
+   * - M6
+     - filler_placement took the decap cells for empty sites and filled
+       over them (DPL-0033 on the first trial).
+     - serious
+     - The rows are filled by flow/fill.tcl, around every placed cell.
+     - the trial's global route, check_placement
+   * - M7
+     - The ECO stage's clock-pin buffering looks at every register clock
+       pin, and a spare flop's tie net could exceed its slew limit.
+     - minor
+     - dont_touch cells are skipped there.
+     - the release's ECO stage log
+   * - M8
+     - The ECO stage accepts ``@low`` on a spare flop's clock or reset and
+       sets no distance limit on the spare it takes. A fix flop is never
+       scanned, and its reset cannot be controlled by the tester.
+     - minor
+     - Listed. The planted fix's flop is clocked from its nearest
+       ungated leaf and reset by the core reset synchronizer.
+     - sign-off of the fixed copy
+   * - M9
+     - The written Verilog keeps the decap cells (they hold devices), and
+       leaves out only the plain fillers.
+     - note
+     - None needed.
+     - sign-off ``lvs`` on the release databases
