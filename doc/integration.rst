@@ -297,6 +297,44 @@ Each must fail, the second on ``obstruction_Metal3`` alone.
 Open items
 ----------
 
+Release 1.2 adds spare cells and decap cells to both revisions (doc/plan.rst,
+Spare cells and Decoupling) and changes nothing at the ports. Its views are
+committed in handoff/revision_a and handoff/revision_b at commit e2f8321,
+written by route-20 and revb-12 from commit c9c8b6c (README.rst,
+runs/15-metal-ready.rst). ``make compare-views`` at e2f8321 passed against
+both release 1.1 (c04e55e) and release 1.0.1 (7f622a8). Against release 1.1
+the outline, all 131 signal pins and both supply pins are unchanged in both
+revisions, each model has the same 133 pins and 184 arcs, and revision A's
+obstructions shrank 0.48 um east on every layer, to x 2328.145 um (revision
+B's cover the die, unchanged). Against release 1.0.1 revision A's
+obstructions still reach 0.48 um further east than there, within the listed
+0.96 um.
+
+Every arc changed again, by less than a quarter of a nanosecond. Revision
+A's lines against c04e55e read::
+
+    arcs  slow  hold_rising  largest -0.185 ns at cmd_data[16] rise_constraint  (51 arcs changed of 51)
+    arcs  slow  max_clock_tree_path  largest +0.095 ns at clk cell_rise  (2 arcs changed of 2)
+    arcs  slow  min_clock_tree_path  largest -0.009 ns at fe_clk cell_rise  (2 arcs changed of 2)
+    arcs  slow  rising_edge  largest -0.150 ns at scan_out[5] cell_rise  (74 arcs changed of 74)
+    arcs  slow  setup_rising  largest -0.220 ns at rst_n rise_constraint  (55 arcs changed of 55)
+    arcs  fast  hold_rising  largest -0.062 ns at cmd_data[16] rise_constraint  (51 arcs changed of 51)
+    arcs  fast  max_clock_tree_path  largest +0.015 ns at clk cell_rise  (2 arcs changed of 2)
+    arcs  fast  min_clock_tree_path  largest -0.004 ns at fe_clk cell_rise  (2 arcs changed of 2)
+    arcs  fast  rising_edge  largest -0.064 ns at scan_out[5] cell_rise  (74 arcs changed of 74)
+    arcs  fast  setup_rising  largest -0.086 ns at rst_n rise_constraint  (55 arcs changed of 55)
+
+Revision B's lines are the same. The clock tree was built again on a
+placement that holds the spare groups, so each port register hangs on a leaf
+whose arrival moved by some tens of picoseconds. The command stream's hold
+constraints fell by up to 0.185 ns at the slow corner and its setup
+constraints rose by the same, the clock-to-output arcs fell by up to
+0.150 ns, and the longest clock tree path grew by 0.095 ns. The setup
+constraint of ``rst_n`` fell by 0.220 ns. A chip timed
+against release 1.1's models must be timed again against these, hold
+included. The port budgets of the specification count from the flops' mean
+clock arrival and are met in both revisions.
+
 Release 1.1 is revision A's route-18 and revision B's revb-11, built from
 commit 8307f82 (README.rst, runs/14-power-recovery.rst). Its views are
 committed in handoff/revision_a and handoff/revision_b at commit c04e55e. It

@@ -537,6 +537,50 @@ quarters of the free sites stay for plain fillers, since the hold and load
 repairs after routing can only use sites that hold a plain filler. The stage reports
 the decap cells by class (build/flow/reports/5_decaps.txt).
 
+Metal-only fixes
+----------------
+
+A late fix is written as a short netlist patch against the names of revision
+A's final netlist, one statement a line:
+
+======================================  ======================================
+Statement                               Meaning
+======================================  ======================================
+``gate NAME KIND PIN=NET ...``          a new gate, taken from the nearest
+                                        free spare of ``KIND`` (the cell name
+                                        without ``sg13g2_``)
+``disconnect INST/PIN``                 an existing pin freed from its net
+``connect INST/PIN NET``                a pin joined to a net
+======================================  ======================================
+
+A net is an existing net, a new one (created on first use, and refused unless
+it ends with a driver and a load), ``@clock`` (the leaf net of the ``clk``
+tree nearest the chosen spare, outside the gated branches) or ``@low`` (the
+pin stays on its tie). Every pin of a new gate must be given. The patch names
+registers, their output nets and ports, which survive a new layout, rather
+than the generated names of gates and repair buffers.
+
+The stage (flow/metal_eco.tcl, ``make metal-eco``) reads revision A's final
+database, maps each gate in file order onto the free spare of its kind nearest
+the cells that its nets already reach, frees the spare's inputs from their tie
+nets and connects it. It then destroys the wires of the nets that gained or
+lost a pin and routes them again by an incremental global and detailed route.
+An antenna violation is repaired by jumpers alone, since a diode is a new
+instance. The stage stops if the number of instances changes, so no cell is
+added, removed, moved or resized, fillers and decap cells included. It writes
+the database, DEF, netlist and GDS, and the hand-off views, in build/fix/.
+reports/spare_map.txt gives each gate's spare and distance, and the log gives
+the nets whose wires changed and the layers that they use.
+
+Sign-off judges the fixed copy with signoff/acq_engine_fix.toml, which takes
+revision A's locked limits, the fixed RTL as its design, the netlist
+synthesized from it as ``files.synth`` (``make fix-synth``), and revision A's
+final database as the start of ``frozen``, keeping the base layers, the pins
+and the outline. equiv and rtl then prove the fixed netlist against the fixed
+RTL. A second copy with one spare of the fix moved by a site
+(tests/cases/spare_moved.tcl, signoff/acq_engine_fix_moved.toml) must fail
+``frozen``. ``make metal-eco-signoff`` runs both on a finished build.
+
 Implementation
 --------------
 

@@ -122,11 +122,16 @@ def main():
     print(f"  total {figures['power_mw']:.2f} mW: clock network {figures['clock_power_mw']:.2f}, registers "
           f"{figures['sequential_power_mw']:.2f}, combinational {figures['combinational_power_mw']:.2f}, "
           f"macros {figures['macro_power_mw']:.2f}")
-    logic = sum(1 for cell, _ in rows.values()
-                if not re.match(r"sg13g2_(fill|decap|antenna)|RM_", cell))
+    logic = sum(1 for name, (cell, _) in rows.items()
+                if not re.match(r"sg13g2_(fill|decap|antenna)|RM_", cell) and not name.startswith("spare_g"))
+    decaps = sum(1 for cell, _ in rows.values() if cell.startswith("sg13g2_decap"))
+    spares = [cell for name, (cell, _) in rows.items() if name.startswith("spare_g")]
+    ties = sum(1 for cell in spares if cell == "sg13g2_tielo")
     print(f"  cell area {figures['cell_area_um2']:.0f} um2, placed cells {figures['placed_cells']:.0f}, "
-          f"logic cells {logic} (placed cells less SRAMs, fill and antenna diodes), "
+          f"logic cells {logic} (placed cells less SRAMs, fill, decap cells, antenna diodes and spares), "
           f"registers {figures['registers']:.0f}")
+    print(f"  decap cells {decaps}, spare cells {len(spares) - ties} and their tie cells {ties}, "
+          f"{sum(power for name, (_, power) in rows.items() if name.startswith('spare_g')) * 1e3:.3f} mW")
 
     # clock network by level
     levels = defaultdict(lambda: [0, 0.0, defaultdict(int)])
@@ -191,7 +196,7 @@ def main():
 
     behind = defaultdict(list)
     for name, (cell, pins) in netlist.items():
-        if is_register(cell) and "CLK" in pins:
+        if is_register(cell) and "CLK" in pins and not name.startswith("spare_g"):
             behind[clock_root(pins["CLK"])].append(name)
 
     print("clock gates on the workload: cycles with the clock let through, registers behind each")
