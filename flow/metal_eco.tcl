@@ -30,8 +30,48 @@ proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# wires as they stand, for the comparison after routing
+# wires as they stand
+# Each net's routing is kept as its DEF statements, to compare after routing and to give a net that the
+# router disturbed its wires back.
 write_def $fix_dir/start.def
+proc def_wires {file} {
+    set handle [open $file]
+    set nets [dict create]
+    set special ""
+    set section ""
+    set name ""
+    set statements {}
+    while {[gets $handle line] >= 0} {
+        if {$section eq ""} {
+            regexp {^(SPECIALNETS|NETS) } $line -> section
+            continue
+        }
+        if {[string match "END *" $line]} {
+            set section ""
+            continue
+        }
+        if {$section eq "SPECIALNETS"} {
+            append special $line \n
+            continue
+        }
+        if {[regexp {^\s*- (\S+)} $line -> net_name]} {
+            set name $net_name
+            set statements {}
+        }
+        if {[regexp {^\s*(?:\+ (?:ROUTED|FIXED|COVER)|NEW) ([^;]*?)\s*;?\s*$} $line -> statement]} {
+            lappend statements $statement
+        }
+        if {[string match "*;" [string trimright $line]] && $name ne ""} {
+            dict set nets $name [lsort $statements]
+            set name ""
+        }
+    }
+    close $handle
+    return [list $nets $special]
+}
+lassign [def_wires $fix_dir/start.def] nets_before special_before
+
+# The global router follows the edits from here on.
 set route_start [clock seconds]
 global_route -start_incremental
 set route_seconds [expr {[clock seconds] - $route_start}]
@@ -309,9 +349,11 @@ foreach statement $statements {
             }
 
             # centroid of the cells that the gate's nets reach already
+            # A flop's reset and scan pins are left out, since those nets run across the die and would
+            # pull the flop away from the logic that it feeds.
             set reached [dict create]
             dict for {pin net_name} $assigned {
-                if {[string index $net_name 0] eq "@"} {
+                if {[string index $net_name 0] eq "@" || $pin in {RESET_B SCD SCE}} {
                     continue
                 }
                 set net [$block findNet [plain $net_name]]
@@ -471,6 +513,29 @@ if {[llength [$block getInsts]] != $instance_count} {
     error "the patch changed the number of instances"
 }
 
+# jumpers
+# The flow's antenna rounds insert diodes, which a metal-only change cannot take. A long new net gets
+# jumpers to a higher layer on its global route instead. The global router inserts jumpers only where no
+# net has detailed wires (GRT-0121 otherwise), so every wire is detached for that step and attached again.
+# A jumper that lands on another net changes only its guides, since that net keeps its wires.
+proc jumper_repair {} {
+    set held {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $wire detach
+            lappend held $net $wire
+        }
+    }
+    repair_antennas -jumper_only
+    foreach {net wire} $held {
+        odb::dbWire_attach $wire $net
+    }
+    if {[llength [$::block getInsts]] != $::instance_count} {
+        error "antenna repair added instances"
+    }
+}
+
 # route the touched nets again
 set route_start [clock seconds]
 dict for {name net} $touched {
@@ -479,41 +544,101 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
+jumper_repair
 set drc_report $reports/metal_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
+# wires of a disturbed net
+# The detailed router rips up neighbours of the new wires and can leave one of them over the antenna
+# limit. Such a net takes its start wires back, which the next detailed route checks against the new
+# ones.
+proc restore_wire {net statements} {
+    if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach statement $statements {
+        set words [regexp -all -inline {\S+} $statement]
+        $encoder newPath [$::tech findLayer [lindex $words 0]] ROUTED
+        set x ""
+        set y ""
+        set index 1
+        while {$index < [llength $words]} {
+            set word [lindex $words $index]
+            if {$word eq "("} {
+                lassign [lrange $words [expr {$index + 1}] [expr {$index + 2}]] point_x point_y
+                if {$point_x ne "*"} {
+                    set x $point_x
+                }
+                if {$point_y ne "*"} {
+                    set y $point_y
+                }
+                $encoder addPoint $x $y
+                set index [expr {[lsearch -start $index $words ")"] + 1}]
+            } elseif {$word eq "RECT"} {
+                $encoder addRect {*}[lrange $words [expr {$index + 2}] [expr {$index + 5}]]
+                incr index 7
+            } elseif {[set via [$::tech findVia $word]] ne "NULL"} {
+                $encoder addTechVia $via
+                incr index
+            } elseif {[set via [$::block findVia $word]] ne "NULL"} {
+                $encoder addVia $via
+                incr index
+            } else {
+                error "wire of [$net getName]: cannot read '$word' in '$statement'"
+            }
+        }
+    }
+    $encoder end
+}
+
 # antennas
-# The flow's antenna rounds insert diodes, which a metal-only change cannot take. A net over the limit
-# gets jumpers on its global route instead and is routed once more, and what remains is reported.
+# A new or changed net still over the limit is routed once more from a new global route with jumpers,
+# its pin connected again so that the global router takes it up. A disturbed neighbour takes its start
+# wires back. What remains is reported.
 set antenna_report $reports/metal_eco_antennas.txt
 set antenna_violations [check_antennas -report_file $antenna_report]
 if {$antenna_violations} {
     set handle [open $antenna_report]
     set lines [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
     close $handle
-    set violating [dict create]
+    set rerouted_nets {}
+    set restored_nets {}
     foreach {line name} $lines {
         set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            dict set violating $name $net
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {![dict exists $touched $name] && [dict exists $nets_before $name]} {
+            lappend restored_nets $net
+        } else {
+            lappend rerouted_nets $net
         }
     }
-    if {![dict size $violating]} {
+    if {![llength $rerouted_nets] && ![llength $restored_nets]} {
         error "$antenna_violations antenna violations, but no net read from $antenna_report"
     }
-    note "antenna violations after the first route: $antenna_violations, on [dict keys $violating]"
-    global_route -start_incremental
-    repair_antennas -jumper_only
-    if {[llength [$block getInsts]] != $instance_count} {
-        error "antenna repair added instances"
+    note "antenna violations after the first route: $antenna_violations, on [lmap net [concat $rerouted_nets $restored_nets] {$net getName}]"
+    foreach net $restored_nets {
+        restore_wire $net [dict get $nets_before [$net getName]]
     }
-    dict for {name net} $violating {
+    global_route -start_incremental
+    foreach net $rerouted_nets {
         if {[set wire [$net getWire]] ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        dict set touched $name $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                edit_pin $iterm $net
+                break
+            }
+        }
     }
     global_route -end_incremental
+    if {[llength $rerouted_nets]} {
+        jumper_repair
+    }
     detailed_route -output_drc $drc_report -verbose 1
     set antenna_violations [check_antennas -report_file $antenna_report]
 }
@@ -542,43 +667,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $fix_dir/6_final.v
 
 # wires before and after
-# Each net's routing is compared statement by statement in the two DEFs. A via statement counts for
-# the layers of its via.
-proc def_wires {file} {
-    set handle [open $file]
-    set nets [dict create]
-    set special ""
-    set section ""
-    set name ""
-    set statements {}
-    while {[gets $handle line] >= 0} {
-        if {$section eq ""} {
-            regexp {^(SPECIALNETS|NETS) } $line -> section
-            continue
-        }
-        if {[string match "END *" $line]} {
-            set section ""
-            continue
-        }
-        if {$section eq "SPECIALNETS"} {
-            append special $line \n
-            continue
-        }
-        if {[regexp {^\s*- (\S+)} $line -> net_name]} {
-            set name $net_name
-            set statements {}
-        }
-        if {[regexp {^\s*(?:\+ (?:ROUTED|FIXED|COVER)|NEW) ([^;]*?)\s*;?\s*$} $line -> statement]} {
-            lappend statements $statement
-        }
-        if {[string match "*;" [string trimright $line]] && $name ne ""} {
-            dict set nets $name [lsort $statements]
-            set name ""
-        }
-    }
-    close $handle
-    return [list $nets $special]
-}
+# A net is rerouted when its statements differ, and a via statement counts for the layers of its via.
 set via_layers [dict create]
 proc statement_layers {statement} {
     set words [split $statement]
@@ -602,7 +691,6 @@ proc statement_layers {statement} {
     }
     return [lsort -unique $layers]
 }
-lassign [def_wires $fix_dir/start.def] nets_before special_before
 lassign [def_wires $fix_dir/6_final.def] nets_after special_after
 set rerouted {}
 set layers_changed [dict create]

@@ -20,12 +20,15 @@ if {$moved eq "NULL"} {
     error "spare cell $name not found in $::env(FIX_DB)"
 }
 
-# The spare is dont_touch, which the database holds against a move too.
+# The spare is locked and dont_touch, and the database refuses to move it in either state.
 set guarded [$moved isDoNotTouch]
+set status [$moved getPlacementStatus]
 $moved setDoNotTouch 0
+$moved setPlacementStatus PLACED
 set site_width [[[$moved getMaster] getSite] getWidth]
 lassign [$moved getLocation] x y
 $moved setLocation [expr {$x + $site_width}] $y
+$moved setPlacementStatus $status
 $moved setDoNotTouch $guarded
 puts "spare_moved: $name ([[$moved getMaster] getName]) moved from $x to [expr {$x + $site_width}]"
 
