@@ -555,8 +555,12 @@ Statement                               Meaning
 
 A net is an existing net, a new one (created on first use, and refused unless
 it ends with a driver and a load), ``@clock`` (the leaf net of the ``clk``
-tree nearest the chosen spare, outside the gated branches) or ``@low`` (the
-pin stays on its tie). Every pin of a new gate must be given. The patch names
+tree nearest the chosen spare, outside the gated branches),
+``@reset(SOURCE)`` (the net nearest the spare that drives a register's reset
+pin and is reached from ``SOURCE`` through gates, so a reset synchronizer's
+output gives its buffer tree) or ``@low`` (the pin stays on its tie). A
+spare is chosen by the cells that its data pins reach, leaving out a flop's
+reset and scan pins. Every pin of a new gate must be given. The patch names
 registers, their output nets and ports, which survive a new layout, rather
 than the generated names of gates and repair buffers.
 

@@ -275,14 +275,73 @@ proc clock_leaves {} {
     }
     return $leaves
 }
+# reset leaves
+# The leaves are the nets that drive a register's reset pin and are reached from the named source
+# through gates other than registers, the scan bypass of the reset synchronizer included. A fix flop
+# on a leaf near it resets with its neighbours and needs no long net back to the synchronizer.
+proc reset_leaves {source} {
+    set start [$::block findNet [plain $source]]
+    if {$start eq "NULL"} {
+        error "no net $source for @reset"
+    }
+    set queue [list [list $start 0]]
+    set seen [dict create [$start getName] 1]
+    set found {}
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net depth
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock]} {
+                continue
+            }
+            if {[$master findMTerm CLK] ne "NULL"} {
+                if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+                    set leaf 1
+                }
+                continue
+            }
+            if {$depth >= 16} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+                    dict set seen [$next getName] 1
+                    lappend queue [list $next [expr {$depth + 1}]]
+                }
+            }
+        }
+        if {$leaf} {
+            lappend found $net
+        }
+    }
+    if {![llength $found]} {
+        error "no net reached from $source drives a register's RESET_B"
+    }
+    return $found
+}
+
 set leaves {}
 proc nearest_leaf {x y} {
     if {![llength $::leaves]} {
         set ::leaves [clock_leaves]
         note "clock leaves of clk: [llength $::leaves]"
     }
+    return [nearest_net $::leaves $x $y]
+}
+
+proc nearest_reset {source x y} {
+    set leaves [reset_leaves $source]
+    note "reset leaves of $source: [llength $leaves]"
+    return [nearest_net $leaves $x $y]
+}
+
+proc nearest_net {nets x y} {
     set best ""
-    foreach net $::leaves {
+    foreach net $nets {
         set box ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -412,6 +471,11 @@ foreach statement $statements {
                         error "$where: output $name/$pin cannot be @clock"
                     }
                     set net [nearest_leaf $x $y]
+                } elseif {[regexp {^@reset\((.+)\)$} $net_name -> source]} {
+                    if {[$iterm isOutputSignal]} {
+                        error "$where: output $name/$pin cannot be @reset"
+                    }
+                    set net [nearest_reset $source $x $y]
                 } elseif {[string index $net_name 0] eq "@"} {
                     error "$where: unknown net $net_name"
                 } else {
@@ -458,6 +522,9 @@ foreach statement $statements {
             if {$net_name eq "@clock"} {
                 lassign [centre [[$iterm getInst] getBBox]] x y
                 set net [nearest_leaf $x $y]
+            } elseif {[regexp {^@reset\((.+)\)$} $net_name -> source]} {
+                lassign [centre [[$iterm getInst] getBBox]] x y
+                set net [nearest_reset $source $x $y]
             } elseif {[string index $net_name 0] eq "@"} {
                 error "$where: unknown net $net_name"
             } else {
