@@ -300,7 +300,7 @@ Open items
 Release 1.2 adds spare cells and decap cells to both revisions (doc/plan.rst,
 Spare cells and Decoupling) and changes nothing at the ports. Its views are
 committed in handoff/revision_a and handoff/revision_b at commit e2f8321,
-written by route-20 and revb-12 from commit c9c8b6c (README.rst,
+written by route-20 and revb-13 from commit c9c8b6c (README.rst,
 runs/15-metal-ready.rst). ``make compare-views`` at e2f8321 passed against
 both release 1.1 (c04e55e) and release 1.0.1 (7f622a8). Against release 1.1
 the outline, all 131 signal pins and both supply pins are unchanged in both

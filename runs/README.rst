@@ -330,6 +330,39 @@ standard-cell area without macros.
      - 0 (router)
      - as route-18
      - 14-power-recovery.rst
+   * - route-20, revb-13
+     - RTL 16553da, flow c9c8b6c
+     - release 1.2 candidate: spares and decap cells; clean build, GDS of
+       both, ``make signoff`` (FAIL on ``rebuilt`` alone, the committed views
+       being 1.1's)
+     - +0.502
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 1.230 (spares 0.029)
+     - 15-metal-ready.rst
+   * - route-21
+     - RTL 16553da, flow c9c8b6c
+     - second clean build on cores 0 to 6, stopped in its ECO stage
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - 15-metal-ready.rst
+   * - route-22, revb-14
+     - RTL 16553da, flow e2f8321 (stage inputs of c9c8b6c)
+     - release 1.2: clean build with route-20's views committed, ``make
+       signoff``
+     - as route-20
+     - 0
+     - as route-20
+     - 0
+     - 0
+     - as route-20
+     - 15-metal-ready.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
@@ -338,5 +371,5 @@ to route-5 the flow scaled wire resistance and capacitance alike by 1.11
 at the slow corner; from route-6 on it scales only the capacitance, by 1.12
 and 0.88, as sign-off does. The stages run with eight threads, except the
 revision B trial (revb-1, four threads). runs/signoff.csv holds the figures
-of route-18's and revb-11's whole sign-off runs, written by ``signoff run
+of route-20's and revb-13's whole sign-off runs, written by ``signoff run
 --record``.
