@@ -39,17 +39,17 @@ a worst reach of 128.0 um.
 Builds
 ------
 
-===========  ==========  ============================================  ===================================
-Run          Commit      Build                                         Result
-===========  ==========  ============================================  ===================================
-route-20,    c9c8b6c     fresh clone, empty build/, ``make signoff``    SIGNOFF FAIL on ``rebuilt`` alone
-revb-13                  on cores 7 to 14, 153 min                      (29 and 30 other checks passed)
-route-21     c9c8b6c     second fresh clone on cores 0 to 6             stopped in its ECO stage when
-                                                                        route-22 started
-route-22,    e2f8321     fresh clone, empty build/, ``make signoff``,   20 of 20 stage digests equal to
-revb-14                  cores 0 to 6, moved to 7 to 14 once route-20's route-20's; sign-off below
+===========  ==========  ================================================  ===================================
+Run          Commit      Build                                             Result
+===========  ==========  ================================================  ===================================
+route-20,    c9c8b6c     fresh clone, empty build/, ``make signoff`` on     SIGNOFF FAIL on ``rebuilt`` alone
+revb-13                  cores 7 to 14, 153 min                             (29 and 30 other checks passed)
+route-21     c9c8b6c     second fresh clone on cores 0 to 6                 stopped in its ECO stage when
+                                                                            route-22 started
+route-22,    e2f8321     fresh clone, empty build/, ``make signoff`` on     20 of 20 stage digests equal to
+revb-14                  cores 0 to 6, moved to 7 to 14 once route-20's     route-20's; sign-off below
                          sign-off had ended
-===========  ==========  ============================================  ===================================
+===========  ==========  ================================================  ===================================
 
 route-20's sign-off compared the views that it had just written with the
 committed ones, which were still release 1.1's, and ``rebuilt`` failed on
