@@ -343,7 +343,10 @@ were tried on copies of the trial placement's databases.
        does not touch, clock trunks included, and nothing bounds it.
      - serious
      - The stage counts the nets whose wires changed and the layers, and
-       the fixed copy is timed by sign-off.
+       the fixed copy is timed by sign-off. In the planted fix's three
+       attempts the router moved 9, 3 and 4 nets that the fix does not
+       touch, none of them a clock net, and in the first one of them broke
+       the antenna rule. Holding the other nets is not done.
      - the planted fix's qualification (runs/15-metal-ready.rst)
    * - M6
      - filler_placement took the decap cells for empty sites and filled

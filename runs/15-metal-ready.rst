@@ -151,7 +151,75 @@ decap cells in place.
 
 The pictures are route-20 and revb-13, with each spare group framed in red.
 
+Metal-only fix
+--------------
+
+The planted fix (tests/cases/planted_fix/README.rst) adds a register to the
+command decoder that refuses a ``START`` until code has been loaded since the
+core reset. Its netlist patch takes one flop and five gates from spares. The
+stage ran on copies of route-20's final database, each time with the
+``metal-eco`` target, and sign-off judged each copy with
+signoff/acq_engine_fix.toml, whose ``frozen`` check starts from route-20's
+final database and keeps its base layers, pins and outline.
+
+=======================================  ================  =====================  ==========================
+Attempt                                  Spares, distance  Nets routed again      Sign-off of the fixed copy
+                                         of the flop       (not in the patch)
+=======================================  ================  =====================  ==========================
+flop placed by all its nets, reset from  flop 226.5 um     27 (9)                 antenna: ``_019988_``, a
+the synchronizer's output                from its target                          neighbour the router moved,
+                                                                                  ratio 407 on Metal4
+flop placed by its data pins             flop 10.7 um      21 (3)                 antenna: the reset net at
+                                                                                  the flop, ratio 343
+reset from the nearest leaf of the       flop 10.7 um      22 (4)                 antenna:
+reset tree (``@reset``)                                                           ``fix_load_refused_n`` at
+                                                                                  the ``a21oi`` input, ratio
+                                                                                  415; every other check
+                                                                                  run passed
+=======================================  ================  =====================  ==========================
+
+In every attempt no instance was added, removed, moved or resized, fillers
+and decap cells included, the power grid was unchanged, and the router left
+no marker. The layers whose shapes changed are Metal1 to Metal5 and Via1 to
+Via4: Metal1 holds the lower enclosure of each new Via1 at a cell pin. The
+third attempt took 682 s on cores 0 to 6, 630 s of it in routing::
+
+    reset leaves of u_core_reset_sync.stage2: 120
+    gates mapped to spares: 6, nets touched: 18, new nets: 6
+    antenna violations after the first route: 1, on fix_load_refused_n
+    routing: 630 s, router DRC markers 0, antenna violations 1
+    nets rerouted: 22 of 74124, 4 of them not touched by the patch
+
+The fix needs one long new wire whatever the gates: ``u_cmd.load_refused``
+feeds logic by the code generator (y about 590 um) and
+``u_cmd.code_data_word`` logic by slice 2's channel (y about 1190 um), and
+the gate that joins them sits at one end. A spare gate's input (0.24 um2 of
+gate on ``a21oi_1``) cannot take 600 um of Metal4 within the antenna limit,
+the stage can only use jumpers, since a diode is a new instance, and the
+router placed none on that net. The stage maps each gate by the cells that
+its nets already reach, so it cannot place a repeater midway. Antenna diodes
+(``sg13g2_antennanp``) in the spare mix, or a place given in the patch, would
+allow it; neither is in this release.
+
+The same fix with one of its spares moved by a site
+(tests/cases/spare_moved.tcl, signoff/acq_engine_fix_moved.toml) fails as it
+must::
+
+    FAIL  frozen       2 of 3 items passed, 112 s
+            fail base_layers: 2 changes: spare_g80_inv_2_0 (sg13g2_inv_2 gone from 1251.84 1527.12 MX), spare_g80_inv_2_0 (sg13g2_inv_2 new at 1252.32 1527.12 MX)
+
+The bench and the gate-level runs of signoff/acq_engine_fix.toml passed on
+the third fixed copy (``bench`` 16 of 16 items, ``gatesim`` 24 of 24). The
+fix leaves the outcome of all twelve locked runs unchanged, because each run
+loads code after every core reset before its first ``START``. A ``START``
+before any code load, which the fix refuses, is in none of them.
+
 Not run or not met
 ------------------
 
 - The spare reach, above: 201.1 um against 150 um for 20 port buffers.
+- The metal-only ECO stage is not qualified: the fixed copy fails sign-off's
+  antenna check on one new net, above.
+- The planted fix synthesizes to one flop and three gates (an ``o21ai``, an
+  inverter and a ``nor3`` in place of a ``nor2``), where five gates were
+  asked for; its patch takes one flop and five gates from the spare mix.
