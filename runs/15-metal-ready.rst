@@ -46,9 +46,10 @@ route-20,    c9c8b6c     fresh clone, empty build/, ``make signoff`` on     SIGN
 revb-13                  cores 7 to 14, 153 min                             (29 and 30 other checks passed)
 route-21     c9c8b6c     second fresh clone on cores 0 to 6                 stopped in its ECO stage when
                                                                             route-22 started
-route-22,    e2f8321     fresh clone, empty build/, ``make signoff`` on     20 of 20 stage digests equal to
-revb-14                  cores 0 to 6, moved to 7 to 14 once route-20's     route-20's; sign-off below
-                         sign-off had ended
+route-22,    e2f8321     fresh clone, empty build/, ``make signoff`` on     SIGNOFF PASS (30 and 31 checks);
+revb-14                  cores 0 to 6, moved to 7 to 14 once route-20's     exit status 2 from check-spares;
+                         sign-off had ended, 179 min                        20 of 20 stage digests equal
+                                                                            to route-20's
 ===========  ==========  ================================================  ===================================
 
 route-20's sign-off compared the views that it had just written with the
@@ -58,6 +59,17 @@ arc moved and the SDC names another reference register. Its views were
 committed at e2f8321, whose stage inputs are those of c9c8b6c, and route-22
 is the release build of that commit. The messages of e2f8321 and b5d2ef6
 call route-20's revision B revb-12, a name that route-19 had already used.
+
+route-22's ``make signoff``, the release build, signed off both revisions
+with its views equal to the committed ones, and recorded the same rows of
+runs/signoff.csv as route-20::
+
+    SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS acq_engine_b: 31 passed; not applicable: levels, faults, record
+
+Its own checks (scan shift, four-state reset, the target reports, revision
+B's bounds, the hand-off views) passed, but for ``check-spares`` in both
+revisions (below), so ``make signoff`` ended with exit status 2.
 
 ``make check-repeat`` on route-22's build against flow/manifest.sha256,
 which was written from route-20::
@@ -81,7 +93,8 @@ Results
 -------
 
 The figures are route-20's and revb-13's sign-off reports and the own
-reports of the same ``make signoff``.
+reports of the same ``make signoff``. route-22 and revb-14 repeat every
+stage result, and their sign-offs recorded the same figures.
 
 ==============================  ====================  ====================  ====================
 Figure                          route-18 (1.1, A)     route-20 (1.2, A)     revb-13 (1.2, B)
@@ -174,8 +187,8 @@ flop placed by its data pins             flop 10.7 um      21 (3)               
 reset from the nearest leaf of the       flop 10.7 um      22 (4)                 antenna:
 reset tree (``@reset``)                                                           ``fix_load_refused_n`` at
                                                                                   the ``a21oi`` input, ratio
-                                                                                  415; every other check
-                                                                                  run passed
+                                                                                  415; the other 22
+                                                                                  checks run passed
 =======================================  ================  =====================  ==========================
 
 In every attempt no instance was added, removed, moved or resized, fillers

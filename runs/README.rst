@@ -355,7 +355,8 @@ standard-cell area without macros.
    * - route-22, revb-14
      - RTL 16553da, flow e2f8321 (stage inputs of c9c8b6c)
      - release 1.2: clean build with route-20's views committed, ``make
-       signoff``
+       signoff`` (SIGNOFF PASS for both; exit 2 from check-spares); 20 of
+       20 stage digests equal to route-20's
      - as route-20
      - 0
      - as route-20
