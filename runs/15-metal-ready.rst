@@ -89,6 +89,10 @@ side on cores 0 to 6::
 Both noted that the kit's extra DRC rules and density are not run on a
 block of over 10,000 cells.
 
+``.ci/run`` in a fresh clone of 04e1f89 with an empty HOME passed 13 of 13
+checks in 718 s, among them ``check-spares`` and its fault case on the
+placed database and the obstruction fault of ``compare-views``.
+
 Results
 -------
 
