@@ -469,6 +469,7 @@ Cell                   Count  Use
 ``sg13g2_mux2_1``      2      a select, or a flop's enable
 ``sg13g2_xor2_1``      1      a compare or a parity bit
 ``sg13g2_sdfrbpq_1``   2      a state or flag bit, with its reset
+``sg13g2_antennanp``   4      antenna diode for a long new wire
 =====================  =====  ============================================
 
 The flops are the design's own scan flop with reset, so a new state bit
@@ -482,7 +483,9 @@ cutting its wire to the tie net. Outputs are left open. The spare flops are
 not clocked: their clock pins are tied low like the other inputs, so that
 they add no load to the tree and draw only leakage, and they stay in reset.
 A fix that uses one connects its clock pin to the nearest leaf net of the
-tree. The spare flops stay out of the scan chains.
+tree. The spare flops stay out of the scan chains. The diodes are tied like
+the inputs and are not counted among the spares (see Metal-only fixes for
+their use).
 
 The number of groups follows the placed logic. Two percent of the logic cells
 at placement, divided by the 17 cells of a group, sets the first count. A
@@ -490,7 +493,11 @@ weighted k-means over 20 um bins of logic, seeded from the densest bin,
 spreads those groups where the logic is dense. Each bin stands at the mean
 of its cells, and each centre is moved to the nearest bin that lies on a row
 clear of the SRAMs and keep-outs. Groups are then added at the bin farthest
-from any centre until every bin lies within 130 um of one. A group takes
+from any centre until every bin lies within 130 um of one. The signal pins,
+moved onto the core's edge, count as bins too, because the tree stage places
+a buffer beside some input pins after the groups are placed, where no logic
+stood before. In release 1.2 twenty such buffers of the south-edge scan and
+clock-control inputs lay up to 201 um from a group. A group takes
 three abutting rows of free sites (about 30 by 11 um) nearest its centre,
 and is locked there before the logic is legalized again around it, so
 that it stays compact. The remaining 20 um of the 150 um reach allows for a
@@ -508,7 +515,8 @@ fails on a spare that was removed, resized, moved, unlocked or connected to
 a functional net, on a logic cell more than 150 um from the nearest complete
 group, and on spares outside 1.5 to 3% of the logic cells after layout.
 ``make check-spares-fault`` runs it on a copy with one spare moved, one
-resized, one connected and one removed. Revision B keeps revision A's spares
+resized, one connected and one removed, and one diode connected and one
+removed. It also fails a group that does not hold its four diodes. Revision B keeps revision A's spares
 (``check-spares-b``).
 
 Decoupling

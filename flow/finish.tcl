@@ -65,6 +65,8 @@ foreach inst [$block getInsts] {
         dict incr counts decap
     } elseif {[string match spare_g*_tie_* [$inst getName]]} {
         dict incr counts spare_tie
+    } elseif {[string match spare_g*_diode_* [$inst getName]]} {
+        dict incr counts spare_diode
     } elseif {[string match spare_g* [$inst getName]]} {
         dict incr counts spare
     } elseif {$master eq "sg13g2_antennanp"} {

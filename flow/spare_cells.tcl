@@ -2,6 +2,7 @@
 # Sourced by place.tcl once the logic is legalized. The number of groups follows the logic's density and
 # every logic cell must lie within reach of a complete group.
 set spare_mix {inv_2 2 buf_2 2 nand2_1 2 nor2_1 2 a21oi_1 2 o21ai_1 2 mux2_1 2 xor2_1 1 sdfrbpq_1 2}
+set spare_diodes 4
 set spare_share 0.02
 set spare_reach 150.0
 set spare_tie_loads 7
@@ -69,6 +70,10 @@ proc bin_centre {key} {
     lassign [dict get $::bin_sums $key] sx sy
     set count [dict get $::bins $key]
     return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc distance {a b} {
@@ -188,6 +193,22 @@ set cover [expr {$spare_reach - 20.0}]
 set cover_points {}
 foreach key [lsort [dict keys $bins]] {
     lappend cover_points [expr {[lsearch -exact -sorted $keys $key] >= 0 ? [bin_centre $key] : [snap [bin_centre $key]]}]
+}
+
+# signal pins
+# The tree stage buffers some inputs after the groups are placed, and the buffer stands beside its pin
+# where no logic may stand now, so each signal pin counts as a point to cover, moved into the core.
+set spare_core [$spare_block getCoreArea]
+foreach bterm [$spare_block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        lassign [box_centre [$bpin getBBox]] x y
+        set x [expr {min(max($x, [$spare_core xMin]), [$spare_core xMax]) / double($spare_dbu)}]
+        set y [expr {min(max($y, [$spare_core yMin]), [$spare_core yMax]) / double($spare_dbu)}]
+        lappend cover_points [list $x $y]
+    }
 }
 while 1 {
     set worst ""
@@ -347,7 +368,8 @@ proc spare_site {centre lanes} {
 # groups
 # Each input is tied low through the group's own tie cells, at most seven loads each, so that a fix can
 # free it by cutting metal. Outputs stay open. Spare flops are unclocked and held in reset, and a fix
-# clocks one from the nearest leaf of the tree.
+# clocks one from the nearest leaf of the tree. The antenna diodes are tied like the inputs, and a fix
+# joins one to a long new net beside the gate input that the net would otherwise break.
 set tie_master [spare_master tielo]
 set spare_insts {}
 set spare_report [open $reports/3_spares.txt w]
@@ -360,6 +382,9 @@ foreach centre $centres region $regions {
         for {set index 0} {$index < $count} {incr index} {
             lappend members [odb::dbInst_create $spare_block [spare_master $kind] ${prefix}_${kind}_$index]
         }
+    }
+    for {set index 0} {$index < $spare_diodes} {incr index} {
+        lappend members [odb::dbInst_create $spare_block [spare_master antennanp] ${prefix}_diode_$index]
     }
 
     set inputs {}
@@ -407,7 +432,7 @@ foreach centre $centres region $regions {
     puts $spare_report [format "%-6s %-16s %9.1f %9.1f %6d" [format g%02d $group] $region {*}$centre [llength $cells]]
     incr group
 }
-puts $spare_report "logic cells $logic_cells, groups $group, spare cells [expr {$group * $spare_count}], tie cells\
-    [expr {[llength $spare_insts] - $group * $spare_count}]"
+puts $spare_report "logic cells $logic_cells, groups $group, spare cells [expr {$group * $spare_count}], diodes\
+    [expr {$group * $spare_diodes}], tie cells [expr {[llength $spare_insts] - $group * ($spare_count + $spare_diodes)}]"
 close $spare_report
-puts "spare cells: $group groups of $spare_count for $logic_cells logic cells"
+puts "spare cells: $group groups of $spare_count and $spare_diodes diodes for $logic_cells logic cells"

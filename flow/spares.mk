@@ -31,4 +31,7 @@ check-spares-fault:
 	grep -q "^FAIL  spare_resized  spare_g01_nand2_1_0 sg13g2_nand2_1 is now sg13g2_nand2_2$$" $(SPARES_FAULT)/check.log
 	grep -q "^FAIL  spare_functional  spare_g02_nor2_1_0/A on net .*, not a tie net of group 02$$" $(SPARES_FAULT)/check.log
 	grep -q "^FAIL  spare_removed  spare_g03_buf_2_1 (sg13g2_buf_2, " $(SPARES_FAULT)/check.log
-	test $$(grep -c "^FAIL" $(SPARES_FAULT)/check.log) -eq 4
+	grep -q "^FAIL  spare_functional  spare_g04_diode_0/A on net .*, not a tie net of group 04$$" $(SPARES_FAULT)/check.log
+	grep -q "^FAIL  spare_removed  spare_g05_diode_1 (sg13g2_antennanp, " $(SPARES_FAULT)/check.log
+	grep -q "^FAIL  spare_diodes  group 05 holds 3, against 4 a group$$" $(SPARES_FAULT)/check.log
+	test $$(grep -c "^FAIL" $(SPARES_FAULT)/check.log) -eq 7

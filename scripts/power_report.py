@@ -127,10 +127,11 @@ def main():
     decaps = sum(1 for cell, _ in rows.values() if cell.startswith("sg13g2_decap"))
     spares = [cell for name, (cell, _) in rows.items() if name.startswith("spare_g")]
     ties = sum(1 for cell in spares if cell == "sg13g2_tielo")
+    diodes = sum(1 for cell in spares if cell == "sg13g2_antennanp")
     print(f"  cell area {figures['cell_area_um2']:.0f} um2, placed cells {figures['placed_cells']:.0f}, "
           f"logic cells {logic} (placed cells less SRAMs, fill, decap cells, antenna diodes and spares), "
           f"registers {figures['registers']:.0f}")
-    print(f"  decap cells {decaps}, spare cells {len(spares) - ties} and their tie cells {ties}, "
+    print(f"  decap cells {decaps}, spare cells {len(spares) - ties - diodes}, their diodes {diodes} and tie cells {ties}, "
           f"{sum(power for name, (_, power) in rows.items() if name.startswith('spare_g')) * 1e3:.3f} mW")
 
     # clock network by level

@@ -11,6 +11,7 @@ set reference [setting SPARES_REF]
 set used_list [setting SPARES_USED]
 
 set spare_mix {inv_2 2 buf_2 2 nand2_1 2 nor2_1 2 a21oi_1 2 o21ai_1 2 mux2_1 2 xor2_1 1 sdfrbpq_1 2}
+set group_diodes 4
 set regions {"slice 0" "slice 1" "slice 2" "slice 3" sequencer "command decoder" "result path" "code generator" weights
              "centre column"}
 set distance_limit 150.0
@@ -164,12 +165,15 @@ if {$used_list ne ""} {
 # names and properties
 set spares {}
 set ties {}
+set diodes {}
 set bad {}
 dict for {name fields} $table {
     set group [dict get $fields group]
     set region [dict get $fields region]
     if {[regexp {^spare_g(\d+)_tie_\d+$} $name -> number]} {
         dict set ties $name [scan $number %d]
+    } elseif {[regexp {^spare_g(\d+)_diode_\d+$} $name -> number] && [dict get $fields master] eq "sg13g2_antennanp"} {
+        dict set diodes $name [scan $number %d]
     } elseif {[regexp {^spare_g(\d+)_(.+)_\d+$} $name -> number kind] && [dict exists $spare_mix $kind]} {
         dict set spares $name [list [scan $number %d] $kind]
     } else {
@@ -190,7 +194,7 @@ dict for {name fields} $table {
 if {![dict size $spares]} {
     result 0 spares_found "no spare found in the database"
 } else {
-    result 1 spares_found "[dict size $spares] spare and [dict size $ties] tie cells"
+    result 1 spares_found "[dict size $spares] spare, [dict size $diodes] diode and [dict size $ties] tie cells"
 }
 set reference_spares 0
 dict for {name fields} $reference_table {
@@ -209,18 +213,22 @@ if {![llength $bad] && [dict size $table]} {
 }
 set unknown 0
 dict for {name _} $used {
-    if {![dict exists $spares $name]} {
-        result 0 spares_used "'$name' of $used_list is no spare cell of the database"
+    if {![dict exists $spares $name] && ![dict exists $diodes $name]} {
+        result 0 spares_used "'$name' of $used_list is no spare cell or diode of the database"
         incr unknown
     }
 }
+set used_diodes {}
 foreach name [dict keys $used] {
+    if {[dict exists $diodes $name]} {
+        dict set used_diodes $name 1
+    }
     if {![dict exists $spares $name]} {
         dict unset used $name
     }
 }
 if {$used_list ne "" && !$unknown} {
-    result 1 spares_used "[dict size $used] spares of $used_list wired by a fix"
+    result 1 spares_used "[dict size $used] spares and [dict size $used_diodes] diodes of $used_list wired by a fix"
 }
 
 # counts by kind, region and group
@@ -253,6 +261,28 @@ foreach region $regions {
 }
 note spares_by_region [expr {[llength $lines] ? [join $lines {, }] : "none"}]
 note tie_cells "[dict size $ties] sg13g2_tielo, driving [dict size $tie_nets] tie nets"
+
+# antenna diodes
+# Every group holds its own diodes, for a fix whose new wire would break the antenna rule at a gate.
+set diode_groups {}
+dict for {name group} $diodes {
+    dict incr diode_groups $group
+}
+set short {}
+dict for {group region} $groups {
+    set count [expr {[dict exists $diode_groups $group] ? [dict get $diode_groups $group] : 0}]
+    if {$count != $group_diodes} {
+        lappend short [format "group %02d holds %d" $group $count]
+    }
+}
+dict for {group count} $diode_groups {
+    if {![dict exists $groups $group]} {
+        lappend short [format "group %02d holds %d diodes and no spare" $group $count]
+    }
+}
+result [expr {![llength $short] && [dict size $groups]}] spare_diodes [expr {[llength $short] ?
+    "[join $short {, }], against $group_diodes a group" :
+    "[dict size $diodes] sg13g2_antennanp, $group_diodes in each of [dict size $groups] groups, [dict size $used_diodes] used"}]
 
 # against the reference
 # Every spare and tie cell keeps its master, place, orientation, lock and dont_touch from placement on.
@@ -314,8 +344,12 @@ dict for {change items} $changes {
 # A spare input sits on one of its own group's tie nets and an output on no net. A tie net carries its
 # own group's spare inputs alone. Spares on the used list are excused, since a fix has wired them.
 set functional {}
-dict for {name item} $spares {
-    if {[dict exists $used $name]} {
+set free_cells $spares
+dict for {name group} $diodes {
+    dict set free_cells $name [list $group diode]
+}
+dict for {name item} $free_cells {
+    if {[dict exists $used $name] || [dict exists $used_diodes $name]} {
         continue
     }
     set group [lindex $item 0]
@@ -353,7 +387,7 @@ dict for {name _} $tie_nets {
         if {$inst_name eq $name} {
             continue
         }
-        if {![dict exists $spares $inst_name] || [lindex [dict get $spares $inst_name] 0] != [scan $number %d]} {
+        if {![dict exists $free_cells $inst_name] || [lindex [dict get $free_cells $inst_name] 0] != [scan $number %d]} {
             lappend functional "tie net ${name}_net reaches $inst_name/[[$iterm getMTerm] getName]"
         }
     }
@@ -366,7 +400,8 @@ foreach item $functional {
 }
 if {![llength $functional]} {
     result [expr {[dict size $spares] > 0}] spare_functional \
-        "[expr {[dict size $spares] - [dict size $used]}] unused spares on their own tie nets, outputs open"
+        "[expr {[dict size $spares] - [dict size $used]}] unused spares and\
+        [expr {[dict size $diodes] - [dict size $used_diodes]}] unused diodes on their own tie nets, outputs open"
 }
 
 # complete groups

@@ -58,4 +58,24 @@ foreach net $ties {
     $net setDoNotTouch 1
 }
 
+# one diode on a functional net, and one removed
+set diode [spare spare_g04_diode_0]
+set pin [$diode findITerm A]
+set tie [$pin getNet]
+$tie setDoNotTouch 0
+$diode setDoNotTouch 0
+$pin disconnect
+$pin connect $functional
+$diode setDoNotTouch 1
+$tie setDoNotTouch 1
+puts "spare_disturbed: [$diode getName]/A moved from [$tie getName] to [$functional getName]"
+
+set removed [spare spare_g05_diode_1]
+set tie [[$removed findITerm A] getNet]
+$tie setDoNotTouch 0
+$removed setDoNotTouch 0
+puts "spare_disturbed: [$removed getName] removed"
+odb::dbInst_destroy $removed
+$tie setDoNotTouch 1
+
 write_db $::env(SPARES_FAULT_DB)
