@@ -577,12 +577,59 @@ database, maps each gate in file order onto the free spare of its kind nearest
 the cells that its nets already reach, frees the spare's inputs from their tie
 nets and connects it. It then destroys the wires of the nets that gained or
 lost a pin and routes them again by an incremental global and detailed route.
-An antenna violation is repaired by jumpers alone, since a diode is a new
-instance. The stage stops if the number of instances changes, so no cell is
+The stage stops if the number of instances changes, so no cell is
 added, removed, moved or resized, fillers and decap cells included. It writes
 the database, DEF, netlist and GDS, and the hand-off views, in build/fix/.
 reports/spare_map.txt gives each gate's spare and distance, and the log gives
 the nets whose wires changed and the layers that they use.
+
+A late fix often needs one long new wire, because the logic that it joins
+lies apart. The antenna rule on Metal2 to Metal5 is a cumulative ratio of
+200 of metal area to gate area, and a spare input has little gate (0.24 um2
+on ``a21oi_1``), so about 240 um of Metal4 alone breaks it unless the
+driver's diffusion is joined to the wire below that layer. The detailed
+router does not weigh antennas when it changes track through a higher
+layer. In release 1.2's third attempt it hopped a 600 um Metal4 run over
+Metal5 for 1 um, 500 um from the gate, to pass a neighbour's wire. That cut
+the gate's side of the run off from the driver at the Metal4 step and gave
+a ratio of 415. The global route of that net had one unbroken Metal4 column,
+whose estimate passes (the driver's diffusion lifts the limit to over
+14,000), so the jumper repair saw nothing to fix. It also inserted no jumper
+on any net after ``global_route -start_incremental``, while a full global
+route of the same database took 54 jumpers on 44 nets. Jumpers were
+therefore dropped from the stage.
+
+Each spare group holds four antenna diodes (``sg13g2_antennanp``, 2.0 um2 of
+diffusion, which lifts the limit to about 40,000) tied low like the spare
+inputs. Every net that the patch touches is routed again whole, its old
+loads included. Before routing, the stage measures each touched net's span,
+the half perimeter of its pins, and on a net spanning more than 60 um gives
+each gate input the nearest free diode on the same net. The inputs that the
+patch joined come first, so that a gate in a group takes one of its own
+group's diodes a few microns away. An input that was on the net before
+takes a diode only if one is free within 50 um, because a longer branch
+would load the net for a risk that the check after routing settles. 60 um stays well
+below the 213 um that the smallest spare input (``buf_2``, 0.21 um2) can
+take even with the route three times the span. On a net of more than 16
+inputs, such as a clock or reset leaf or a fan-out tree, only the inputs
+that the patch joined get a diode. The leaf for ``@clock`` and ``@reset`` is
+the one with a pin nearest the spare, since several of the tree's leaves
+carry four flops or fewer and their drivers can stand 400 um from a spare
+flop. A pin that still breaks the rule after the first detailed route gets
+another diode, and its net and the tie net that gave up the diode are
+routed again. Four diodes a group cover a fix that brings long wires into
+up to four inputs of one group, and a fix larger than that draws on the
+next groups. In the trial placement from route-22's floorplan they came to
+372 cells and 2,025 um2. A spare buffer as a repeater would also serve, but
+it needs a place that the patch would have to give, and it adds delay.
+
+The stage reports each judged input's net, span and protection before
+routing (reports/metal_eco_spans.txt), and after routing each rerouted net's
+routed length and worst antenna ratio against its limit
+(reports/metal_eco_ratios.txt). The diodes that it used are listed with the
+spares in reports/spares_used.txt. ``make metal-eco`` fails if the router
+leaves a marker or an antenna violation, or if a rerouted net's ratios
+cannot be read, after it has written the database, GDS and views.
 
 Sign-off judges the fixed copy with signoff/acq_engine_fix.toml, which takes
 revision A's locked limits, the fixed RTL as its design, the netlist

@@ -185,11 +185,15 @@ proc driver_of {net} {
     return ""
 }
 
+set joined {}
 proc join_pin {where iterm net} {
     if {[$iterm isOutputSignal] && [set driver [driver_of $net]] ne ""} {
         error "$where: net [$net getName] is already driven by $driver"
     }
     edit_pin $iterm $net
+    if {[$iterm isInputSignal]} {
+        lappend ::joined [list $iterm $net]
+    }
 }
 
 # spares
@@ -339,23 +343,26 @@ proc nearest_reset {source x y} {
     return [nearest_net $leaves $x $y]
 }
 
+# A leaf is judged by its nearest pin, driver or load, since the new branch joins the leaf's wire there.
 proc nearest_net {nets x y} {
     set best ""
     foreach net $nets {
-        set box ""
+        set boxes {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set box [[$iterm getInst] getBBox]
+            lappend boxes [[$iterm getInst] getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                lappend boxes [$bpin getBBox]
             }
         }
-        if {$box eq ""} {
-            set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-        }
-        lassign [centre $box] driver_x driver_y
-        set distance [expr {hypot($driver_x - $x, $driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        foreach box $boxes {
+            lassign [centre $box] pin_x pin_y
+            set distance [expr {hypot($pin_x - $x, $pin_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
     return $best
@@ -561,6 +568,127 @@ dict for {name where} $new_nets {
     }
 }
 
+# antenna protection
+# A spare input has little gate area, and a new wire of a few hundred microns into it breaks the
+# cumulative antenna rule (200 on Metal2 to Metal5) wherever the router reaches the driver only through a
+# higher layer. Every net that the patch touched is routed again whole, so on a net spanning more than
+# protect_span each gate input gets the nearest free spare diode on the same net, which lifts its limit
+# to over 3200. On a net of more than protect_loads inputs, a clock or reset leaf or a fan-out tree,
+# only the inputs that the patch joined get one, and the check after routing finds any other.
+set protect_span 60.0
+set protect_loads 16
+set diode_rows {}
+proc pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            lassign [centre [$bpin getBBox]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::dbu)}]
+}
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc protect {iterm net why {within ""}} {
+    set free [expr {[dict exists $::spares sg13g2_antennanp] ? [dict get $::spares sg13g2_antennanp] : {}}]
+    lassign [centre [$iterm getBBox]] x y
+    set best ""
+    foreach diode $free {
+        lassign [centre [$diode getBBox]] diode_x diode_y
+        set distance [expr {hypot($diode_x - $x, $diode_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $diode
+            set best_distance $distance
+        }
+    }
+    if {$best eq "" && $within eq ""} {
+        error "no free spare diode left for [pin_name $iterm] on [$net getName]"
+    }
+    if {$best eq "" || ($within ne "" && $best_distance > $within * $::dbu)} {
+        return ""
+    }
+    dict set ::spares sg13g2_antennanp [lsearch -all -inline -not -exact $free $best]
+    edit_pin [$best findITerm A] $net
+    lappend ::diode_rows [list [$best getName] [$net getName] [pin_name $iterm] [microns $best_distance] $why]
+    dict lappend ::protected "[$net getName] [pin_name $iterm]" [$best getName]
+    return $best
+}
+proc is_diode {iterm} {
+    return [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]
+}
+
+# The inputs that the patch joined are served first, so that a spare gate takes its own group's diodes.
+# An input that was on the net before takes a diode only within protect_reach, because a longer branch
+# would load the net for a risk that the check after routing settles anyway.
+set protect_reach 50.0
+set joined_pins [dict create]
+foreach item $joined {
+    lassign $item iterm net
+    dict set joined_pins [pin_name $iterm] 1
+}
+set candidates {}
+foreach name [lsort [dict keys $touched]] {
+    set net [dict get $touched $name]
+    if {[spare_tie $net] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_diode $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend inputs $iterm
+        }
+    }
+    set span [pin_span $net]
+    foreach iterm $inputs {
+        set joined_here [dict exists $joined_pins [pin_name $iterm]]
+        if {[llength $inputs] > $protect_loads && !$joined_here} {
+            continue
+        }
+        lappend candidates [list [expr {$joined_here ? 0 : 1}] $name $net $iterm $span [llength $inputs]]
+    }
+}
+set span_rows {}
+set protected [dict create]
+foreach item [lsort -integer -index 0 $candidates] {
+    lassign $item order name net iterm span inputs
+    if {$span <= $protect_span} {
+        set protection "none needed"
+    } elseif {$order == 0} {
+        set protection "diode [[protect $iterm $net [format "span %.1f um" $span]] getName]"
+    } elseif {[set diode [protect $iterm $net [format "span %.1f um" $span] $protect_reach]] ne ""} {
+        set protection "diode [$diode getName]"
+    } else {
+        set protection "no free diode within $protect_reach um, left to the check after routing"
+    }
+    lappend span_rows [list $name [pin_name $iterm] [expr {$order == 0 ? "joined" : "on the net"}] \
+        [format %.1f $span] $inputs $protection]
+}
+set handle [open $reports/metal_eco_spans.txt w]
+puts $handle [format "%-28s %-34s %-10s %9s %6s  %s" net input pin "span um" inputs protection]
+foreach row $span_rows {
+    puts $handle [format "%-28s %-34s %-10s %9s %6s  %s" {*}$row]
+}
+close $handle
+note "inputs on touched nets: [llength $span_rows] judged, [llength $diode_rows] protected by a diode (span over\
+    $protect_span um)"
+foreach row $span_rows {
+    note [format "  %-28s %-34s %-10s %9s um %4s inputs  %s" {*}$row]
+}
+
 # spares used
 # spares_used.txt lists the spare instances alone, one a line, and spare_map.txt gives each gate's spare.
 set list_file [open $reports/spares_used.txt w]
@@ -573,34 +701,21 @@ foreach row $mapped {
     puts $list_file [$inst getName]
     puts $table_file [format "%-24s %-24s %-10s %12s %9s %9s  %s" $name [$inst getName] $kind $distance $x $y $region]
 }
+foreach row $diode_rows {
+    lassign $row diode net pin distance why
+    set inst [$block findInst $diode]
+    lassign [centre [$inst getBBox]] x y
+    set region [odb::dbStringProperty_find $inst spare_region]
+    set region [expr {$region eq "NULL" ? "" : [$region getValue]}]
+    puts $list_file $diode
+    puts $table_file [format "%-24s %-24s %-10s %12s %9s %9s  %s" "diode at $pin" $diode antennanp $distance \
+        [microns $x] [microns $y] $region]
+}
 close $list_file
 close $table_file
 note "gates mapped to spares: [llength $mapped], nets touched: [dict size $touched], new nets: [dict size $new_nets]"
 if {[llength [$block getInsts]] != $instance_count} {
     error "the patch changed the number of instances"
-}
-
-# jumpers
-# The flow's antenna rounds insert diodes, which a metal-only change cannot take. A long new net gets
-# jumpers to a higher layer on its global route instead. The global router inserts jumpers only where no
-# net has detailed wires (GRT-0121 otherwise), so every wire is detached for that step and attached again.
-# A jumper that lands on another net changes only its guides, since that net keeps its wires.
-proc jumper_repair {} {
-    set held {}
-    foreach net [$::block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            $wire detach
-            lappend held $net $wire
-        }
-    }
-    repair_antennas -jumper_only
-    foreach {net wire} $held {
-        odb::dbWire_attach $wire $net
-    }
-    if {[llength [$::block getInsts]] != $::instance_count} {
-        error "antenna repair added instances"
-    }
 }
 
 # route the touched nets again
@@ -611,7 +726,6 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-jumper_repair
 set drc_report $reports/metal_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
@@ -661,11 +775,54 @@ proc restore_wire {net statements} {
 }
 
 # antennas
-# A new or changed net still over the limit is routed once more from a new global route with jumpers,
-# its pin connected again so that the global router takes it up. A disturbed neighbour takes its start
-# wires back. What remains is reported.
+# A new or changed net still over the limit gets a spare diode at each pin that breaks the rule, and is
+# routed once more from a new global route, its pin connected again so that the global router takes it
+# up. A disturbed neighbour takes its start wires back. What remains is reported.
+# check_antennas has returned no count for a net whose report marks a pin, so the report's marks are
+# counted as well.
+proc antenna_ratios {file} {
+    set handle [open $file]
+    set ratios {}
+    set net ""
+    set pin ""
+    set layer ""
+    set pending ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            dict set ratios $net {}
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[regexp {^\s+Layer: (\S+)} $line -> layer]} {
+        } elseif {[regexp {^\s+(Partial|Cumulative) area ratio:\s+([-0-9.e+]+)} $line -> kind value]} {
+            set pending $value
+        } elseif {[regexp {^\s+Required ratio:\s+([-0-9.e+]+) \(([^)]+)\)(.*)$} $line -> required kind rest]} {
+            if {$pending eq "" || $net eq ""} {
+                error "$file: required ratio without a ratio: '$line'"
+            }
+            if {$required > 0} {
+                dict lappend ratios $net [list $pin $layer $kind $pending $required [string match *VIOLATED* $rest]]
+            }
+            set pending ""
+        } elseif {[string trim $line] ne "" && ![regexp {^\s*\[INFO} $line]} {
+            error "$file: line not read: '$line'"
+        }
+    }
+    close $handle
+    return $ratios
+}
+proc marked {ratios} {
+    set count 0
+    dict for {net items} $ratios {
+        foreach item $items {
+            incr count [lindex $item 5]
+        }
+    }
+    return $count
+}
+
 set antenna_report $reports/metal_eco_antennas.txt
 set antenna_violations [check_antennas -report_file $antenna_report]
+set first_ratios [antenna_ratios $antenna_report]
+set antenna_violations [expr {max($antenna_violations, [marked $first_ratios])}]
 if {$antenna_violations} {
     set handle [open $antenna_report]
     set lines [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
@@ -691,23 +848,61 @@ if {$antenna_violations} {
         restore_wire $net [dict get $nets_before [$net getName]]
     }
     global_route -start_incremental
+    set round_touched [dict keys $touched]
     foreach net $rerouted_nets {
-        if {[set wire [$net getWire]] ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 edit_pin $iterm $net
                 break
             }
         }
+        set pins {}
+        foreach item [dict get $first_ratios [$net getName]] {
+            lassign $item pin layer kind ratio required violated
+            if {$violated && $pin ni $pins} {
+                lappend pins $pin
+            }
+        }
+        foreach pin $pins {
+            set slash [string last / $pin]
+            set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+            set diode [protect $iterm $net "over the limit after the first route"]
+            note "  [$net getName]: diode [$diode getName] at $pin, over the limit after the first route"
+        }
     }
+
+    # The nets rerouted here and the tie nets that gave up a diode lose their wires, or a tie net's old
+    # branch would still reach a diode that now sits on a signal net.
+    set destroyed {}
+    dict for {name net} $touched {
+        if {$name ni $round_touched || $net in $rerouted_nets} {
+            if {[set wire [$net getWire]] ne "NULL"} {
+                odb::dbWire_destroy $wire
+                lappend destroyed $name
+            }
+        }
+    }
+    note "  wires destroyed for the second route: [llength $destroyed]"
     global_route -end_incremental
-    if {[llength $rerouted_nets]} {
-        jumper_repair
-    }
     detailed_route -output_drc $drc_report -verbose 1
     set antenna_violations [check_antennas -report_file $antenna_report]
+    set antenna_violations [expr {max($antenna_violations, [marked [antenna_ratios $antenna_report]])}]
+    set handle [open $reports/spares_used.txt a]
+    set table_handle [open $reports/spare_map.txt a]
+    foreach row $diode_rows {
+        lassign $row diode net pin distance why
+        if {$why ne "over the limit after the first route"} {
+            continue
+        }
+        set inst [$block findInst $diode]
+        lassign [centre [$inst getBBox]] x y
+        set region [odb::dbStringProperty_find $inst spare_region]
+        puts $handle $diode
+        puts $table_handle [format "%-24s %-24s %-10s %12s %9s %9s  %s" "diode at $pin" $diode antennanp $distance \
+            [microns $x] [microns $y] [expr {$region eq "NULL" ? "" : [$region getValue]}]]
+    }
+    close $handle
+    close $table_handle
 }
 incr route_seconds [expr {[clock seconds] - $route_start}]
 
@@ -799,9 +994,99 @@ if {[llength $others]} {
 note "layers whose shapes changed: [expr {[dict size $layers_changed] ? [lsort [dict keys $layers_changed]] : "none"}]"
 note "power grid: [expr {$special_before eq $special_after ? "unchanged" : "changed"}]"
 
+# antenna ratios of the routed nets
+# Each rerouted net's worst ratio against its limit, with its routed length from the DEF statements.
+proc statement_length {statement} {
+    set length 0
+    set last ""
+    foreach {- x y} [regexp -all -inline {\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)} $statement] {
+        if {$last ne ""} {
+            lassign $last last_x last_y
+            set x [expr {$x eq "*" ? $last_x : $x}]
+            set y [expr {$y eq "*" ? $last_y : $y}]
+            incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        }
+        set last [list $x $y]
+    }
+    return $length
+}
+set ratio_rows {}
+set ratio_log [open $reports/metal_eco_ratios_full.txt w]
+set worst_margin 0.0
+set ratio_marks 0
+set unchecked {}
+foreach name $rerouted {
+    set length 0
+    foreach statement [dict get $nets_after $name] {
+        incr length [statement_length $statement]
+    }
+    set net_report $reports/metal_eco_net_antenna.txt
+    file delete $net_report
+    if {[catch {check_antennas -net $name -verbose -report_file $net_report} message] || ![file exists $net_report]} {
+        lappend unchecked $name
+        lappend ratio_rows [format "%-28s %9.1f  not checked: %s" $name [expr {$length / double($dbu)}] $message]
+        continue
+    }
+    set handle [open $net_report]
+    puts -nonewline $ratio_log [read $handle]
+    close $handle
+    set ratios [antenna_ratios $net_report]
+    incr ratio_marks [marked $ratios]
+    set worst ""
+    if {[dict exists $ratios $name]} {
+        foreach item [dict get $ratios $name] {
+            lassign $item pin layer kind ratio required violated
+            if {$worst eq "" || $ratio / $required > [lindex $worst 0]} {
+                set worst [list [expr {$ratio / $required}] $pin $layer $kind $ratio $required]
+            }
+        }
+    }
+    if {$worst eq ""} {
+        lappend ratio_rows [format "%-28s %9.1f  no gate on the net" $name [expr {$length / double($dbu)}]]
+        continue
+    }
+    lassign $worst margin pin layer kind ratio required
+    set worst_margin [expr {max($worst_margin, $margin)}]
+    set diode ""
+    foreach row $diode_rows {
+        if {[lindex $row 1] eq $name} {
+            lappend diode [lindex $row 0]
+        }
+    }
+    lappend ratio_rows [format "%-28s %9.1f  %-34s %-7s %-16s %9.2f %9.2f %6.1f%%  %s" $name [expr {$length / double($dbu)}] \
+        $pin $layer $kind $ratio $required [expr {100.0 * $margin}] [expr {$diode eq "" ? "" : "diode $diode"}]]
+}
+close $ratio_log
+file delete $reports/metal_eco_net_antenna.txt
+set handle [open $reports/metal_eco_ratios.txt w]
+puts $handle [format "%-28s %9s  %-34s %-7s %-16s %9s %9s %7s" net "length um" "worst pin" layer rule ratio limit "of limit"]
+foreach row $ratio_rows {
+    puts $handle $row
+}
+close $handle
+note "antenna ratios of the [llength $rerouted] rerouted nets: worst [format %.1f [expr {100.0 * $worst_margin}]]% of its\
+    limit, [expr {$ratio_marks}] pins over (reports/metal_eco_ratios.txt)"
+foreach row $ratio_rows {
+    note "  $row"
+}
+if {$ratio_marks > $antenna_violations} {
+    set antenna_violations $ratio_marks
+}
+note "antenna violations left: $antenna_violations"
+
 # parasitics
 source $::env(PROJECT_ROOT)/flow/rc.tcl
 source $::env(PROJECT_ROOT)/flow/extract.tcl
 extract_corners $fix_dir/parasitics/6_final
 note "stage: [expr {[clock seconds] - $stage_start}] s"
 close $report
+
+# The make target reads this after the GDS and views are written, and fails unless all three are zero.
+set handle [open $reports/metal_eco_status.txt w]
+puts $handle "router markers $markers"
+puts $handle "antenna violations $antenna_violations"
+puts $handle "nets not checked [llength $unchecked]"
+close $handle
+if {[llength $unchecked]} {
+    error "antenna ratios of [llength $unchecked] rerouted nets could not be read: [lrange $unchecked 0 9]"
+}
