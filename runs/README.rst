@@ -374,3 +374,55 @@ and 0.88, as sign-off does. The stages run with eight threads, except the
 revision B trial (revb-1, four threads). runs/signoff.csv holds the figures
 of route-20's and revb-13's whole sign-off runs, written by ``signoff run
 --record``.
+
+Releases
+--------
+
+Every release is one commit. Its figures come from the runs below, built at
+the commits given, and the README compares the current release's figures
+with the targets. The commits after e2f8321 add release 1.2's records and
+the metal-only ECO stage's changes, none of which is an input of a build
+stage.
+
+=======  =======  ==================  ==========================================
+Release  Commit   Runs                Build
+=======  =======  ==================  ==========================================
+1.2      e2f8321  route-20, revb-13   one ``make signoff`` in a fresh clone of
+                                      c9c8b6c (15-metal-ready.rst)
+                  route-22, revb-14   one ``make signoff`` in a fresh clone of
+                                      e2f8321, equal to route-20 and revb-13 in
+                                      every stage result
+1.1      c04e55e  route-18, revb-11   built at b2ea8fb through the repair stage
+                                      and at 8307f82 from the ECO on
+                                      (14-power-recovery.rst)
+1.0.1    1e5b525  route-12, revb-7    one ``make signoff`` at 5969abe, views
+                                      committed at 7f622a8 (13-release.rst)
+1.0      7781dff  route-11, revb-6    one ``make signoff`` at 12e8175
+                                      (12-release.rst)
+=======  =======  ==================  ==========================================
+
+Release 1.1's figures against the targets of release 1.2 follow. Those of
+release 1.0.1 are in 13-release.rst and those of release 1.0 in
+12-release.rst.
+
+==========================  ==============================================
+Target                      Release 1.1 (route-18, revb-11)
+==========================  ==============================================
+core clock, setup           +0.332 ns (func)
+hold                        +0.178 ns slow, +0.078 ns fast
+command and result budgets  +0.486 ns (A's estimate), +0.467 ns (B)
+power on the workload       65.49 mW, 65.54 mW
+cell area                   1,199,777 um2
+logic cells after layout    73,180
+spare cells                 none
+decap cells                 none
+die and pins                2337.6 x 1803.06 um
+static IR drop              0.070%
+clock skew at the flops     0.605 ns slow
+SRAM clock lead             0.88 to 0.95 ns slow
+port registers' clock skew  0.298 ns
+cells added or moved        0.085%
+loads and slews             within them
+routing, antenna, DRC, LVS  none
+scan chains                 8 chains flushed
+==========================  ==============================================
