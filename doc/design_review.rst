@@ -374,3 +374,73 @@ were tried on copies of the trial placement's databases.
      - note
      - None needed.
      - sign-off ``lvs`` on the release databases
+
+Release 1.2.1 review
+--------------------
+
+Before the release build, the requirements, the plan's sections on spare
+cells and metal-only fixes, and the changed scripts (flow/spare_cells.tcl,
+scripts/report_spares.tcl, flow/metal_eco.tcl) were read by a reviewer who
+had not written them, looking for what would stop a late fix from passing.
+The cases were worked on release 1.2's databases, on the stage's reports of
+its third attempt and on the trial placement of the new groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The stage protected only the inputs that the patch joined. Every
+       touched net is routed again whole, so an existing load of a long
+       net is as exposed: in the third attempt ``u_cmd.base_bad`` spanned
+       787 um with 473 um of Metal4, and its load ``_142010_/A`` read 231
+       against 200 on Metal4. It passed only because that run touched the
+       driver's diffusion.
+     - serious
+     - Every input of a touched net spanning over 60 um is judged. The
+       joined inputs take a diode first, and an existing input takes one
+       if a free diode lies within 50 um. The check after the first route
+       adds a diode at any pin still over the limit.
+     - the spans and ratios reports of each qualification
+       (runs/16-metal-qualified.rst)
+   * - R2
+     - Clock leaves were exempt, but the stage picked a leaf by its
+       driver, and 80 of the 291 leaves of the trial placement carry four
+       loads or fewer. For a flop in group 83 the chosen leaf's nearest
+       pin was 398 um away, beyond the 242 um that one clock pin can take.
+     - serious
+     - A leaf is picked by its nearest pin, and a clock pin that the patch
+       joins is judged like any other input.
+     - the qualifications' spans reports
+   * - R3
+     - The second antenna round moved a diode off its tie net but kept
+       the tie net's wires, which would leave a branch of the tie net on a
+       signal pin. The stage also only logged remaining markers and
+       violations.
+     - serious
+     - Every net touched in the second round loses its wires before it is
+       routed again. The stage writes a status file, and ``make
+       metal-eco`` fails on any marker, violation or unread net after the
+       views are written.
+     - sign-off ``lvs`` and ``antenna`` of each fixed copy
+   * - R4
+     - A diode from another group is not proven to protect: the planted
+       fix uses all four of group 41's diodes, and a further long input
+       there takes one from a group 63 um or more away. A group also stays
+       complete for the reach check with its diodes used.
+     - minor
+     - The antenna check after routing judges every rerouted net, and a
+       pin over the limit takes another diode. Reach stays defined by the
+       gates of a group.
+     - the ratios report of each qualification
+   * - R5
+     - The new sign-off targets for revision B and the second fix named
+       configurations that were not yet written.
+     - minor
+     - Both configurations are written.
+     - ``signoff validate`` on each

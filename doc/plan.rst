@@ -566,7 +566,9 @@ it ends with a driver and a load), ``@clock`` (the leaf net of the ``clk``
 tree nearest the chosen spare, outside the gated branches),
 ``@reset(SOURCE)`` (the net nearest the spare that drives a register's reset
 pin and is reached from ``SOURCE`` through gates, so a reset synchronizer's
-output gives its buffer tree) or ``@low`` (the pin stays on its tie). A
+output gives its buffer tree), ``@tree(NET)`` (the net of ``NET``'s buffer
+tree nearest the spare, for a wide net such as ``scan_en``) or ``@low`` (the
+pin stays on its tie). A
 spare is chosen by the cells that its data pins reach, leaving out a flop's
 reset and scan pins. Every pin of a new gate must be given. The patch names
 registers, their output nets and ports, which survive a new layout, rather

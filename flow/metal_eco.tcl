@@ -343,6 +343,39 @@ proc nearest_reset {source x y} {
     return [nearest_net $leaves $x $y]
 }
 
+# buffer trees
+# A wide net such as scan_en is buffered into a tree with generated names. @tree(NET) is the net of
+# that tree, reached from NET through buffers alone, with a pin nearest the spare, so that a gate that
+# reads the net needs no long wire back to the root.
+proc nearest_tree_net {source x y} {
+    set start [$::block findNet [plain $source]]
+    if {$start eq "NULL"} {
+        error "no net $source for @tree"
+    }
+    set queue [list $start]
+    set tree [list $start]
+    set seen [dict create [$start getName] 1]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+                    dict set seen [$next getName] 1
+                    lappend queue $next
+                    lappend tree $next
+                }
+            }
+        }
+    }
+    note "tree nets of $source: [llength $tree]"
+    return [nearest_net $tree $x $y]
+}
+
 # A leaf is judged by its nearest pin, driver or load, since the new branch joins the leaf's wire there.
 proc nearest_net {nets x y} {
     set best ""
@@ -483,6 +516,11 @@ foreach statement $statements {
                         error "$where: output $name/$pin cannot be @reset"
                     }
                     set net [nearest_reset $source $x $y]
+                } elseif {[regexp {^@tree\((.+)\)$} $net_name -> source]} {
+                    if {[$iterm isOutputSignal]} {
+                        error "$where: output $name/$pin cannot be @tree"
+                    }
+                    set net [nearest_tree_net $source $x $y]
                 } elseif {[string index $net_name 0] eq "@"} {
                     error "$where: unknown net $net_name"
                 } else {
@@ -532,6 +570,9 @@ foreach statement $statements {
             } elseif {[regexp {^@reset\((.+)\)$} $net_name -> source]} {
                 lassign [centre [[$iterm getInst] getBBox]] x y
                 set net [nearest_reset $source $x $y]
+            } elseif {[regexp {^@tree\((.+)\)$} $net_name -> source]} {
+                lassign [centre [[$iterm getInst] getBBox]] x y
+                set net [nearest_tree_net $source $x $y]
             } elseif {[string index $net_name 0] eq "@"} {
                 error "$where: unknown net $net_name"
             } else {

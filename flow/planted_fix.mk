@@ -1,15 +1,18 @@
-# planted late fix for the metal-only ECO stage
-# The patched RTL and its netlist stay in build/fix, where tests/cases/planted_fix/design.json and
-# signoff/acq_engine_fix.toml expect them.
-FIX := build/fix
-FIX_PATCH := tests/cases/planted_fix/rtl.patch
-FIX_DESIGN := tests/cases/planted_fix/design.json
-FIX_NETLIST := $(FIX)/1_synth.v
-FIX_ORFS_WORK := $(abspath $(FIX)/orfs)
-FIX_ORFS_RESULTS := $(FIX_ORFS_WORK)/results/ihp-sg13g2/acq_engine/base
+# planted late fixes for the metal-only ECO stage
+# Each case in tests/cases has its RTL patch and design.json, whose sources are the patched copy in the
+# case's own build folder, where signoff/acq_engine_fix*.toml expect its netlist too.
+FIX_CASE ?= planted_fix
+FIX_BUILD_planted_fix := build/fix
+FIX_BUILD_start_in_front_end_reset := build/fix2
+FIX = $(or $(FIX_BUILD_$(FIX_CASE)),$(error unknown FIX_CASE $(FIX_CASE)))
+FIX_PATCH = tests/cases/$(FIX_CASE)/rtl.patch
+FIX_DESIGN = tests/cases/$(FIX_CASE)/design.json
+FIX_NETLIST = $(FIX)/1_synth.v
+FIX_ORFS_WORK = $(abspath $(FIX)/orfs)
+FIX_ORFS_RESULTS = $(FIX_ORFS_WORK)/results/ihp-sg13g2/acq_engine/base
 FIX_SYNTH_INPUTS = $(FIX_PATCH) $(FIX_DESIGN) $(RTL_FILES) flow/config.mk $(SRAM_VIEWS)
 
-.PHONY: fix-rtl fix-synth do-fix-synth
+.PHONY: fix-rtl fix-synth do-fix-synth fix2-synth
 
 fix-rtl:
 	rm -rf $(FIX)/rtl
@@ -32,3 +35,7 @@ do-fix-synth: fix-rtl
 	! grep -n -m3 -F -e '$(SOURCE_PREFIX)/' -e '$(CURDIR)' $(FIX_NETLIST)
 	cp $(FIX_ORFS_WORK)/reports/ihp-sg13g2/acq_engine/base/synth_stat.txt $(FIX)/reports/synth_stat.txt
 	$(call stamp,$(FIX_NETLIST),$(FIX_SYNTH_INPUTS),TAPS=$(TAPS) src=checkout)
+
+# the second case, a fix of the sequencer
+fix2-synth:
+	@$(MAKE) --no-print-directory fix-synth FIX_CASE=start_in_front_end_reset
