@@ -377,9 +377,26 @@ proc nearest_tree_net {source x y} {
 }
 
 # A leaf is judged by its nearest pin, driver or load, since the new branch joins the leaf's wire there.
+# A leaf whose driver already has the Liberty fanout limit of 8 loads cannot take one more. Diodes do
+# not count.
+set max_fanout 8
 proc nearest_net {nets x y} {
     set best ""
     foreach net $nets {
+        set loads 0
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} {
+                incr loads
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                incr loads
+            }
+        }
+        if {$loads >= $::max_fanout} {
+            continue
+        }
         set boxes {}
         foreach iterm [$net getITerms] {
             lappend boxes [[$iterm getInst] getBBox]
@@ -397,6 +414,9 @@ proc nearest_net {nets x y} {
                 set best_distance $distance
             }
         }
+    }
+    if {$best eq ""} {
+        error "no net of [llength $nets] has a load to spare"
     }
     return $best
 }
