@@ -297,6 +297,56 @@ Each must fail, the second on ``obstruction_Metal3`` alone.
 Open items
 ----------
 
+Release 1.2.1 places one more spare group, beside the south edge's scan and
+clock-control inputs, and four antenna diodes in every group (doc/plan.rst,
+Spare cells). Its views are committed in handoff/revision_a and
+handoff/revision_b at commit a2b367b, written by route-23 and revb-15 from
+commit 8a59b97 (runs/16-metal-qualified.rst). ``make compare-views`` at
+a2b367b compared them with release 1.2 (e2f8321), release 1.1 (c04e55e) and
+release 1.0.1 (7f622a8). The outline, all 131 signal pins and both supply
+pins are unchanged in both revisions, and each model has the same 133 pins
+and 184 arcs. Revision B's obstructions cover the die as before.
+
+Revision A's obstructions grew 1.44 um east on every layer against release
+1.2, and 0.96 um against release 1.1, to x 2329.585 um. The abstract blocks
+each layer up to the block's furthest shape, and in route-23 two nets
+(``net8105`` and ``net8109``) run along the east margin on Metal2 and
+Metal3 at x 2329.44 um, three tracks further east than any wire of release
+1.2. 8.0 um of the margin stays open. This is a change at the chip's top
+level, and ``compare-views`` fails on it, since no growth is listed for
+these releases. A routing blockage over the margin east of release 1.2's
+extent would hold it. It was not added, because it changes the routed
+layout and the views.
+
+Every arc changed again. Revision A's lines against e2f8321 read::
+
+    arcs  slow  hold_rising  largest +0.393 ns at scan_in[5] fall_constraint  (51 arcs changed of 51)
+    arcs  slow  max_clock_tree_path  largest -0.010 ns at clk cell_rise  (2 arcs changed of 2)
+    arcs  slow  min_clock_tree_path  largest +0.022 ns at clk cell_rise  (2 arcs changed of 2)
+    arcs  slow  rising_edge  largest +0.143 ns at scan_out[6] cell_rise  (74 arcs changed of 74)
+    arcs  slow  setup_rising  largest -0.393 ns at scan_in[5] fall_constraint  (55 arcs changed of 55)
+    arcs  fast  hold_rising  largest +0.190 ns at scan_in[5] fall_constraint  (51 arcs changed of 51)
+    arcs  fast  max_clock_tree_path  largest -0.001 ns at clk cell_rise  (2 arcs changed of 2)
+    arcs  fast  min_clock_tree_path  largest +0.009 ns at clk cell_rise  (2 arcs changed of 2)
+    arcs  fast  rising_edge  largest +0.050 ns at scan_out[6] cell_rise  (74 arcs changed of 74)
+    arcs  fast  setup_rising  largest -0.189 ns at scan_in[5] fall_constraint  (55 arcs changed of 55)
+
+Revision B's lines are the same. The largest change is on the scan inputs.
+In release 1.2 ``scan_in[5]`` entered a hold delay cell
+(``sg13g2_dlygate4sd3_1``) at the pin, which the hold repair had placed
+there. In release 1.2.1 the pin drives its port buffer directly, and the
+buffer drives the chain's first flop (``u_code.ram_data[27]``, about
+0.65 mm away) with no delay cell between. The input's setup
+constraint therefore fell by 0.393 ns at the slow corner and its hold
+constraint rose by as much (0.190 ns at the fast corner), so the chip's scan
+path must hold ``scan_in`` 0.19 ns longer than against release 1.2. The
+clock-to-output arcs of the scan outputs rose by up to 0.143 ns, and the
+clock tree paths moved by under 0.03 ns. The specification's port budgets
+count from the port registers' mean clock arrival and are met in both
+revisions (sign-off ``slack``). Against release 1.1 the largest changes are
+the same in kind: +0.316 ns of hold at ``scan_in[5]`` at the slow corner,
++0.149 ns at the fast corner, and +0.085 ns on the longest clock tree path.
+
 Release 1.2 adds spare cells and decap cells to both revisions (doc/plan.rst,
 Spare cells and Decoupling) and changes nothing at the ports. Its views are
 committed in handoff/revision_a and handoff/revision_b at commit e2f8321,
