@@ -1,30 +1,30 @@
 name,figure,value
 acq_engine,bench_hypotheses,2048
-acq_engine,cell_area_um2,1.22979e+06
+acq_engine,cell_area_um2,1.23252e+06
 acq_engine,core_area_um2,4.1208e+06
 acq_engine,die_area_um2,4.21483e+06
-acq_engine,excepted_endpoints,1572
+acq_engine,excepted_endpoints,1570
 acq_engine,exceptions,20
-acq_engine,hold_slack_ns,0.059412
+acq_engine,hold_slack_ns,0.073931
 acq_engine,max_delays_ns,8
 acq_engine,period_ns,8.695
-acq_engine,power_mw,65.4268
-acq_engine,setup_slack_ns,0.502057
+acq_engine,power_mw,65.4334
+acq_engine,setup_slack_ns,0.721473
 acq_engine,synth_cells,112526
-acq_engine,timed_endpoints,38800
-acq_engine,wire_length_um,3.44656e+06
+acq_engine,timed_endpoints,38799
+acq_engine,wire_length_um,3.44296e+06
 acq_engine_b,bench_hypotheses,2048
-acq_engine_b,cell_area_um2,1.23029e+06
+acq_engine_b,cell_area_um2,1.23302e+06
 acq_engine_b,core_area_um2,4.1208e+06
 acq_engine_b,die_area_um2,4.21483e+06
-acq_engine_b,excepted_endpoints,1572
+acq_engine_b,excepted_endpoints,1570
 acq_engine_b,exceptions,20
-acq_engine_b,hold_slack_ns,0.063432
+acq_engine_b,hold_slack_ns,0.070173
 acq_engine_b,max_delays_ns,8
 acq_engine_b,period_ns,8.695
-acq_engine_b,power_mw,65.4692
-acq_engine_b,revision_b_cells,0.0811965
-acq_engine_b,setup_slack_ns,0.502057
+acq_engine_b,power_mw,65.476
+acq_engine_b,revision_b_cells,0.0806798
+acq_engine_b,setup_slack_ns,0.560864
 acq_engine_b,synth_cells,112526
-acq_engine_b,timed_endpoints,38800
-acq_engine_b,wire_length_um,3.52247e+06
+acq_engine_b,timed_endpoints,38799
+acq_engine_b,wire_length_um,3.51881e+06
