@@ -45,7 +45,7 @@ handoff/ as these targets write them, and each sign-off finds them equal to
 the build's (``[[rebuilt]]``).
 
 ``make compare-views`` compares them with those of earlier releases
-(``VIEWS_BASES``, releases 1.1 and 1.0.1): the outline, every pin's layer,
+(``VIEWS_BASES``, releases 1.2, 1.1 and 1.0.1): the outline, every pin's layer,
 place and size, the supply pins, the obstructions by layer, and every timing
 arc of the models. It prints the largest change of each kind of arc in each
 corner.
@@ -53,13 +53,25 @@ corner.
 Metal-only fixes
 ----------------
 
-``make metal-eco`` carries out a fix written as a netlist patch on revision
-A's final database, in metal alone (flow/metal_eco.tcl, doc/plan.rst,
-Metal-only fixes). ``make metal-eco-signoff`` signs off the fixed copy
-(signoff/acq_engine_fix.toml, ``--only logic,timing,layout,decks``) and
-shows a copy with one spare moved failing ``frozen``. The planted fix of
-tests/cases/planted_fix/ is the default, and ``make fix-synth`` synthesizes
-its RTL.
+``make metal-eco`` carries out a fix written as a netlist patch on a
+finished revision's final database, in metal alone (flow/metal_eco.tcl,
+doc/plan.rst, Metal-only fixes), and fails if the router leaves a marker or
+an antenna violation. ``make metal-eco-signoff`` signs off the fixed copy
+(``--only logic,timing,layout,decks``) with the configuration named after
+its folder. ``FIX_CASE`` picks the fix in tests/cases/ and ``FIX_REVISION``
+the revision (``a`` or ``b``), and each pair has its own folder in build/:
+
+=============================  ===================================  =====================  ==============================
+Target                         Fix                                  Folder                 Sign-off configuration
+=============================  ===================================  =====================  ==============================
+``metal-eco-signoff``          planted_fix on revision A            build/fix              signoff/acq_engine_fix.toml
+``metal-eco-b-signoff``        planted_fix on revision B            build/fix_b            signoff/acq_engine_fix_b.toml
+``metal-eco-2-signoff``        start_in_front_end_reset on A        build/fix2             signoff/acq_engine_fix2.toml
+=============================  ===================================  =====================  ==============================
+
+``metal-eco-signoff`` also shows a copy of the planted fix on revision A
+with one spare moved by a site failing ``frozen``. ``make fix-synth`` and
+``make fix2-synth`` synthesize the fixed RTL that the configurations read.
 
 Analysis and repeatability
 --------------------------

@@ -364,6 +364,31 @@ standard-cell area without macros.
      - 0
      - as route-20
      - 15-metal-ready.rst
+   * - route-23, revb-15
+     - RTL 16553da, flow 8a59b97
+     - release 1.2.1 candidate: groups cover the signal pins and hold
+       antenna diodes; clean build, ``make signoff`` (A: FAIL on
+       ``rebuilt`` alone, the committed views being 1.2's; B's sign-off
+       killed for memory); the metal-only fixes' start
+     - +0.721
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 0
+     - 1.233 (spares 0.026, ties 0.005, diodes 0.002)
+     - 16-metal-qualified.rst
+   * - route-24, revb-16
+     - RTL 16553da, flow a2b367b (stage inputs of 8a59b97)
+     - release 1.2.1: clean build with route-23's views committed, ``make
+       signoff`` (SIGNOFF PASS for both, exit status 0); 20 of 20 stage
+       digests equal to route-23's
+     - as route-23
+     - 0
+     - as route-23
+     - 0
+     - 0
+     - as route-23
+     - 16-metal-qualified.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
@@ -380,13 +405,16 @@ Releases
 
 Every release is one commit. Its figures come from the runs below, built at
 the commits given, and the README compares the current release's figures
-with the targets. The commits after e2f8321 add release 1.2's records and
-the metal-only ECO stage's changes, none of which is an input of a build
-stage.
+with the targets. The commits after a2b367b add release 1.2.1's records,
+none of which is an input of a build stage.
 
 =======  =======  ==================  ==========================================
 Release  Commit   Runs                Build
 =======  =======  ==================  ==========================================
+1.2.1    a2b367b  route-24, revb-16   one ``make signoff`` in a fresh clone of
+                                      a2b367b, equal to route-23 and revb-15
+                                      (8a59b97) in every stage result
+                                      (16-metal-qualified.rst)
 1.2      e2f8321  route-20, revb-13   one ``make signoff`` in a fresh clone of
                                       c9c8b6c (15-metal-ready.rst)
                   route-22, revb-14   one ``make signoff`` in a fresh clone of
