@@ -102,9 +102,9 @@ diodes joined               9                     9                     6
 nets routed again           23, 1 not touched     24, 2 not touched     20, 2 not touched
 layers changed              Metal1 to Metal5,     Metal1 to Metal5,     Metal1 to Metal4,
                             Via1 to Via4          Via1 to Via4          Via1 to Via3
-longest new net             ``fix_load_refused_n``  654.8 um, 0.8%      ``fix_front_end_stopped``
-                            658.8 um, 1.5% of                           95.3 um, 0.8%
-                            the limit
+longest new net             fix_load_refused_n,   654.8 um, 0.8%        fix_front_end\_
+                            658.8 um, 1.5% of                           stopped, 95.3 um,
+                            the limit                                   0.8%
 worst ratio, rerouted nets  86.3% of the limit    86.3%                 14.0%
                             (``u_cmd.base_bad``)
 router markers, antenna     0, 0                  0, 0                  0, 0
@@ -215,7 +215,8 @@ Figure                            route-20, revb-13     route-24 (1.2.1, A)   re
 ================================  ====================  ====================  ====================
 setup, slow, func                 +0.502 ns, +0.502 ns  +0.721 ns             +0.561 ns
 hold, fast                        +0.059 ns, +0.063 ns  +0.074 ns             +0.070 ns
-result path at 4.35 ns            +0.452 ns (estimate), +0.447 ns (estimate)  +0.392 ns
+result path at 4.35 ns            +0.452 ns             +0.447 ns             +0.392 ns
+                                  (estimate),           (estimate)
                                   +0.397 ns
 power on the workload             65.43 mW, 65.47 mW    65.43 mW              65.48 mW
 clock network                     13.07 mW, 13.08 mW    13.06 mW              13.08 mW
