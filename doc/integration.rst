@@ -314,9 +314,11 @@ each layer up to the block's furthest shape, and in route-23 two nets
 Metal3 at x 2329.44 um, three tracks further east than any wire of release
 1.2. 8.0 um of the margin stays open. This is a change at the chip's top
 level, and ``compare-views`` fails on it, since no growth is listed for
-these releases. A routing blockage over the margin east of release 1.2's
-extent would hold it. It was not added, because it changes the routed
-layout and the views.
+these releases. The nets are routed there by the ECO stage's load rounds.
+A trial of that stage with a routing blockage over the margin east of
+release 1.2's extent kept every wire within it (runs/16-metal-qualified.rst,
+Drop-in). The blockage was not added, because it changes the routed layout
+and the views.
 
 Every arc changed again. Revision A's lines against e2f8321 read::
 
