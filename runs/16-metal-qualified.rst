@@ -283,7 +283,8 @@ Continuous integration
 
 ``.ci/run`` in a fresh clone of 8a96d48 with an empty HOME passed 13 of 13
 checks in 1,267 s, among them ``check-spares`` and its fault case with the
-two diode faults, on cores 0 to 6 beside the release build.
+two diode faults, on cores 0 to 6 beside the release build. It passed 13 of
+13 again in a fresh clone of 9a528c2, in 598 s.
 
 Not run or not met
 ------------------
