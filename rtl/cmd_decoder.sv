@@ -86,6 +86,7 @@ module cmd_decoder (
   logic        arrival;
 
   logic        load_refused;
+  logic        code_loaded;
   logic        base_bad;
   logic [4:0]  flags;
   logic [4:0]  flag_events;
@@ -204,9 +205,9 @@ module cmd_decoder (
   end
 
   // commands
-  assign start_refused = start_data && (busy || base_bad);
-  assign start_late = start_data && !busy && !base_bad && late;
-  assign start_request = start_data && !busy && !base_bad && !late;
+  assign start_refused = start_data && (busy || base_bad || !code_loaded);
+  assign start_late = start_data && !busy && !base_bad && code_loaded && late;
+  assign start_request = start_data && !busy && !base_bad && code_loaded && !late;
   assign start_count = word;
   assign abort_request = abort_header;
   assign dump_request = dump_header && !busy;
@@ -226,6 +227,16 @@ module cmd_decoder (
 
   assign code_write = code_data_word && !load_refused;
   assign code_data = word;
+
+  // no reset clears the code memory, so a START is refused until a code word
+  // has been written after the core reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_loaded <= 1'b0;
+    end else if (code_write) begin
+      code_loaded <= 1'b1;
+    end
+  end
 
   // status and flags
   assign status_load = status_header && !status_busy;

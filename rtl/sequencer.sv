@@ -77,6 +77,7 @@ module sequencer #(
   logic                      in_dwell;
   logic                      abort_now;
   logic                      fe_abort;
+  logic                      front_end_seen;
   logic                      ending;
 
   logic [31:0]               first_count;
@@ -130,8 +131,18 @@ module sequencer #(
   // aborts, and the end of a dwell by a front-end reset
   assign in_dwell = (state == WAITING) || (state == ACCUMULATING) || (state == SEARCHING);
   assign abort_now = abort_request && (state != ABORTING);
-  assign fe_abort = !abort_request && !fe_running && in_dwell;
+  assign fe_abort = !abort_request && !fe_running && in_dwell && front_end_seen;
   assign ending = abort_now || fe_abort;
+
+  // A front-end reset already held when a START is decided has cut none of the dwell's samples, so the
+  // dwell waits for its first sample and only a front-end reset seen after the START ends it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_end_seen <= 1'b0;
+    end else begin
+      front_end_seen <= fe_running || (busy && front_end_seen);
+    end
+  end
 
   // main state
   always_comb begin
