@@ -39,7 +39,14 @@ SRAM_VIEWS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/l*/RM_IHPSG1
 # Yosys names each cell's source as a path from the ORFS folder, where it runs, to the checkout. The
 # netlist keeps the path from the checkout only, so that it is the same in every folder.
 SOURCE_PREFIX = $(shell $(PYTHON_EXE) -c 'import os, sys; print(os.path.relpath(sys.argv[1], sys.argv[2]))' $(CURDIR) $(FLOW_HOME))
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk $(SRAM_VIEWS)
+# Release 1.2.1's layout is the base of release 1.3's metal fix, so the layout flow synthesizes a copy of
+# rtl/ with the fix's RTL patch taken back out. Yosys names the copy's sources by their real path, which the
+# netlist gives as the checkout's own.
+FIX_RTL_PATCH := eco/metal_fix/rtl.patch
+BASE_RTL := build/base
+BASE_DESIGN := $(BASE_RTL)/design.json
+BASE_PREFIX = $(shell $(PYTHON_EXE) -c 'import os, sys; print(os.path.relpath(os.path.realpath(sys.argv[1]), sys.argv[2]))' $(BASE_RTL) $(FLOW_HOME))
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FIX_RTL_PATCH) flow/config.mk $(SRAM_VIEWS)
 FLOORPLAN_INPUTS = $(NETLIST).hash flow/config.mk flow/floorplan.tcl constraints/func.sdc
 PLACE_INPUTS = $(FLOORPLAN).hash flow/config.mk flow/place.tcl flow/spare_cells.tcl flow/layout_image.py constraints/func.sdc
 
@@ -49,15 +56,26 @@ synth:
 	@if $(call current,$(NETLIST),$(SYNTH_INPUTS),TAPS=$(TAPS) src=checkout); then echo "synth: up to date"; \
 	else $(MAKE) --no-print-directory do-synth; fi
 
-do-synth:
+do-synth: base-rtl
 	rm -f $(NETLIST).hash
 	mkdir -p $(FLOW)/logs $(FLOW)/reports
 	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/reports
-	$(ORFS) synth
-	sed -e 's#"$(SOURCE_PREFIX)/#"#g' -e 's#|$(SOURCE_PREFIX)/#|#g' $(ORFS_RESULTS)/1_2_yosys.v > $(NETLIST)
-	! grep -n -m3 -F -e '$(SOURCE_PREFIX)/' -e '$(CURDIR)' $(NETLIST)
+	$(ORFS) DESIGN_JSON=$(abspath $(BASE_DESIGN)) synth
+	sed -e 's#"$(BASE_PREFIX)/#"#g' -e 's#|$(BASE_PREFIX)/#|#g' $(ORFS_RESULTS)/1_2_yosys.v > $(NETLIST)
+	! grep -n -m3 -F -e '$(BASE_PREFIX)/' -e '$(SOURCE_PREFIX)/' -e '$(CURDIR)' -e '/base/rtl/' $(NETLIST)
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/acq_engine/base/synth_stat.txt $(FLOW)/reports/synth_stat.txt
 	$(call stamp,$(NETLIST),$(SYNTH_INPUTS),TAPS=$(TAPS) src=checkout)
+
+.PHONY: base-rtl
+
+base-rtl:
+	rm -rf $(BASE_RTL)
+	mkdir -p $(BASE_RTL)/rtl
+	cp $(RTL_FILES) $(BASE_RTL)/rtl/
+	patch -R -p1 -s --no-backup-if-mismatch -d $(BASE_RTL) < $(FIX_RTL_PATCH)
+	$(PYTHON_EXE) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(BASE_RTL) $(BASE_DESIGN)
 
 floorplan: synth
 	@if $(call current,$(FLOORPLAN),$(FLOORPLAN_INPUTS)); then echo "floorplan: up to date"; \
@@ -214,21 +232,26 @@ power-sources: floorplan
 
 .PHONY: signoff
 
-# Revision B is built from revision A's final database, and the two are signed off side by side.
+# Revision B is built from revision A's final database. Each revision's base, release 1.2.1's layout, is
+# checked against the manifest, fixed in metal, and the fixed copies are signed off side by side.
 # Each run writes its figures into runs/signoff.csv (--record), which lands with the run's record.
 # The file is rewritten whole by each run, so the two runs take a lock in turn and never overlap.
 RECORD_LOCK := build/signoff/record.lock
 RECORD = mkdir -p $(dir $(RECORD_LOCK)) && $(PIN) flock $(RECORD_LOCK) signoff run
 .PHONY: signoff-a
 
-signoff: final
+signoff: final revb
+	$(MAKE) --no-print-directory check-base
 	$(MAKE) --no-print-directory -j2 -k signoff-a signoff-b
 
 # Sign-off's exit status is kept in a file, so that the own checks run after a failed sign-off too and the
 # verdict is read after them. A recipe line that calls $(MAKE) runs even under make -n, so it does nothing else.
-signoff-a: final handoff
+FIXED_OWN_A = SCAN_NETLIST=$(FIXED)/6_final.v TARGETS_DB=$(FIXED)/6_final.odb SPARES_DB=$(FIXED)/6_final.odb \
+	SPARES_USED=$(FIXED)/reports/spares_used.txt
+
+signoff-a: fix fixed-synth handoff
 	$(RECORD) signoff/acq_engine.toml --record --out build/signoff/acq_engine; echo $$? > build/signoff/acq_engine.status
-	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets check-spares
+	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets check-spares fix-moved-signoff $(FIXED_OWN_A)
 	test "$$(cat build/signoff/acq_engine.status)" = 0
 
 # checks
@@ -370,7 +393,6 @@ check-targets-fault:
 # hand-off views
 include flow/handoff.mk
 include flow/spares.mk
-include flow/planted_fix.mk
 include flow/metal_eco.mk
 include eco/revision_b.mk
 include flow/repeat.mk

@@ -83,18 +83,23 @@ in each clock domain that they reach.
 Reset          Effect                                                   Minimum
 =============  =======================================================  =========
 ``rst_n``      Clears all core state, both sides of the sample FIFO,      200 ns
-               the sample count, the configuration registers and the
-               flags. Any dwell, dump or unsent word is lost. A command
+               the sample count, the configuration registers, the
+               flags and the record that code has been loaded. The
+               code memory keeps its contents. Any dwell, dump or
+               unsent word is lost. A command
                packet cut by the reset is lost, and the host resends it
                from its header. ``cmd_ready`` and ``res_valid`` are low
                from the assertion until the release has passed the
                ``clk`` synchronizer. Samples are ignored until the
                release has passed the ``fe_clk`` synchronizer.
 ``fe_rst_n``   Blocks the sample input. A dwell that has not yet          200 ns
-               started its reports ends as an abort does, sets the
-               ``FE_RESET`` flag and is followed by an abort-done word
-               with cause 1. Commands, dumps, reports already being
-               sent, the FIFO pointers and the sample count are not
+               started its reports, and that has seen the front end
+               running since its ``START``, ends as an abort does,
+               sets the ``FE_RESET`` flag and is followed by an
+               abort-done word with cause 1. A dwell started while
+               the reset is held waits for it to be released (see
+               below). Commands, dumps, reports already being sent,
+               the FIFO pointers and the sample count are not
                affected.
 =============  =======================================================  =========
 
@@ -105,6 +110,52 @@ while either reset is asserted are not taken, and no sample presented in the
 first ``fe_clk`` cycle after ``fe_rst_n`` rises is guaranteed to be taken.
 The first command word presented in the cycle in which ``cmd_ready`` first
 rises after a core reset is accepted.
+
+Front-end reset and dwells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer keeps a flag that records whether the front end has run since
+the ``START`` of the current dwell. It is set while ``fe_rst_n`` is released
+(as seen through its two-stage ``clk`` synchronizer), kept while the engine is
+busy, and cleared by the core reset. A front-end reset ends a dwell only while
+the flag is set. A ``START`` is taken as decided in a held reset when
+``fe_rst_n`` is low at the rising ``clk`` edge that transfers its data word. A
+``fe_rst_n`` that falls at least one ``clk`` period before that edge keeps
+the dwell, and one that falls at least one period after it ends the dwell.
+Closer to the edge either outcome can occur.
+
+===========================  ==================================  ==============================
+State                        ``fe_rst_n`` asserted               ``fe_rst_n`` released
+===========================  ==================================  ==============================
+0 idle                       no effect, no flag                  no effect
+1 waiting, front end seen    the dwell ends: abort-done word     no effect
+                             with cause 1, ``FE_RESET``
+1 waiting, started in reset  already held: the dwell stays in    the dwell goes on waiting for
+                             state 1 without a flag for as       ``S``, and a later assertion
+                             long as the reset is held           ends it as above
+2 accumulating               the dwell ends as above             no effect
+3 second peak search         the dwell ends as above             no effect
+4 sending peaks              no effect                           no effect
+5 dumping                    no effect                           no effect
+6 abort pending              no effect                           no effect
+===========================  ==================================  ==============================
+
+"Front end seen" covers a ``START`` decided while the front end ran and one
+decided in a held reset that has been released since.
+
+The sample count stands still while the front end is in reset, so a dwell
+started in a held reset takes the samples ``S`` onward from those that arrive
+after the release, and its peaks are those of any other dwell over the same
+samples. The one exception is a sample captured at the last ``fe_clk`` edge
+before ``fe_rst_n`` falls, which still reaches the core up to about 90 ns
+after the assertion. A ``START`` whose ``S`` is the count of that sample
+takes it as its first, goes to state 2 and then waits through the reset for
+the rest of its samples without being ended. The margin of at least 8
+samples below avoids this.
+
+``ABORT`` ends a dwell that waits in a held reset like any other, with cause
+0 and no ``FE_RESET``. An ``ABORT`` and a front-end reset that meet in one
+cycle end a dwell as the ``ABORT`` alone.
 
 Command packets
 ---------------
@@ -151,7 +202,14 @@ registers therefore never change during a dwell, and a dump never meets a
 dwell on the noncoherent memory.
 
 A ``START`` is also refused, with ``REFUSED`` set, when the configured code
-base is not below four times the code length.
+base is not below four times the code length, and when no code word has been
+written since the last core reset. No reset clears the code memory, which
+holds arbitrary data after power-up, so the host must load the code after
+every core reset and before the first ``START``. The first code word that a
+``LOAD_CODE`` writes is enough for the engine. A ``LOAD_CODE`` refused while
+the engine is busy writes nothing and does not count as a load. A ``START``
+refused for any of these reasons never sets ``LATE``, even when its count has
+passed.
 
 A ``START`` whose first-sample count has already passed is refused and sets
 the ``LATE`` flag, and not ``REFUSED``. The count has passed when ``S - N`` modulo 2^32 is 2^31 or
@@ -319,9 +377,9 @@ slice 1 rank 0 and so on. A dump sends 2,048 GRID words, slice 0 phases 0 to
 511 first, then slices 1, 2 and 3. It reads the grid that the last dwell left;
 after a core reset, before any dwell, the grid is undefined.
 
-The state field of a status word is 0 idle, 1 waiting for the first sample,
-2 accumulating, 3 second peak search, 4 sending peaks, 5 dumping and 6 abort
-pending.
+The state field of a status word is 0 idle, 1 waiting for the first sample
+(also through a held front-end reset), 2 accumulating, 3 second peak search,
+4 sending peaks, 5 dumping and 6 abort pending.
 
 Ordering
 ~~~~~~~~
@@ -358,8 +416,42 @@ Result backpressure                 words wait without loss; the dwell does
 Status during a report or dump      status word first, as above
 ABORT during reports or a dump      buffered words sent, the rest discarded,
                                     then one abort-done word
-Front-end reset during a dwell      as ``ABORT``, cause 1, ``FE_RESET`` set;
-                                    during a dump or once the peaks are being
-                                    sent, no effect
+Front-end reset during a dwell      as ``ABORT``, cause 1, ``FE_RESET`` set,
+                                    once the front end has run since the
+                                    ``START``; during a dump or once the peaks
+                                    are being sent, no effect
+``START`` in a held ``fe_rst_n``    accepted; the dwell waits in state 1,
+                                    without a flag, until samples arrive
+                                    after the release
+``ABORT`` with a front-end reset    in one cycle: cause 0, no ``FE_RESET``
+``START`` with no code loaded       after power-up or a core reset: refused,
+                                    ``REFUSED`` set, never ``LATE``, state
+                                    stays 0
+``START`` first after ``rst_n``     in the first cycle in which ``cmd_ready``
+                                    is high: refused as above
+``LOAD_CODE`` then ``START``        back to back after a core reset: both
+                                    accepted, because the first code word is
+                                    written before the ``START`` is decided
+``START`` after a refused load      refused, ``REFUSED`` set; a
+                                    ``LOAD_CODE`` refused while busy writes
+                                    nothing
 Overrun                             sample discarded, ``OVERRUN`` set
 ==================================  =========================================
+
+Host sequences
+~~~~~~~~~~~~~~
+
+After power-up and after every core reset, the host loads the code before it
+sends the first ``START``. Registers may be written before or after the load.
+
+To retune the front end with the next dwell already queued, the host waits
+until the engine is idle (the last report or grid word has been transferred),
+writes the new carrier registers, asserts ``fe_rst_n``, and then sends the
+``START`` with ``S`` at least 8 above the count ``N`` that a status word gives
+in the reset. It retunes the front end and releases ``fe_rst_n``. The dwell
+takes the samples ``S`` onward after the release. A ``START`` sent before the
+assertion is ended by it, with cause 1, and must be sent again after the
+abort-done word. A dwell queued in a held reset that is no longer wanted is
+ended by ``ABORT``. It is not ended by the reset alone, however long it is
+held.
+

@@ -55,8 +55,11 @@ REVB_OWN := $(OWN)/revb
 
 .PHONY: check-revb check-revb-fault
 
+START_DB ?= $(FINAL)
+CHECK_DB ?= $(REVB_FINAL)
+
 check-revb:
-	START_DB=$(FINAL) CHECK_DB=$(REVB_FINAL) $(OPENROAD) scripts/check_revision_b.tcl
+	START_DB=$(START_DB) CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_revision_b.tcl
 
 # The check passes on revision B and fails on a copy of it with one clock buffer moved.
 check-revb-fault: check-revb
@@ -70,8 +73,10 @@ check-revb-fault: check-revb
 # result pins on the east edge, and both streams at 4.35 ns
 .PHONY: check-targets-b check-targets-b-fault
 
+REVB_TARGETS_DB ?= $(REVB_FINAL)
+
 check-targets-b:
-	TARGETS_REVISION=b TARGETS_DB=$(REVB_FINAL) $(OPENROAD) scripts/report_targets.tcl
+	TARGETS_REVISION=b TARGETS_DB=$(REVB_TARGETS_DB) $(OPENROAD) scripts/report_targets.tcl
 
 check-targets-b-fault:
 	TARGETS_DB=$(REVB_FINAL) FAULT_DIR=$(REVB_OWN)/fault $(OPENROAD) tests/cases/result_pin_north.tcl
@@ -79,49 +84,39 @@ check-targets-b-fault:
 		| tee $(REVB_OWN)/fault/check_targets.log
 	grep -q "^FAIL  revision_b_pins  65 of 66" $(REVB_OWN)/fault/check_targets.log
 
-# hand-off views of revision B, under the same names as revision A's in a folder of their own
+# hand-off views of revision B, under the same names as revision A's in a folder of their own, written
+# from its fixed copy
 HANDOFF_B := build/handoff_b
-REVB_ABSTRACT_INPUTS = $(REVB_FINAL) eco/handoff_b.tcl flow/view_note.tcl
-REVB_MODEL_INPUTS = $(REVB_FINAL) $(REVB_PARASITICS)/$(1).spef $(REVB_FUNC_SDC) $(SDC_HELPERS) $(SETTINGS) \
-	$(call corner_libs,$(2)) eco/handoff_b.tcl flow/view_note.tcl
-REVB_MODE_INPUTS = $(REVB_FINAL) $(REVB_PARASITICS)/slow.spef $(REVB_PARASITICS)/fast.spef $(1) $(SDC_HELPERS) \
-	$(SETTINGS) $(call corner_libs,SLOW) $(call corner_libs,FAST) eco/handoff_b.tcl flow/view_note.tcl
-copy_view_b = $(call refresh,$(HANDOFF_B)/$(1),$(2),cp $(2) $(HANDOFF_B)/$(1))
-handoff_b_session = VIEW=$(1) MODE_SDC="$(2)" HANDOFF_DIR=$(HANDOFF_B) $(REVB_ENV) $(OPENROAD) eco/handoff_b.tcl \
-	2>&1 | tee $(HANDOFF_B)/logs/$(1).log
 
-.PHONY: handoff-b do-handoff-b
+.PHONY: handoff-b
 
-handoff-b: revb
-	@$(MAKE) --no-print-directory do-handoff-b
-
-do-handoff-b:
-	mkdir -p $(HANDOFF_B)/logs
-	@$(call copy_view_b,acq_engine.gds,$(REVB_GDS))
-	@$(call copy_view_b,acq_engine.odb,$(REVB_FINAL))
-	@$(call copy_view_b,acq_engine.v,$(REVB)/6_final.v)
-	@$(call copy_view_b,acq_engine.def,$(REVB)/6_final.def)
-	@$(call copy_view_b,acq_engine_slow.spef,$(REVB_PARASITICS)/slow.spef)
-	@$(call copy_view_b,acq_engine_fast.spef,$(REVB_PARASITICS)/fast.spef)
-	@$(call refresh,$(HANDOFF_B)/acq_engine.lef,$(REVB_ABSTRACT_INPUTS),$(call handoff_b_session,abstract,))
-	@$(call refresh,$(HANDOFF_B)/acq_engine_slow.lib,$(call REVB_MODEL_INPUTS,slow,SLOW),$(call handoff_b_session,slow,$(REVB_FUNC_SDC)))
-	@$(call refresh,$(HANDOFF_B)/acq_engine_fast.lib,$(call REVB_MODEL_INPUTS,fast,FAST),$(call handoff_b_session,fast,$(REVB_FUNC_SDC)))
-	@$(call refresh,$(HANDOFF_B)/acq_engine_func.sdc,$(call REVB_MODE_INPUTS,$(REVB_FUNC_SDC)),$(call handoff_b_session,func,$(REVB_FUNC_SDC)))
-	@$(call refresh,$(HANDOFF_B)/acq_engine_shift.sdc,$(call REVB_MODE_INPUTS,constraints/shift.sdc),$(call handoff_b_session,shift,constraints/shift.sdc))
+handoff-b: fix-b
 	@test -s $(HANDOFF_B)/acq_engine.odb || { echo "FAIL  acq_engine.odb missing or empty"; exit 1; }
 	@$(call check_handoff,$(HANDOFF_B))
 
 # scan shift through revision B's netlist, into a folder of its own
 .PHONY: check-scan-b
 
+SCAN_NETLIST_B ?= $(FIXED_B)/6_final.v
+
 check-scan-b:
-	$(PIN) $(PYTHON_EXE) scripts/scan_shift.py --netlist $(REVB)/6_final.v --out $(OWN)/scan_b --jobs $(NUM_CORES)
+	$(PIN) $(PYTHON_EXE) scripts/scan_shift.py --netlist $(SCAN_NETLIST_B) --out $(OWN)/scan_b --jobs $(NUM_CORES)
 
-# sign-off of revision B and the own checks that apply to it
+# sign-off of revision B's fixed copy and the own checks that apply to it
 # The four-state reset check reads the RTL, which both revisions share, so it runs with revision A's.
-.PHONY: signoff-b
+# Revision B's bounds against revision A are judged on the two fixed copies, with the fixed copy of
+# revision A as the start.
+.PHONY: signoff-b signoff-b-bounds
 
-signoff-b: revb handoff-b
+FIXED_OWN_B = START_DB=$(FIXED)/6_final.odb CHECK_DB=$(FIXED_B)/6_final.odb REVB_TARGETS_DB=$(FIXED_B)/6_final.odb \
+	SPARES_B_DB=$(FIXED_B)/6_final.odb SPARES_B_USED=$(FIXED_B)/reports/spares_used.txt
+
+signoff-b: fix-b fixed-synth handoff-b
 	$(RECORD) signoff/acq_engine_b.toml --record --out build/signoff/acq_engine_b; echo $$? > build/signoff/acq_engine_b.status
-	$(MAKE) --no-print-directory -k check-revb check-scan-b check-targets-b check-spares-b
+	$(MAKE) --no-print-directory -k signoff-b-bounds check-revb check-scan-b check-targets-b check-spares-b $(FIXED_OWN_B)
 	test "$$(cat build/signoff/acq_engine_b.status)" = 0
+
+signoff-b-bounds: fix fix-b fixed-synth
+	mkdir -p build/signoff
+	$(PIN) signoff run signoff/acq_engine_b_bounds.toml --only frozen,goals --out build/signoff/acq_engine_b_bounds \
+		| tee build/signoff/acq_engine_b_bounds.log

@@ -4,40 +4,11 @@ FINAL_PARASITICS = $(FLOW)/parasitics/6_final
 HANDOFF_VIEWS := acq_engine.gds acq_engine.v acq_engine.def acq_engine.lef acq_engine_slow.lib \
 	acq_engine_fast.lib acq_engine_slow.spef acq_engine_fast.spef acq_engine_func.sdc acq_engine_shift.sdc
 
-# inputs of the views that a session writes
-SDC_HELPERS := /opt/signoff/sdc.tcl
-corner_libs = $(shell sed -n 's/^set env($(1)_LIB_FILES) {\(.*\)}/\1/p' $(SETTINGS))
-ABSTRACT_INPUTS = $(FINAL) flow/handoff.tcl flow/view_note.tcl
-SLOW_MODEL_INPUTS = $(FINAL) $(FINAL_PARASITICS)/slow.spef constraints/func.sdc $(SDC_HELPERS) \
-	$(SETTINGS) $(call corner_libs,SLOW) flow/handoff.tcl flow/view_note.tcl
-FAST_MODEL_INPUTS = $(FINAL) $(FINAL_PARASITICS)/fast.spef constraints/func.sdc $(SDC_HELPERS) \
-	$(SETTINGS) $(call corner_libs,FAST) flow/handoff.tcl flow/view_note.tcl
-MODE_INPUTS = $(FINAL) $(FINAL_PARASITICS)/slow.spef $(FINAL_PARASITICS)/fast.spef constraints/$(1).sdc \
-	$(SDC_HELPERS) $(SETTINGS) $(call corner_libs,SLOW) $(call corner_libs,FAST) flow/handoff.tcl flow/view_note.tcl
+# Release 1.3's views are those of the fixed copy, which the fix stage writes into build/handoff.
+.PHONY: handoff handoff-fault
 
-# $(call refresh,VIEW,INPUTS,COMMAND) runs the command unless the view's inputs are unchanged
-refresh = if $(call current,$(1),$(2)); then echo "handoff: $(notdir $(1)) up to date"; \
-	else echo "handoff: writing $(notdir $(1))"; rm -f $(1).hash && $(3) && $(call stamp,$(1),$(2)); fi
-copy_view = $(call refresh,$(HANDOFF)/$(1),$(2),cp $(2) $(HANDOFF)/$(1))
-handoff_session = VIEW=$(1) HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/logs/$(1).log
-
-.PHONY: handoff do-handoff handoff-fault
-
-handoff: final
-	@$(MAKE) --no-print-directory do-handoff
-
-do-handoff:
-	mkdir -p $(HANDOFF)/logs
-	@$(call copy_view,acq_engine.gds,$(GDS))
-	@$(call copy_view,acq_engine.v,$(FLOW)/6_final.v)
-	@$(call copy_view,acq_engine.def,$(FLOW)/6_final.def)
-	@$(call copy_view,acq_engine_slow.spef,$(FINAL_PARASITICS)/slow.spef)
-	@$(call copy_view,acq_engine_fast.spef,$(FINAL_PARASITICS)/fast.spef)
-	@$(call refresh,$(HANDOFF)/acq_engine.lef,$(ABSTRACT_INPUTS),$(call handoff_session,abstract))
-	@$(call refresh,$(HANDOFF)/acq_engine_slow.lib,$(SLOW_MODEL_INPUTS),$(call handoff_session,slow))
-	@$(call refresh,$(HANDOFF)/acq_engine_fast.lib,$(FAST_MODEL_INPUTS),$(call handoff_session,fast))
-	@$(call refresh,$(HANDOFF)/acq_engine_func.sdc,$(call MODE_INPUTS,func),$(call handoff_session,func))
-	@$(call refresh,$(HANDOFF)/acq_engine_shift.sdc,$(call MODE_INPUTS,shift),$(call handoff_session,shift))
+handoff: fix
+	@test -s $(HANDOFF)/acq_engine.odb || { echo "FAIL  acq_engine.odb missing or empty"; exit 1; }
 	@$(call check_handoff,$(HANDOFF))
 
 # $(call check_handoff,FOLDER) fails on a view that is missing or empty, an abstract without every port

@@ -238,6 +238,127 @@ dict for {master list} $spares {
 }
 note "free spare cells: $spare_count of [dict size $spares] kinds"
 
+# spare reach
+# A group is complete while it holds a free spare of every kind in the mix, and every logic cell should
+# stay within reach_limit of a complete group after the fix. A gate therefore takes a group's last spare of
+# its kind only where the other complete groups still cover that group's cells; otherwise it takes the
+# next spare within detour_limit. Distances go to each group's outline, which lies within a few microns of
+# its nearest spare, so reach_estimate stays below the 150 um that check-spares measures.
+set spare_mix {inv_2 buf_2 nand2_1 nor2_1 a21oi_1 o21ai_1 mux2_1 xor2_1 sdfrbpq_1}
+set reach_limit 150.0
+set reach_estimate 140.0
+set detour_limit 150.0
+proc group_of {inst} {
+    set property [odb::dbIntProperty_find $inst spare_group]
+    return [expr {$property eq "NULL" ? "" : [$property getValue]}]
+}
+set group_boxes [dict create]
+set group_free [dict create]
+foreach inst [$block getInsts] {
+    set group [group_of $inst]
+    if {$group eq ""} {
+        continue
+    }
+    set box [$inst getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $group_boxes $group]} {
+        lassign [dict get $group_boxes $group] x0 y0 x1 y1
+        set edges [list [expr {min($x0, [lindex $edges 0])}] [expr {min($y0, [lindex $edges 1])}] \
+            [expr {max($x1, [lindex $edges 2])}] [expr {max($y1, [lindex $edges 3])}]]
+    }
+    dict set group_boxes $group $edges
+    set kind [string range [[$inst getMaster] getName] 7 end]
+    if {$kind in $spare_mix && [is_free $inst]} {
+        dict incr group_free "$group $kind"
+    }
+}
+proc complete {group} {
+    foreach kind $::spare_mix {
+        if {![dict exists $::group_free "$group $kind"] || [dict get $::group_free "$group $kind"] < 1} {
+            return 0
+        }
+    }
+    return 1
+}
+proc box_distance {box x y} {
+    lassign $box x0 y0 x1 y1
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    return [expr {hypot($dx, $dy)}]
+}
+
+# logic cells as check-spares counts them, each with its nearest complete group
+set logic_points {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [group_of $inst] ne "" ||
+        [regexp {^sg13g2_(fill|decap|antenna|tap)} [$master getName]] || ![$inst isPlaced]} {
+        continue
+    }
+    lassign [centre [$inst getBBox]] x y
+    lappend logic_points [list [$inst getName] $x $y]
+}
+set complete_groups {}
+foreach group [dict keys $group_boxes] {
+    if {[complete $group]} {
+        lappend complete_groups $group
+    }
+}
+proc nearest_group {x y excluded} {
+    set best ""
+    set best_distance 0
+    foreach group $::complete_groups {
+        if {$group in $excluded} {
+            continue
+        }
+        set distance [box_distance [dict get $::group_boxes $group] $x $y]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $group
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+set nearest_groups [dict create]
+foreach point $logic_points {
+    lassign $point name x y
+    dict lappend nearest_groups [lindex [nearest_group $x $y {}] 0] $point
+}
+note "complete spare groups: [llength $complete_groups] of [dict size $group_boxes], [llength $logic_points] logic cells"
+
+# worst reach of the cells that a group covers, once that group is no longer complete
+proc reach_without {group} {
+    set worst [list 0 ""]
+    if {![dict exists $::nearest_groups $group]} {
+        return $worst
+    }
+    foreach point [dict get $::nearest_groups $group] {
+        lassign $point name x y
+        set distance [lindex [nearest_group $x $y [list $group]] 1]
+        if {$distance > [lindex $worst 0]} {
+            set worst [list $distance $name]
+        }
+    }
+    return $worst
+}
+proc take_spare {inst} {
+    set group [group_of $inst]
+    set kind [string range [[$inst getMaster] getName] 7 end]
+    if {$kind ni $::spare_mix} {
+        return
+    }
+    dict incr ::group_free "$group $kind" -1
+    if {$group in $::complete_groups && ![complete $group]} {
+        set ::complete_groups [lsearch -all -inline -not -exact $::complete_groups $group]
+        set moved [dict get $::nearest_groups $group]
+        dict unset ::nearest_groups $group
+        foreach point $moved {
+            lassign $point name x y
+            dict lappend ::nearest_groups [lindex [nearest_group $x $y {}] 0] $point
+        }
+    }
+}
+
 # clock leaves
 # The leaves are the nets of clk's tree that reach a register's clock pin, followed from the port
 # through buffers only. A branch behind a clock gate is left out, since a fix flop on it would take the
@@ -421,6 +542,84 @@ proc nearest_net {nets x y} {
     return $best
 }
 
+# scan links
+# A new flop joins the chain link that it lengthens least: its scan input takes the link's net, and the
+# link's next flop reads the new flop's output. Both ends of the link must be flops on free leaves of the
+# clk tree, like the new flop, and a link whose ends share the new flop's leaf is preferred by
+# leaf_penalty, so that the two new shift paths see little skew and need no hold cell.
+set leaf_penalty 30.0
+set scan_rows {}
+set reach_notes {}
+proc stitch {where name flop scan_input} {
+    if {![llength $::leaves]} {
+        set ::leaves [clock_leaves]
+    }
+    set free_leaves [dict create]
+    foreach net $::leaves {
+        dict set free_leaves [$net getName] 1
+    }
+    set clock_net [[$flop findITerm CLK] getNet]
+    set output [[$flop findITerm Q] getNet]
+    if {$clock_net eq "NULL" || $output eq "NULL"} {
+        error "$where: $name needs its clock and output before @chain"
+    }
+    set new_leaf [$clock_net getName]
+    lassign [centre [$flop getBBox]] x y
+    set patch_flops [dict values $::gates]
+    set best ""
+    foreach inst [$::block getInsts] {
+        set next_input [$inst findITerm SCD]
+        if {$next_input eq "NULL" || $inst in $patch_flops || [group_of $inst] ne ""} {
+            continue
+        }
+        set link [$next_input getNet]
+        if {$link eq "NULL" || [spare_tie $link]} {
+            continue
+        }
+        set previous ""
+        foreach iterm [$link getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set previous [$iterm getInst]
+            }
+        }
+        if {$previous eq "" || [$previous findITerm CLK] eq "NULL" || [$previous findITerm SCD] eq "NULL"} {
+            continue
+        }
+        set leaves_here {}
+        foreach end [list $previous $inst] {
+            set end_clock [[$end findITerm CLK] getNet]
+            lappend leaves_here [expr {$end_clock eq "NULL" ? "" : [$end_clock getName]}]
+        }
+        if {![dict exists $free_leaves [lindex $leaves_here 0]] || ![dict exists $free_leaves [lindex $leaves_here 1]]} {
+            continue
+        }
+        lassign [centre [$previous getBBox]] previous_x previous_y
+        lassign [centre [$inst getBBox]] next_x next_y
+        set added [expr {(hypot($previous_x - $x, $previous_y - $y) + hypot($next_x - $x, $next_y - $y) -
+            hypot($next_x - $previous_x, $next_y - $previous_y)) / double($::dbu)}]
+        set cost $added
+        foreach leaf $leaves_here {
+            if {$leaf ne $new_leaf} {
+                set cost [expr {$cost + $::leaf_penalty}]
+            }
+        }
+        if {$best eq "" || $cost < $best_cost} {
+            set best [list $previous $inst $link $added $leaves_here]
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "$where: no scan link between flops on free clock leaves for $name"
+    }
+    lassign $best previous next link added leaves_here
+    join_pin $where $scan_input $link
+    edit_pin [$next findITerm SCD] $output
+    lappend ::scan_rows [list $name [$flop getName] [$previous getName] [$next getName] [format %.1f $added] \
+        $new_leaf {*}$leaves_here]
+    note "  $name: scan link [$previous getName] -> $name -> [$next getName], [format %.1f $added] um added, leaves\
+        $new_leaf / [join $leaves_here " / "]"
+}
+
 # each statement in file order
 set die [$block getDieArea]
 set mapped {}
@@ -497,29 +696,68 @@ foreach statement $statements {
                 lassign [centre $die] target_x target_y
             }
 
-            # nearest free spare of the kind
-            set best ""
+            # nearest free spare of the kind that keeps every logic cell within reach of a complete group
+            set ranked {}
             if {[dict exists $spares sg13g2_$kind]} {
                 foreach inst [dict get $spares sg13g2_$kind] {
                     lassign [centre [$inst getBBox]] x y
-                    set distance [expr {hypot($x - $target_x, $y - $target_y)}]
-                    if {$best eq "" || $distance < $best_distance ||
-                        ($distance == $best_distance && [string compare [$inst getName] [$best getName]] < 0)} {
-                        set best $inst
-                        set best_distance $distance
-                    }
+                    lappend ranked [list [expr {hypot($x - $target_x, $y - $target_y)}] [$inst getName] $inst]
                 }
             }
-            if {$best eq ""} {
+            if {![llength $ranked]} {
                 error "$where: no free spare of kind $kind for $name"
             }
+            set ranked [lsort -real -index 0 [lsort -index 1 $ranked]]
+            lassign [lindex $ranked 0] nearest_distance
+            set best ""
+            set reach_note ""
+            foreach item $ranked {
+                lassign $item distance - inst
+                if {$distance > $nearest_distance + $detour_limit * $dbu} {
+                    break
+                }
+                set group [group_of $inst]
+                if {$group ni $complete_groups || [dict get $group_free "$group $kind"] > 1} {
+                    set best $inst
+                    set best_distance $distance
+                    break
+                }
+                lassign [reach_without $group] worst worst_cell
+                if {$worst <= $reach_estimate * $dbu} {
+                    set best $inst
+                    set best_distance $distance
+                    set reach_note "group $group no longer complete, its cells within [microns $worst] um of another"
+                    break
+                }
+                note "  $name: spare [$inst getName] passed over, since without group $group $worst_cell would lie\
+                    [microns $worst] um from a complete group"
+            }
+            if {$best eq ""} {
+                lassign [lindex $ranked 0] best_distance - best
+                lassign [reach_without [group_of $best]] worst worst_cell
+                set reach_note "REACH: no spare within $detour_limit um keeps every cell in reach; $worst_cell at\
+                    [microns $worst] um"
+            }
+            if {$reach_note ne ""} {
+                note "  $name: $reach_note"
+                lappend reach_notes "$name: $reach_note"
+            }
+            take_spare $best
             dict set spares sg13g2_$kind [lsearch -all -inline -not -exact [dict get $spares sg13g2_$kind] $best]
             dict set gates $name $best
             lassign [centre [$best getBBox]] x y
             lappend mapped [list $name $best $kind [microns $best_distance] [microns $x] [microns $y]]
 
+            set chained ""
             dict for {pin net_name} $assigned {
                 set iterm [$best findITerm $pin]
+                if {$net_name eq "@chain"} {
+                    if {$pin ne "SCD" || [dict get $assigned SCE] ne "@tree(scan_en)"} {
+                        error "$where: @chain is for a scan flop's SCD, with SCE=@tree(scan_en)"
+                    }
+                    set chained $iterm
+                    continue
+                }
                 if {$net_name eq "@low"} {
                     if {[$iterm isOutputSignal]} {
                         error "$where: output $name/$pin cannot be @low"
@@ -547,6 +785,9 @@ foreach statement $statements {
                     set net [find_net $where $net_name]
                 }
                 join_pin $where $iterm $net
+            }
+            if {$chained ne ""} {
+                stitch $where $name $best $chained
             }
         }
         disconnect {
@@ -775,8 +1016,127 @@ foreach row $diode_rows {
 close $list_file
 close $table_file
 note "gates mapped to spares: [llength $mapped], nets touched: [dict size $touched], new nets: [dict size $new_nets]"
+
+# scan links and reach
+set handle [open $reports/scan_links.txt w]
+puts $handle [format "%-16s %-24s %-40s %-40s %9s  %s" gate spare "previous flop" "next flop" "added um" "clock leaves (new, previous, next)"]
+foreach row $scan_rows {
+    lassign $row name spare previous next added leaf previous_leaf next_leaf
+    puts $handle [format "%-16s %-24s %-40s %-40s %9s  %s" $name $spare $previous $next $added "$leaf $previous_leaf $next_leaf"]
+}
+close $handle
+set handle [open $reports/spare_reach.txt w]
+puts $handle "complete groups after the fix: [llength $complete_groups] of [dict size $group_boxes]"
+set worst [list 0 ""]
+foreach point $logic_points {
+    lassign $point name x y
+    set distance [lindex [nearest_group $x $y {}] 1]
+    if {$distance > [lindex $worst 0]} {
+        set worst [list $distance $name]
+    }
+}
+puts $handle "worst logic cell by group outline: [lindex $worst 1] at [microns [lindex $worst 0]] um (limit $reach_limit um)"
+foreach line $reach_notes {
+    puts $handle $line
+}
+close $handle
+note "spare reach after the fix: [llength $complete_groups] complete groups, worst [lindex $worst 1] at\
+    [microns [lindex $worst 0]] um from a group outline"
 if {[llength [$block getInsts]] != $instance_count} {
     error "the patch changed the number of instances"
+}
+
+# clear margin
+# An edge of the die that holds no signal pin needs no wire near it, and the abstract blocks every layer
+# up to the block's furthest shape. Release 1.2's furthest wire on revision A's east edge stood
+# clear_margin inside the die, and the later ECO stage's load rounds routed two nets into that margin, so
+# the abstract grew. Routing blockages hold the margin on each such edge while this stage routes, the nets
+# that reach into it are routed again with the touched ones, and the blockages are removed before the
+# database is written.
+set clear_margin 9.4
+set die_x0 [$die xMin]
+set die_y0 [$die yMin]
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+set pin_edges [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box xMin] <= $die_x0} { dict set pin_edges west 1 }
+        if {[$box yMin] <= $die_y0} { dict set pin_edges south 1 }
+        if {[$box xMax] >= $die_x1} { dict set pin_edges east 1 }
+        if {[$box yMax] >= $die_y1} { dict set pin_edges north 1 }
+    }
+}
+set margin [expr {round($clear_margin * $dbu)}]
+set bands [dict create west [list $die_x0 $die_y0 [expr {$die_x0 + $margin}] $die_y1] \
+    south [list $die_x0 $die_y0 $die_x1 [expr {$die_y0 + $margin}]] \
+    east [list [expr {$die_x1 - $margin}] $die_y0 $die_x1 $die_y1] \
+    north [list $die_x0 [expr {$die_y1 - $margin}] $die_x1 $die_y1]]
+set clear_bands {}
+dict for {edge band} $bands {
+    if {![dict exists $pin_edges $edge]} {
+        lappend clear_bands $edge $band
+    }
+}
+set blockages {}
+foreach {edge band} $clear_bands {
+    foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$band]
+    }
+}
+proc in_bands {box} {
+    foreach {edge band} $::clear_bands {
+        lassign $band x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+# A net reaches into a band when a point of its DEF wiring lies within half a micron of it, which takes
+# in the wire's half width and a via's enclosure.
+proc nets_in_bands {wiring} {
+    set reach [expr {round(0.5 * $::dbu)}]
+    set found {}
+    dict for {name statements} $wiring {
+        set hit 0
+        foreach statement $statements {
+            set x ""
+            set y ""
+            foreach {- point_x point_y} [regexp -all -inline {\(\s*(\S+)\s+(\S+)} $statement] {
+                if {$point_x ne "*"} { set x $point_x }
+                if {$point_y ne "*"} { set y $point_y }
+                foreach {edge band} $::clear_bands {
+                    lassign $band x0 y0 x1 y1
+                    if {$x > $x0 - $reach && $x < $x1 + $reach && $y > $y0 - $reach && $y < $y1 + $reach} {
+                        set hit 1
+                    }
+                }
+            }
+            if {$hit} {
+                break
+            }
+        }
+        if {$hit} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+set cleared {}
+if {[llength $clear_bands]} {
+    foreach name [nets_in_bands $nets_before] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend cleared $net
+        }
+    }
+    note "clear margin: $clear_margin um on the edges without signal pins ([dict keys $clear_bands]),\
+        [llength $cleared] nets reach into it: [lmap net $cleared {$net getName}]"
 }
 
 # route the touched nets again
@@ -785,6 +1145,12 @@ dict for {name net} $touched {
     if {[set wire [$net getWire]] ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+}
+foreach net $cleared {
+    if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    dict set touched [$net getName] $net
 }
 global_route -end_incremental
 set drc_report $reports/metal_eco_drc.rpt
@@ -884,7 +1250,12 @@ set antenna_report $reports/metal_eco_antennas.txt
 set antenna_violations [check_antennas -report_file $antenna_report]
 set first_ratios [antenna_ratios $antenna_report]
 set antenna_violations [expr {max($antenna_violations, [marked $first_ratios])}]
-if {$antenna_violations} {
+# After the first route a disturbed neighbour takes its start wires back. A net still over the limit after
+# a later route takes a diode like a rerouted one, since the new wires left its start route no room.
+set antenna_round 0
+while {$antenna_violations && $antenna_round < 3} {
+    incr antenna_round
+    set why "over the limit after route $antenna_round"
     set handle [open $antenna_report]
     set lines [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
     close $handle
@@ -895,7 +1266,7 @@ if {$antenna_violations} {
         if {$net eq "NULL"} {
             continue
         }
-        if {![dict exists $touched $name] && [dict exists $nets_before $name]} {
+        if {$antenna_round == 1 && ![dict exists $touched $name] && [dict exists $nets_before $name]} {
             lappend restored_nets $net
         } else {
             lappend rerouted_nets $net
@@ -904,7 +1275,7 @@ if {$antenna_violations} {
     if {![llength $rerouted_nets] && ![llength $restored_nets]} {
         error "$antenna_violations antenna violations, but no net read from $antenna_report"
     }
-    note "antenna violations after the first route: $antenna_violations, on [lmap net [concat $rerouted_nets $restored_nets] {$net getName}]"
+    note "antenna violations after route $antenna_round: $antenna_violations, on [lmap net [concat $rerouted_nets $restored_nets] {$net getName}]"
     foreach net $restored_nets {
         restore_wire $net [dict get $nets_before [$net getName]]
     }
@@ -927,8 +1298,9 @@ if {$antenna_violations} {
         foreach pin $pins {
             set slash [string last / $pin]
             set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-            set diode [protect $iterm $net "over the limit after the first route"]
-            note "  [$net getName]: diode [$diode getName] at $pin, over the limit after the first route"
+            set diode [protect $iterm $net $why]
+            note "  [$net getName]: diode [$diode getName] at $pin, $why"
+            dict set touched [$net getName] $net
         }
     }
 
@@ -943,16 +1315,17 @@ if {$antenna_violations} {
             }
         }
     }
-    note "  wires destroyed for the second route: [llength $destroyed]"
+    note "  wires destroyed for route [expr {$antenna_round + 1}]: [llength $destroyed]"
     global_route -end_incremental
     detailed_route -output_drc $drc_report -verbose 1
     set antenna_violations [check_antennas -report_file $antenna_report]
-    set antenna_violations [expr {max($antenna_violations, [marked [antenna_ratios $antenna_report]])}]
+    set first_ratios [antenna_ratios $antenna_report]
+    set antenna_violations [expr {max($antenna_violations, [marked $first_ratios])}]
     set handle [open $reports/spares_used.txt a]
     set table_handle [open $reports/spare_map.txt a]
     foreach row $diode_rows {
-        lassign $row diode net pin distance why
-        if {$why ne "over the limit after the first route"} {
+        lassign $row diode - pin distance reason
+        if {$reason ne $why} {
             continue
         }
         set inst [$block findInst $diode]
@@ -973,6 +1346,11 @@ close $handle
 note "routing: $route_seconds s, router DRC markers $markers, antenna violations $antenna_violations"
 if {[llength [$block getInsts]] != $instance_count} {
     error "routing changed the number of instances"
+}
+
+# The blockages go before the database is written, and no wire may be left in the margin.
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
 }
 
 # final views
@@ -1015,6 +1393,8 @@ proc statement_layers {statement} {
     return [lsort -unique $layers]
 }
 lassign [def_wires $fix_dir/6_final.def] nets_after special_after
+set beyond [llength [nets_in_bands $nets_after]]
+note "nets with wires in the clear margin after routing: $beyond"
 set rerouted {}
 set layers_changed [dict create]
 dict for {name after} $nets_after {
@@ -1147,6 +1527,7 @@ set handle [open $reports/metal_eco_status.txt w]
 puts $handle "router markers $markers"
 puts $handle "antenna violations $antenna_violations"
 puts $handle "nets not checked [llength $unchecked]"
+puts $handle "wires beyond the base extent $beyond"
 close $handle
 if {[llength $unchecked]} {
     error "antenna ratios of [llength $unchecked] rerouted nets could not be read: [lrange $unchecked 0 9]"

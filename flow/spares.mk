@@ -17,8 +17,11 @@ check-spares:
 		$(OPENROAD) scripts/report_spares.tcl | tee $(SPARES)/check.log
 
 # revision B keeps revision A's spares
+SPARES_B_DB ?= $(REVB_FINAL)
+SPARES_B_USED ?=
+
 check-spares-b:
-	$(MAKE) --no-print-directory check-spares SPARES_DB=$(REVB_FINAL) SPARES=$(OWN_FLOW)/spares_b
+	$(MAKE) --no-print-directory check-spares SPARES_DB=$(SPARES_B_DB) SPARES_USED=$(SPARES_B_USED) SPARES=$(OWN_FLOW)/spares_b
 
 check-spares-fault:
 	rm -rf $(SPARES_FAULT)

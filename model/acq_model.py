@@ -111,14 +111,24 @@ class Config:
 
 
 class CodeMemory:
-    """The 512 x 32 code memory, written by LOAD_CODE packets."""
+    """The 512 x 32 code memory, written by LOAD_CODE packets.
+
+    No reset clears the words. ``loaded`` is cleared by a core reset and set by
+    the first code word that an accepted LOAD_CODE writes after it.
+    """
 
     def __init__(self):
         self.words = [0] * 512
+        self.loaded = False
 
     def load(self, first_address, data):
         for offset, word in enumerate(data):
             self.words[(first_address + offset) % 512] = word & 0xFFFF_FFFF
+        if len(data) != 0:
+            self.loaded = True
+
+    def core_reset(self):
+        self.loaded = False
 
     def chip(self, index):
         return (self.words[index // 32] >> (index % 32)) & 1
@@ -272,6 +282,11 @@ def load_code_packet(first_address, data):
 
 def start_packet(start):
     return [header(OP_START), start & 0xFFFF_FFFF]
+
+
+def start_refused(config, code, busy=False):
+    """A START consumed without effect, which sets REFUSED and never LATE."""
+    return busy or not config.start_allowed() or not code.loaded
 
 
 def start_is_late(start, count):

@@ -216,10 +216,13 @@ class Netlist:
 
 def trace_chains(netlist, ports, kinds):
     loads = defaultdict(list)
+    drivers = {}
     for name, (cell, pins) in netlist.instances.items():
         for pin, nets in pins.items():
             if ports[cell].get(pin) == "input" and len(nets) == 1:
                 loads[netlist.find(nets[0])].append((name, pin))
+            elif ports[cell].get(pin) == "output" and len(nets) == 1:
+                drivers[netlist.find(nets[0])] = cell
     outputs = defaultdict(list)
     for bit, direction in netlist.port_bits.items():
         if direction == "output":
@@ -250,8 +253,12 @@ def trace_chains(netlist, ports, kinds):
                         pending.append((netlist.find(out[0]), parity ^ (kinds[cell][0] == "inverter")))
         return flops, ends
 
-    # spare flops stay out of the chains until a metal fix uses one
-    scan_cells = {name for name in netlist.instances if scan_cell(name) and not name.startswith("spare_g")}
+    # spare flops stay out of the chains until a metal fix clocks one
+    def unused_spare(name):
+        clock = netlist.instances[name][1].get("CLK")
+        return name.startswith("spare_g") and (not clock or drivers.get(netlist.find(clock[0]), "").startswith("sg13g2_tie"))
+
+    scan_cells = {name for name in netlist.instances if scan_cell(name) and not unused_spare(name)}
     chains = []
     for index in range(CHAINS):
         start = f"scan_in[{index}]"
@@ -297,6 +304,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--extra", type=int, default=64)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--list", default="", help="write each chain's flops in shift order to this file")
+    parser.add_argument("--list-only", action="store_true", help="trace and list the chains without simulating")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     started = time.time()
@@ -342,8 +351,26 @@ def main():
     result(sum(traced.values()) == len(scan_cells) and not doubled, "coverage",
            f"{sum(traced.values())} of {len(scan_cells)} scan flops in the {CHAINS} chains, {len(doubled)} in two")
 
-    # shift simulation
     lengths = [len(chain["flops"]) for chain in chains]
+    if args.list:
+        with open(args.list, "w") as handle:
+            handle.write(f"# scan chains of {os.path.basename(netlist_path)}, traced from each scan_in through SCD and Q;\n"
+                         "# written by scripts/scan_shift.py. The first flop listed takes scan_in first.\n")
+            for index, chain in enumerate(chains):
+                end = chain["end"] or "no scan output"
+                handle.write(f"chain {index}: scan_in[{index}] -> {end}, {lengths[index]} flops"
+                             f"{', inverted' if chain['parity'] else ''}"
+                             f"{' (' + chain['problem'] + ')' if chain['problem'] else ''}\n")
+                for position, flop in enumerate(chain["flops"]):
+                    handle.write(f"  {index} {position} {flop}\n")
+    if args.list_only:
+        for index, chain in enumerate(chains):
+            ok = chain["end"] == f"scan_out[{index}]" and not chain["problem"] and lengths[index] > 0
+            result(ok, f"chain_{index}", f"{lengths[index]} flops from scan_in[{index}] to {chain['end'] or 'no scan output'}"
+                   + (f" ({chain['problem']})" if chain["problem"] else ""))
+        finish()
+
+    # shift simulation
     cycles = 2 * max(lengths) + args.extra
     build = os.path.join(args.out, "obj")
     shutil.rmtree(build, ignore_errors=True)

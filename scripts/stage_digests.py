@@ -32,6 +32,17 @@ STAGES = [
     ("acq_engine_b", "6_final", "spef_slow", "parasitics/6_final/slow.spef"),
     ("acq_engine_b", "6_final", "spef_fast", "parasitics/6_final/fast.spef"),
     ("acq_engine_b", "6_final", "gds", "6_final.gds"),
+    ("acq_engine_fix", "1_synth", "verilog", "1_synth.v"),
+    ("acq_engine_fix", "7_fix", "def", "6_final.odb"),
+    ("acq_engine_fix", "7_fix", "verilog", "6_final.v"),
+    ("acq_engine_fix", "7_fix", "spef_slow", "parasitics/6_final/slow.spef"),
+    ("acq_engine_fix", "7_fix", "spef_fast", "parasitics/6_final/fast.spef"),
+    ("acq_engine_fix", "7_fix", "gds", "6_final.gds"),
+    ("acq_engine_b_fix", "7_fix", "def", "6_final.odb"),
+    ("acq_engine_b_fix", "7_fix", "verilog", "6_final.v"),
+    ("acq_engine_b_fix", "7_fix", "spef_slow", "parasitics/6_final/slow.spef"),
+    ("acq_engine_b_fix", "7_fix", "spef_fast", "parasitics/6_final/fast.spef"),
+    ("acq_engine_b_fix", "7_fix", "gds", "6_final.gds"),
 ]
 
 LEFT_OUT = [
@@ -168,9 +179,11 @@ def digest_job(level, stage, path, kinds, work):
     return digests
 
 
-def stage_results(build, folders):
+def stage_results(build, folders, levels=None):
     results = []
     for level, stage, kind, name in STAGES:
+        if levels and level not in levels:
+            continue
         if level not in folders:
             raise DigestError(f"no folder given for level {level}")
         results.append((level, stage, kind, os.path.join(build, folders[level], name)))
@@ -271,8 +284,11 @@ def check_command(options):
         return 1
     print(f"manifest: build commit {commit}, {threads} threads")
 
-    results = stage_results(options.build, options.folders)
+    results = stage_results(options.build, options.folders, options.levels)
     digests, errors = compute(results, options.work, options.jobs)
+    if options.levels:
+        order = [key for key in order if key[0] in options.levels]
+        print(f"levels: {' '.join(options.levels)}")
 
     failed = []
     for level, stage, kind, path in results:
@@ -320,6 +336,8 @@ def main():
         sub.add_argument("--manifest", required=True)
         sub.add_argument("--work", required=True)
         sub.add_argument("--jobs", type=int, default=4)
+        if command == "check":
+            sub.add_argument("--levels", nargs="+", default=None)
         if command == "write":
             sub.add_argument("--commit", required=True)
             sub.add_argument("--threads", type=int, required=True)

@@ -1,10 +1,11 @@
 include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml"]
 design = "design.json"
 
+# release 1.3: the fixed copy of revision A, judged against the fixed RTL and the netlist synthesized from it
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "build/fixed/1_synth.v"
+odb = "build/fixed/6_final.odb"
+gds = "build/fixed/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +20,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# release 1.2.1's routed database is the base, and the fix is made in metal from its spare cells
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["base_layers", "pins", "outline"]
+reason = "a metal-only fix: every cell stays where release 1.2.1 placed it, and only wires and vias change"
 
 # clock-domain crossings
 # In shift mode scan_mode bypasses every reset synchronizer and the tester holds both resets released,

@@ -2,10 +2,11 @@ include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml"]
 name = "acq_engine_b"
 design = "design.json"
 
+# release 1.3: the fixed copy of revision B, judged against the fixed RTL and the netlist synthesized from it
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/revb/6_final.odb"
-gds = "build/revb/6_final.gds"
+synth = "build/fixed/1_synth.v"
+odb = "build/fixed_b/6_final.odb"
+gds = "build/fixed_b/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,20 +35,13 @@ modes = ["func"]
 input_ns = [0.0, 4.35]
 output_ns = [0.0, 4.35]
 
-# revision A's routed database is the start, and only the result pins move
+# Release 1.2.1's revision B is the base, and the fix is made in metal from its spare cells. Revision B's
+# own bounds against revision A (tree, logic, pins and the cells added or moved) are judged on the fixed
+# copies of both by signoff/acq_engine_b_bounds.toml.
 [frozen]
-start = "build/flow/6_final.odb"
-keep = ["clock_tree", "logic", "outline", "ports", "pins", "pin_order"]
-except = ["res_data*", "res_valid", "res_ready"]
-reason = "the result stream's 66 pins move from the north edge to the east edge, in slice 2's channel"
-
-# added cells and moved cells together, in percent of revision A's placed cells (macros and fill aside),
-# at most 4%. Revision A's count is revision B's placed cells less those added plus those removed, so the
-# bound follows whichever revision A the run started from.
-[[goal]]
-figure = "revision_b_cells"
-value = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
-max = 4
+start = "build/revb/6_final.odb"
+keep = ["base_layers", "pins", "outline"]
+reason = "a metal-only fix: every cell stays where release 1.2.1's revision B placed it, and only wires and vias change"
 
 # clock-domain crossings
 # In shift mode scan_mode bypasses every reset synchronizer and the tester holds both resets released,

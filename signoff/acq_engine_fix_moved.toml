@@ -1,10 +1,10 @@
 include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml"]
 name = "acq_engine_fix_moved"
-design = "tests/cases/planted_fix/design.json"
+design = "design.json"
 
-# the planted fix with one of its spare cells moved by a site, which frozen must refuse
+# the fixed copy of revision A with one of its spare cells moved by a site, which frozen must refuse
 [files]
-synth = "build/fix/1_synth.v"
+synth = "build/fixed/1_synth.v"
 odb = "build/fix_moved/6_final.odb"
 gds = "build/fix_moved/6_final.gds"
 
@@ -22,7 +22,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# revision A's routed database is the start, and the fix is made in metal from its spare cells
+# release 1.2.1's routed database is the base, and the fix is made in metal from its spare cells
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["base_layers", "pins", "outline"]

@@ -1476,6 +1476,209 @@ module acq_engine_tb;
     expect_quiet(100, "restart end");
   endtask
 
+  // START refused until code is loaded after each core reset
+  task automatic test_no_code();
+    logic [31:0] start;
+    logic [31:0] count;
+    logic [4:0] flags;
+    logic [2:0] state;
+    power_on();
+    resume_samples();
+    resync(count);
+
+    note("START before any LOAD_CODE after power-up");
+    use_case("no_code");
+    check(case_refused && case_code_words == 0, "case no_code: the model does not refuse its START");
+    configure();
+    send_start(next_count + 30);
+    drain_commands();
+    expect_status(1'b1, REFUSED, IDLE, "START before any LOAD_CODE after power-up");
+    send_start(next_count - 3);
+    drain_commands();
+    expect_status(1'b1, REFUSED, IDLE, "passed START before any LOAD_CODE");
+    expect_quiet(dwell_cycles() + 3000, "START before any LOAD_CODE");
+
+    note("LOAD_CODE refused while an abort-done word waits, then START");
+    use_case("short");
+    ready_mode = 1;
+    send_abort();
+    drain_commands();
+    cycles(10);
+    for (int w = 0; w < case_code_words; w++)
+      send(case_memory[offset_code + w]);
+    drain_commands();
+    cycles(10);
+    ready_mode = 0;
+    expect_abort_done(1'b0, 32'd0, next_count, "ABORT ahead of a refused LOAD_CODE");
+    expect_status(1'b1, REFUSED, IDLE, "LOAD_CODE while an abort-done word waits");
+    send_start(next_count + 30);
+    drain_commands();
+    expect_status(1'b1, REFUSED, IDLE, "START after a refused LOAD_CODE");
+    expect_quiet(dwell_cycles(), "START after a refused LOAD_CODE");
+
+    note("code loaded, the same START accepted");
+    configure();
+    run_dwell(12, "first dwell after the code load", start);
+    expect_status(1'b0, 5'd0, IDLE, "first dwell after the code load");
+
+    note("START in the first cycle after a later core reset");
+    assert_resets(1'b1, 1'b0);
+    #(RESET_MIN);
+    send_start(32'd40);
+    release_resets(1'b1, 1'b0);
+    wait_core_up("START queued in a core reset");
+    drain_commands();
+    expect_status(1'b1, REFUSED, IDLE, "START in the first cycle after a core reset");
+    expect_quiet(dwell_cycles(), "START in the first cycle after a core reset");
+    check_count(32'd0, "after the core reset", count);
+
+    note("LOAD_CODE in the first cycle after a core reset, START straight behind it");
+    use_case("defaults");
+    pause_samples();
+    assert_resets(1'b1, 1'b0);
+    #(RESET_MIN);
+    for (int w = 0; w < case_code_words; w++)
+      send(case_memory[offset_code + w]);
+    start = 32'd12;
+    for (int n = 0; n < case_samples; n++)
+      planned[start + n] = case_memory[offset_samples + n][7:0];
+    send_start(start);
+    release_resets(1'b1, 1'b0);
+    wait_core_up("LOAD_CODE in the first cycle after a core reset");
+    drain_commands();
+    read_status(1'b0, flags, state, count);
+    check(flags == 5'd0 && state == WAITING && count == 32'd0,
+          $sformatf("START behind the first LOAD_CODE: flags %b state %0d N %0d, expected waiting at 0", flags, state, count));
+    resume_samples();
+    expect_peaks(start, "START behind the first LOAD_CODE after a core reset");
+
+    note("one code word is enough to accept a START");
+    pulse_resets(1'b1, 1'b0, RESET_MIN, "core reset before a one-word load");
+    send(header(OP_LOAD_CODE, {2'd0, 9'd0, 9'd5}));
+    send(case_memory[offset_code + 6]);
+    send_start(32'h7FFF_0000);
+    drain_commands();
+    expect_status(1'b0, 5'd0, WAITING, "START after a one-word LOAD_CODE");
+    send_abort();
+    drain_commands();
+    expect_abort_done(1'b0, 32'd0, next_count, "ABORT after a one-word LOAD_CODE");
+    expect_status(1'b0, 5'd0, IDLE, "no code end");
+    expect_quiet(100, "no code end");
+  endtask
+
+  // a dwell started while fe_rst_n is held waits for its first sample
+  task automatic test_fe_start();
+    logic [31:0] start;
+    logic [31:0] count;
+    logic [31:0] base;
+    logic [31:0] earlier;
+    logic [4:0] flags;
+    logic [2:0] state;
+    power_on();
+    use_case("short");
+    configure();
+    resume_samples();
+    resync(base);
+
+    note("START in a held front-end reset, release, then the dwell");
+    pause_samples();
+    assert_resets(1'b0, 1'b1);
+    cycles(20);
+    start_dwell(12, start);
+    expect_quiet(3000, "START in a held front-end reset");
+    read_status(1'b0, flags, state, count);
+    check(flags == 5'd0 && state == WAITING && count == next_count,
+          $sformatf("START in a held front-end reset: flags %b state %0d N %0d, expected none, waiting, N %0d",
+                    flags, state, count, next_count));
+    release_resets(1'b0, 1'b1);
+    fe_cycles(4);
+    resume_samples();
+    expect_peaks(start, "dwell started in a front-end reset");
+    check_count(base, "after a dwell started in a front-end reset", count);
+    expect_status(1'b0, 5'd0, IDLE, "dwell started in a front-end reset");
+
+    note("core reset and front-end reset together, core released first");
+    pause_samples();
+    assert_resets(1'b1, 1'b1);
+    #(RESET_MIN);
+    release_resets(1'b1, 1'b0);
+    wait_core_up("core reset released in a front-end reset");
+    configure();
+    start_dwell(12, start);
+    expect_quiet(1000, "START with only the core reset released");
+    expect_status(1'b0, 5'd0, WAITING, "START with only the core reset released");
+    release_resets(1'b0, 1'b1);
+    fe_cycles(4);
+    resume_samples();
+    expect_peaks(start, "dwell started before the front-end release");
+    expect_status(1'b0, 5'd0, IDLE, "dwell started before the front-end release");
+
+    note("held, released, then asserted again while waiting");
+    pause_samples();
+    assert_resets(1'b0, 1'b1);
+    cycles(20);
+    earlier = next_count;
+    send_start(next_count + 400);
+    drain_commands();
+    cycles(50);
+    release_resets(1'b0, 1'b1);
+    fe_cycles(4);
+    resume_samples();
+    cycles(50);
+    expect_status(1'b0, 5'd0, WAITING, "released front-end reset, waiting");
+    pulse_resets(1'b0, 1'b1, RESET_MIN, "front-end reset after the release");
+    expect_abort_done(1'b1, earlier, next_count, "front-end reset after the release, waiting");
+    expect_status(1'b1, FE_RESET, IDLE, "front-end reset after the release, waiting");
+    resync(count);
+
+    note("held, released, then asserted again while accumulating");
+    pause_samples();
+    assert_resets(1'b0, 1'b1);
+    cycles(20);
+    start_dwell(12, start);
+    release_resets(1'b0, 1'b1);
+    fe_cycles(4);
+    resume_samples();
+    wait_count(start + case_taps + 6);
+    earlier = next_count;
+    expect_status(1'b0, 5'd0, ACCUMULATING, "released front-end reset, accumulating");
+    pulse_resets(1'b0, 1'b1, RESET_MIN, "front-end reset in accumulation");
+    expect_abort_done(1'b1, below(earlier, 2), next_count, "front-end reset after the release, accumulating");
+    expect_status(1'b1, FE_RESET, IDLE, "front-end reset after the release, accumulating");
+    resync(count);
+
+    note("ABORT of a dwell that waits in a held front-end reset");
+    pause_samples();
+    assert_resets(1'b0, 1'b1);
+    cycles(20);
+    earlier = next_count;
+    send_start(next_count + 12);
+    drain_commands();
+    cycles(5000);
+    expect_status(1'b0, 5'd0, WAITING, "long front-end reset after the START");
+    send_abort();
+    drain_commands();
+    expect_abort_done(1'b0, earlier, earlier, "ABORT in a held front-end reset");
+    expect_status(1'b0, 5'd0, IDLE, "ABORT in a held front-end reset");
+    release_resets(1'b0, 1'b1);
+    fe_cycles(4);
+    resume_samples();
+
+    note("front-end reset asserted just after the START");
+    resync(count);
+    earlier = next_count;
+    send_start(next_count + 400);
+    drain_commands();
+    cycles(2);
+    pulse_resets(1'b0, 1'b1, RESET_MIN, "front-end reset just after the START");
+    expect_abort_done(1'b1, below(earlier, 2), next_count, "front-end reset just after the START");
+    expect_status(1'b1, FE_RESET, IDLE, "front-end reset just after the START");
+    resync(count);
+    run_dwell(12, "dwell after the front-end resets", start);
+    expect_status(1'b0, 5'd0, IDLE, "front-end start end");
+    expect_quiet(100, "front-end start end");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
@@ -1492,6 +1695,8 @@ module acq_engine_tb;
       "peaks": test_peaks();
       "status": test_status();
       "restart": test_restart();
+      "no_code": test_no_code();
+      "fe_start": test_fe_start();
       default: abandon($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d checks, %0d words received, %0d samples counted", test_name, checks, words_received, next_count);

@@ -106,7 +106,7 @@ class Case:
 
     def evaluate(self):
         config = self.config
-        if config.start_allowed():
+        if not model.start_refused(config, self.code):
             self.grid = model.run_dwell(config, self.code, self.samples_i, self.samples_q, self.taps)
         return self.grid
 
@@ -115,7 +115,7 @@ class Case:
 
     def words(self):
         config = self.config
-        allowed = config.start_allowed()
+        allowed = not model.start_refused(config, self.code)
         code_words = [word for packet in self.packets for word in packet]
         samples = self.sample_count if allowed else 0
         body = [MAGIC, self.taps, len(self.writes), len(self.packets), len(code_words), samples,
@@ -316,6 +316,13 @@ def case_base_invalid(taps):
     return case
 
 
+def case_no_code(taps):
+    case = Case("no_code", taps)
+    freqs = [doppler_word(f) for f in (0.0, 30e3, -45e3, 90e3)]
+    standard_setup(case, 4092, 0, 777, 1, 2, 0, freqs, [0, 0x4000_0000, 0x8000_0000, 0xC000_0000], 13)
+    return case
+
+
 def check_intent(case):
     """Holds each case to the situation that it was written for."""
     peaks = case.peaks() if case.grid is not None else None
@@ -336,11 +343,13 @@ def check_intent(case):
         assert int(case.grid[0][256]) >= 32768 and int(case.grid[1][256]) >= 32767
     if case.name == "rounding":
         assert int(case.grid.max()) > 0
+    if case.name == "no_code":
+        assert case.grid is None and case.config.start_allowed(), "the START must be refused for the code alone"
 
 
 CASES = [case_workload, case_defaults, case_short, case_tmboc, case_tmboc_wrap, case_cboc_wrap,
          case_cboc_long, case_saturation, case_rounding, case_shift15, case_halfway, case_second,
-         case_base_invalid]
+         case_base_invalid, case_no_code]
 
 
 def main():

@@ -1,15 +1,16 @@
 include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml"]
-name = "acq_engine_fix2"
-design = "tests/cases/start_in_front_end_reset/design.json"
+name = "acq_engine_b_bounds"
+design = "design.json"
 
+# the fixed copy of revision B, for its bounds against the fixed copy of revision A
 [files]
-synth = "build/fix2/1_synth.v"
-odb = "build/fix2/6_final.odb"
-gds = "build/fix2/6_final.gds"
+synth = "build/fixed/1_synth.v"
+odb = "build/fixed_b/6_final.odb"
+gds = "build/fixed_b/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "eco/func_b.sdc"]
 
 [[mode]]
 name = "shift"
@@ -21,11 +22,34 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# revision A's routed database is the start, and the fix is made in metal from its spare cells
+# command and result streams at half the core period
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+# Revision B's bounds, on the fixed copies: revision A's fixed database is the start, and only the result
+# pins move. Both copies carry the same fix, so the clock tree and the logic must still agree.
 [frozen]
-start = "build/flow/6_final.odb"
-keep = ["base_layers", "pins", "outline"]
-reason = "a metal-only fix: every cell stays where revision A placed it, and only wires and vias change"
+start = "build/fixed/6_final.odb"
+keep = ["clock_tree", "logic", "outline", "ports", "pins", "pin_order"]
+except = ["res_data*", "res_valid", "res_ready"]
+reason = "the result stream's 66 pins move from the north edge to the east edge, in slice 2's channel"
+
+# added cells and moved cells together, in percent of revision A's placed cells (macros and fill aside),
+# at most 4%. Revision A's count is revision B's placed cells less those added plus those removed, so the
+# bound follows whichever revision A the run started from.
+[[goal]]
+figure = "revision_b_cells"
+value = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 4
 
 # clock-domain crossings
 # In shift mode scan_mode bypasses every reset synchronizer and the tester holds both resets released,
