@@ -17,17 +17,20 @@ any folder.
 Sign-off
 --------
 
-``make signoff`` builds both revisions and signs them off side by side, each
-with ``--record``. ``make signoff-a`` runs ``signoff run
+``make signoff`` builds both revisions' bases, checks them against the
+manifest (``check-base``), fixes them in metal and signs off the fixed copies
+side by side, each with ``--record``. ``make signoff-a`` runs ``signoff run
 signoff/acq_engine.toml`` and the own checks ``check-scan``,
-``check-reset-x``, ``check-targets`` and ``check-spares``. ``make signoff-b``
-runs ``signoff run signoff/acq_engine_b.toml`` and ``check-revb``,
-``check-scan-b``, ``check-targets-b`` and ``check-spares-b``. Each keeps
-sign-off's exit status in a file, so that its own checks run after a failed
-sign-off too, and calls ``$(MAKE)`` on a recipe line of its own. ``make -n
-signoff`` therefore prints the commands without running any. The two
-``--record`` runs take a lock in turn (``flock``), so they never write
-runs/signoff.csv at once.
+``check-reset-x``, ``check-targets``, ``check-spares`` and
+``fix-moved-signoff`` on the fixed copy of revision A. ``make signoff-b``
+runs ``signoff run signoff/acq_engine_b.toml`` and ``signoff-b-bounds``,
+``check-revb``, ``check-scan-b``, ``check-targets-b`` and ``check-spares-b``
+on the fixed copy of revision B (``check-revb`` against the fixed copy of
+revision A). Each keeps sign-off's exit status in a file, so that its own
+checks run after a failed sign-off too, and calls ``$(MAKE)`` on a recipe
+line of its own. ``make -n signoff`` therefore prints the commands without
+running any. The two ``--record`` runs take a lock in turn (``flock``), so
+they never write runs/signoff.csv at once.
 
 The release bars (``signoff run --release``) compare a run's figures with
 the record, so they run after it, on their own. The own checks have
@@ -38,14 +41,15 @@ and ``check-spares``.
 Hand-off views
 --------------
 
-``make handoff`` and ``make handoff-b`` write the views for chip integration
-into build/handoff/ and build/handoff_b/ (doc/integration.rst). The LEF
+``make handoff`` and ``make handoff-b`` give the views for chip integration
+in build/handoff/ and build/handoff_b/ (doc/integration.rst), which the fix
+stage writes from the fixed copies, and check them. The LEF
 abstract, Liberty models and SDC of both revisions are committed in
 handoff/ as these targets write them, and each sign-off finds them equal to
 the build's (``[[rebuilt]]``).
 
 ``make compare-views`` compares them with those of earlier releases
-(``VIEWS_BASES``, releases 1.2, 1.1 and 1.0.1): the outline, every pin's layer,
+(``VIEWS_BASES``, releases 1.2.1, 1.2 and 1.1): the outline, every pin's layer,
 place and size, the supply pins, the obstructions by layer, and every timing
 arc of the models. It prints the largest change of each kind of arc in each
 corner.
@@ -53,25 +57,29 @@ corner.
 Metal-only fixes
 ----------------
 
-``make metal-eco`` carries out a fix written as a netlist patch on a
-finished revision's final database, in metal alone (flow/metal_eco.tcl,
-doc/plan.rst, Metal-only fixes), and fails if the router leaves a marker or
-an antenna violation. ``make metal-eco-signoff`` signs off the fixed copy
-(``--only logic,timing,layout,decks``) with the configuration named after
-its folder. ``FIX_CASE`` picks the fix in tests/cases/ and ``FIX_REVISION``
-the revision (``a`` or ``b``), and each pair has its own folder in build/:
+Release 1.3 is release 1.2.1's layout with the fix of eco/metal_fix made in
+metal (doc/plan.rst, Metal-only fixes). ``make signoff`` builds each
+revision's base from rtl/ with the RTL patch taken back out, compares it with
+the manifest, fixes it and signs off the fixed copy.
 
-=============================  ===================================  =====================  ==============================
-Target                         Fix                                  Folder                 Sign-off configuration
-=============================  ===================================  =====================  ==============================
-``metal-eco-signoff``          planted_fix on revision A            build/fix              signoff/acq_engine_fix.toml
-``metal-eco-b-signoff``        planted_fix on revision B            build/fix_b            signoff/acq_engine_fix_b.toml
-``metal-eco-2-signoff``        start_in_front_end_reset on A        build/fix2             signoff/acq_engine_fix2.toml
-=============================  ===================================  =====================  ==============================
+=============================  ==============================================================
+Target                         Work
+=============================  ==============================================================
+``check-base``                 each base stage's digest against flow/manifest.sha256
+``fix``                        revision A's fix: build/fixed, views in build/handoff
+``fix-b``                      revision B's fix: build/fixed_b, views in build/handoff_b
+``fixed-synth``                the netlist of rtl/ that sign-off reads (build/fixed/1_synth.v)
+``fix-moved-signoff``          a copy of build/fixed with one spare moved by a site, which
+                               ``frozen`` must fail
+``signoff-b-bounds``           revision B's bounds on the fixed copies
+                               (signoff/acq_engine_b_bounds.toml)
+=============================  ==============================================================
 
-``metal-eco-signoff`` also shows a copy of the planted fix on revision A
-with one spare moved by a site failing ``frozen``. ``make fix-synth`` and
-``make fix2-synth`` synthesize the fixed RTL that the configurations read.
+``make fix`` and ``make fix-b`` fail if the router leaves a marker or an
+antenna violation, if a rerouted net's ratios cannot be read, or if a wire
+is left in the clear margin. Each writes its timing of the new paths
+(reports/fix_paths_func.txt and fix_paths_shift.txt) and the scan chains in
+shift order (reports/scan_chains.txt).
 
 Analysis and repeatability
 --------------------------
@@ -132,7 +140,8 @@ scripts/            the project's own checks and the stage digests
 formal/             mutant proofs
 signoff/            sign-off configuration and the locked limits
 handoff/            the committed LEF, Liberty and SDC views of both revisions
-eco/                revision B's ECO, constraints and make targets
+eco/                revision B's ECO, constraints and make targets, and the
+                    release 1.3 fix (eco/metal_fix)
 doc/                specification, interface, review table, verification
 runs/               table of runs and their records
 ==================  ==========================================================

@@ -483,7 +483,8 @@ cutting its wire to the tie net. Outputs are left open. The spare flops are
 not clocked: their clock pins are tied low like the other inputs, so that
 they add no load to the tree and draw only leakage, and they stay in reset.
 A fix that uses one connects its clock pin to the nearest leaf net of the
-tree. The spare flops stay out of the scan chains. The diodes are tied like
+tree and stitches it into a scan chain. Unused spare flops stay out of the
+chains. The diodes are tied like
 the inputs and are not counted among the spares (see Metal-only fixes for
 their use).
 
@@ -548,15 +549,24 @@ the decap cells by class (build/flow/reports/5_decaps.txt).
 Metal-only fixes
 ----------------
 
-A late fix is written as a short netlist patch against the names of revision
-A's final netlist, one statement a line:
+Release 1.3 is release 1.2.1's layout with two functional fixes made in
+metal (doc/interface.rst gives the behaviour). rtl/ holds the fixed design.
+eco/metal_fix/rtl.patch is the change from release 1.2.1's RTL, and
+eco/metal_fix/netlist.patch the same change as spare cells, written against
+the names of the base's final netlist. The layout flow synthesizes a copy of
+rtl/ with the RTL patch taken back out (build/base), so the base is release
+1.2.1's layout exactly, and ``make check-base`` compares each base stage with
+flow/manifest.sha256 before a fix is made on it. No second copy of the RTL is
+kept.
+
+The netlist patch holds one statement a line:
 
 ======================================  ======================================
 Statement                               Meaning
 ======================================  ======================================
-``gate NAME KIND PIN=NET ...``          a new gate, taken from the nearest
-                                        free spare of ``KIND`` (the cell name
-                                        without ``sg13g2_``)
+``gate NAME KIND PIN=NET ...``          a new gate, taken from a free spare
+                                        of ``KIND`` (the cell name without
+                                        ``sg13g2_``)
 ``disconnect INST/PIN``                 an existing pin freed from its net
 ``connect INST/PIN NET``                a pin joined to a net
 ======================================  ======================================
@@ -567,17 +577,40 @@ tree nearest the chosen spare, outside the gated branches),
 ``@reset(SOURCE)`` (the net nearest the spare that drives a register's reset
 pin and is reached from ``SOURCE`` through gates, so a reset synchronizer's
 output gives its buffer tree), ``@tree(NET)`` (the net of ``NET``'s buffer
-tree nearest the spare, for a wide net such as ``scan_en``) or ``@low`` (the
-pin stays on its tie). A
-spare is chosen by the cells that its data pins reach, leaving out a flop's
-reset and scan pins. Every pin of a new gate must be given. The patch names
-registers, their output nets and ports, which survive a new layout, rather
-than the generated names of gates and repair buffers.
+tree nearest the spare, for a wide net such as ``scan_en``), ``@chain`` (a
+new flop's ``SCD``, stitched into a scan chain) or ``@low`` (the pin stays on
+its tie). Every pin of a new gate must be given. The patch names registers,
+their output nets and ports, rather than the generated names of gates and
+repair buffers. One name of synthesis is used: ``_000554_``, the output of
+the flop that holds ``u_fe_reset_seen`` inverted. It is a register's output
+net in the base's netlist, and the frozen base guarantees it, since the fix
+is only ever made on a base whose digests equal the manifest's.
 
-The stage (flow/metal_eco.tcl, ``make metal-eco``) reads revision A's final
-database, maps each gate in file order onto the free spare of its kind nearest
-the cells that its nets already reach, frees the spare's inputs from their tie
-nets and connects it. It then destroys the wires of the nets that gained or
+A gate takes the free spare of its kind nearest the cells that its data pins
+reach. A group is complete while it still holds a free spare of every kind,
+and every logic cell should stay within 150 um of a complete group after a
+fix, so that the next fix finds its cells nearby. A gate therefore takes a
+group's last spare of a kind only where the other complete groups still
+cover that group's cells to within 140 um of their outlines (the outline
+lies within a few microns of the nearest spare). Otherwise it takes the next
+spare of the kind within 150 um more wire, and where none qualifies, the
+nearest one, with the cell that falls out of reach named in
+reports/spare_reach.txt.
+
+A new flop must join a scan chain, or the chip's test loses its coverage.
+``@chain`` inserts it into the chain link that it lengthens least: its scan
+input takes the link's net, and the link's next flop reads the new flop's
+output. Both ends of the link must be flops on free leaves of the ``clk``
+tree, as the new flop is, and a link whose ends share the new flop's leaf
+is preferred by 30 um, so that the two new shift paths see little skew and
+need no hold cell, which a metal-only fix could only take from the spares.
+reports/scan_links.txt gives each insertion, and reports/scan_chains.txt
+(copied into the hand-off views as acq_engine_scan_chains.txt) each chain's
+flops in shift order.
+
+The stage (flow/metal_eco.tcl, ``make fix`` and ``make fix-b``) reads a
+revision's base final database, maps each gate in file order onto a spare as
+above, frees the spare's inputs from their tie nets and connects it. It then destroys the wires of the nets that gained or
 lost a pin and routes them again by an incremental global and detailed route.
 The stage stops if the number of instances changes, so no cell is
 added, removed, moved or resized, fillers and decap cells included. It writes
@@ -625,22 +658,43 @@ next groups. In the trial placement from route-22's floorplan they came to
 372 cells and 2,025 um2. A spare buffer as a repeater would also serve, but
 it needs a place that the patch would have to give, and it adds delay.
 
+An antenna violation left after a later route is handled as after the
+first, except that an untouched neighbour no longer takes its start wires
+back: it takes a diode at the pin over the limit and is routed again, in up
+to three rounds.
+
+Revision A has no signal pin on its east edge, and its abstract blocks every
+layer up to the block's furthest shape. In release 1.2 that shape stood
+9.455 um inside the east edge. The ECO stage's load rounds of release 1.2.1
+routed net8105 and net8109 into that margin, which grew the abstract by
+1.44 um. The fix stage therefore holds a 9.4 um band along every edge
+without a signal pin with routing blockages on Metal1 to Metal5, routes the
+nets that reach into the band again with the touched ones, and removes the
+blockages before the database is written. The stage fails if a wire is left
+in the band.
+
 The stage reports each judged input's net, span and protection before
 routing (reports/metal_eco_spans.txt), and after routing each rerouted net's
 routed length and worst antenna ratio against its limit
 (reports/metal_eco_ratios.txt). The diodes that it used are listed with the
-spares in reports/spares_used.txt. ``make metal-eco`` fails if the router
-leaves a marker or an antenna violation, or if a rerouted net's ratios
-cannot be read, after it has written the database, GDS and views.
+spares in reports/spares_used.txt. scripts/report_fix_paths.tcl gives the
+setup and hold slack through every new gate and at every new flop's inputs
+and new scan link, in both modes and at both corners
+(reports/fix_paths_func.txt, fix_paths_shift.txt). ``make fix`` fails if the
+router leaves a marker or an antenna violation, if a rerouted net's ratios
+cannot be read or if a wire is left in the band, after it has written the
+database, GDS and views.
 
-Sign-off judges the fixed copy with signoff/acq_engine_fix.toml, which takes
-revision A's locked limits, the fixed RTL as its design, the netlist
-synthesized from it as ``files.synth`` (``make fix-synth``), and revision A's
-final database as the start of ``frozen``, keeping the base layers, the pins
-and the outline. equiv and rtl then prove the fixed netlist against the fixed
-RTL. A second copy with one spare of the fix moved by a site
+Sign-off judges each fixed copy against the locked limits with the fixed RTL
+as its design and the netlist synthesized from it (``make fixed-synth``) as
+``files.synth``. ``frozen`` starts from the revision's base final database and
+keeps the base layers, the pins and the outline. equiv and rtl then prove the
+fixed netlist against the fixed RTL. Revision B's own bounds against revision
+A (clock tree, logic, ports, pins and the cells added or moved) are judged on
+the two fixed copies by signoff/acq_engine_b_bounds.toml. A copy of the fixed
+revision A with one spare of the fix moved by a site
 (tests/cases/spare_moved.tcl, signoff/acq_engine_fix_moved.toml) must fail
-``frozen``. ``make metal-eco-signoff`` runs both on a finished build.
+``frozen`` (``make fix-moved-signoff``, part of ``make signoff``).
 
 Implementation
 --------------

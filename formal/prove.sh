@@ -40,6 +40,6 @@ if grep -q "DONE (PASS, rc=0)" <<< "$verdicts" && ! grep -vq "DONE (PASS, rc=0)"
     tasks=$(grep -c "" <<< "$verdicts")
     report PASS "$claim ($tasks of $tasks tasks passed)" 0
 fi
-trace=$(grep -h "counterexample trace" */logfile.txt | head -n 1 | sed 's/.*trace: //')
+trace=$(grep -h "counterexample trace" */logfile.txt | head -n 1 | sed 's/.*trace[^:]*: //')
 [ -z "$trace" ] || report CEX "counterexample $out/$trace" 1
 report FAIL "$(head -n 1 <<< "$verdicts" | sed 's/.*DONE/DONE/'), see $out/sby.log" 2

@@ -1,8 +1,12 @@
 read_slang --top peak_tracker gold/peak_tracker.sv
+proc
+expose w:read_pending w:read_phase w:candidate_valid w:candidate_phase w:peak2_found
 rename peak_tracker peak_tracker_gold
 design -stash gold
 
 read_slang --top peak_tracker gate/peak_tracker.sv
+proc
+expose w:read_pending w:read_phase w:candidate_valid w:candidate_phase w:peak2_found
 rename peak_tracker peak_tracker_gate
 design -stash gate
 

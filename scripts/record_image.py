@@ -4,7 +4,17 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-def_file, image, *lefs = sys.argv[1:]
+# record_image.py DEF IMAGE LEF... [--fix SPARES_USED RATIOS]: with --fix, the spares and diodes that a
+# metal fix used are drawn in blue and the wires of the nets that it routed again in magenta.
+arguments = sys.argv[1:]
+fix_files = None
+if "--fix" in arguments:
+    position = arguments.index("--fix")
+    fix_files = arguments[position + 1:position + 3]
+    del arguments[position:position + 3]
+    if len(fix_files) != 2:
+        sys.exit("record_image: --fix needs the used-spares list and the ratios report")
+def_file, image, *lefs = arguments
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -80,6 +90,65 @@ marks(1999, "spare groups", [(x0 - margin, y0 - margin, x1 + margin, y1 + margin
 size = 6.0 * units
 marks(1998, "spare diodes", [(x - size, y - size, x + size, y + size) for x, y in diodes], 0x00a000, 1)
 
+# the fix's cells and the wires of the nets that it routed again
+fixed_cells = 0
+fixed_nets = 0
+if fix_files:
+    used_list, ratios = fix_files
+    with open(used_list) as handle:
+        used = {line.split()[0] for line in handle if line.strip()}
+    with open(ratios) as handle:
+        next(handle)
+        rerouted = {line.split()[0] for line in handle if line.strip()}
+    if not used or not rerouted:
+        sys.exit(f"record_image: no used spare in {used_list} or no rerouted net in {ratios}")
+    cells = []
+    paths = []
+    with open(def_file) as handle:
+        section = None
+        net = None
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "NETS") and section is None:
+                section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section == "COMPONENTS":
+                match = re.match(r"\s*- (\S+) \S+ .*\( (-?\d+) (-?\d+) \)", line)
+                if match and match.group(1) in used:
+                    x, y = int(match.group(2)), int(match.group(3))
+                    cells.append((x, y))
+            elif section == "NETS":
+                if words[0] == "-":
+                    net = words[1]
+                if net in rerouted and re.search(r"\b(ROUTED|NEW)\b", line):
+                    points = []
+                    x = y = None
+                    for point in re.findall(r"\(\s*(\S+)\s+(\S+)[^)]*\)", line):
+                        x = x if point[0] == "*" else int(point[0])
+                        y = y if point[1] == "*" else int(point[1])
+                        points.append((x, y))
+                    if len(points) > 1 and "RECT" not in line:
+                        paths.append(points)
+    fixed_cells = len(cells)
+    fixed_nets = len(rerouted)
+    wire_layer = layout.layer(db.LayerInfo(1996, 0, "fix wires"))
+    for points in paths:
+        top.shapes(wire_layer).insert(db.Path([db.Point(int(x * scale), int(y * scale)) for x, y in points],
+                                              int(3.0 * units * scale)))
+    node = lay.LayerPropertiesNode()
+    node.source = "1996/0@1"
+    node.frame_color = 0xd000d0
+    node.fill_color = 0xd000d0
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+    size = 10.0 * units
+    marks(1997, "fix cells", [(x - size, y - size, x + size, y + size) for x, y in cells], 0x0040ff, 2)
+
 view.zoom_fit()
 view.save_image(image, 1600, 1240)
-print(f"record_image: {len(groups)} groups, {len(diodes)} diodes, {image}")
+print(f"record_image: {len(groups)} groups, {len(diodes)} diodes, {fixed_cells} fix cells, {fixed_nets} rerouted nets, {image}")

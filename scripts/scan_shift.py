@@ -63,14 +63,35 @@ def liberty_cells(path):
     for cell, pins in cells.items():
         inputs = [name for name, pin in pins.items() if pin["direction"] == "input"]
         outputs = [name for name, pin in pins.items() if pin["direction"] == "output"]
-        if len(inputs) != 1 or len(outputs) != 1:
+        if len(outputs) != 1:
             continue
         function = (pins[outputs[0]]["function"] or "").replace(" ", "")
-        if function in (inputs[0], f"({inputs[0]})"):
+        if len(inputs) == 1 and function in (inputs[0], f"({inputs[0]})"):
             kinds[cell] = ("buffer", inputs[0], outputs[0])
-        elif function in (f"!{inputs[0]}", f"{inputs[0]}'", f"(!{inputs[0]})"):
+        elif len(inputs) == 1 and function in (f"!{inputs[0]}", f"{inputs[0]}'", f"(!{inputs[0]})", f"!({inputs[0]})"):
             kinds[cell] = ("inverter", inputs[0], outputs[0])
+        elif (len(inputs) > 1 and re.fullmatch(r"[\w!*+^()]+", function or "-") and
+              set(re.findall(r"[A-Za-z_]\w*", function)) <= set(inputs)):
+            expression = function.replace("!", " not ").replace("*", " and ").replace("+", " or ").replace("^", " != ")
+            kinds[cell] = ("gate", inputs, outputs[0], expression)
     return kinds
+
+
+# A gate passes a scan chain in shift mode when, with the inputs that scan_en and scan_mode hold, its
+# output follows the chain's pin, or its inverse, whatever its other inputs are.
+def passes(kind, pin, held):
+    _, inputs, _, expression = kind
+    free = [name for name in inputs if name != pin and name not in held]
+    steps = set()
+    for combination in range(1 << len(free)):
+        values = dict(held)
+        values.update({name: bool(combination >> index & 1) for index, name in enumerate(free)})
+        outputs = []
+        for bit in (False, True):
+            values[pin] = bit
+            outputs.append(bool(eval(expression, {"__builtins__": {}}, dict(values))))
+        steps.add({(False, True): 0, (True, False): 1}.get(tuple(outputs)))
+    return steps.pop() if len(steps) == 1 else None
 
 
 # port directions of every model
@@ -228,6 +249,21 @@ def trace_chains(netlist, ports, kinds):
         if direction == "output":
             outputs[netlist.find(bit)].append(bit)
 
+    # nets that scan_en and scan_mode hold in shift mode, through buffers and inverters
+    held_nets = {}
+    pending = [(netlist.find(port), True) for port in ("scan_en", "scan_mode") if port in netlist.port_bits]
+    while pending:
+        net, value = pending.pop()
+        if net in held_nets:
+            continue
+        held_nets[net] = value
+        for name, pin in loads.get(net, []):
+            cell, pins = netlist.instances[name]
+            if cell in kinds and kinds[cell][0] in ("buffer", "inverter") and pin == kinds[cell][1]:
+                out = pins.get(kinds[cell][2])
+                if out:
+                    pending.append((netlist.find(out[0]), value if kinds[cell][0] == "buffer" else not value))
+
     def scan_cell(name):
         cell = netlist.instances[name][0]
         return "SCD" in ports[cell] and "SCE" in ports[cell] and "Q" in ports[cell]
@@ -247,10 +283,20 @@ def trace_chains(netlist, ports, kinds):
                 cell, pins = netlist.instances[name]
                 if pin == "SCD" and scan_cell(name):
                     flops.append((name, parity))
-                elif cell in kinds and pin == kinds[cell][1]:
+                elif cell in kinds and kinds[cell][0] in ("buffer", "inverter") and pin == kinds[cell][1]:
                     out = pins.get(kinds[cell][2])
                     if out:
                         pending.append((netlist.find(out[0]), parity ^ (kinds[cell][0] == "inverter")))
+                elif cell in kinds and kinds[cell][0] == "gate" and pin in kinds[cell][1]:
+                    held = {}
+                    for other in kinds[cell][1]:
+                        nets = pins.get(other)
+                        if other != pin and nets and len(nets) == 1 and netlist.find(nets[0]) in held_nets:
+                            held[other] = held_nets[netlist.find(nets[0])]
+                    step = passes(kinds[cell], pin, held)
+                    out = pins.get(kinds[cell][2])
+                    if step is not None and out:
+                        pending.append((netlist.find(out[0]), parity ^ step))
         return flops, ends
 
     # spare flops stay out of the chains until a metal fix clocks one
