@@ -115,14 +115,15 @@ Front-end reset and dwells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer keeps a flag that records whether the front end has run since
-the ``START`` of the current dwell. It is set while ``fe_rst_n`` is released
-(as seen through its two-stage ``clk`` synchronizer), kept while the engine is
-busy, and cleared by the core reset. A front-end reset ends a dwell only while
-the flag is set. A ``START`` is taken as decided in a held reset when
-``fe_rst_n`` is low at the rising ``clk`` edge that transfers its data word. A
-``fe_rst_n`` that falls at least one ``clk`` period before that edge keeps
-the dwell, and one that falls at least one period after it ends the dwell.
-Closer to the edge either outcome can occur.
+the ``START`` of the current dwell. The flag is set in every cycle in which
+``fe_rst_n`` is seen released through its two-stage ``clk`` synchronizer.
+While the engine is idle it follows ``fe_rst_n``, while the engine is busy
+it stays set once set, and the core reset clears it. A front-end reset ends a
+dwell only while the flag is set. A ``START`` is taken as decided in a held
+reset when ``fe_rst_n`` is low at the rising ``clk`` edge that transfers its
+data word. A ``fe_rst_n`` that falls at least one ``clk`` period before that
+edge keeps the dwell, and one that falls at least one period after it ends
+the dwell. Closer to the edge either outcome can occur.
 
 ===========================  ==================================  ==============================
 State                        ``fe_rst_n`` asserted               ``fe_rst_n`` released
@@ -147,7 +148,7 @@ The sample count stands still while the front end is in reset, so a dwell
 started in a held reset takes the samples ``S`` onward from those that arrive
 after the release, and its peaks are those of any other dwell over the same
 samples. The one exception is a sample captured at the last ``fe_clk`` edge
-before ``fe_rst_n`` falls, which still reaches the core up to about 90 ns
+before ``fe_rst_n`` falls, which still reaches the core up to about 100 ns
 after the assertion. A ``START`` whose ``S`` is the count of that sample
 takes it as its first, goes to state 2 and then waits through the reset for
 the rest of its samples without being ended. The margin of at least 8

@@ -57,6 +57,8 @@ halfway        one signal halfway between phases 200 and 201
 second         two signals 200 phases apart in slice 0 and 4 phases apart in
                slice 2
 base_invalid   base equal to 4L, the START must be refused
+no_code        the registers of ``short`` and no code packet, so the START must
+               be refused for the missing code alone
 =============  =================================================================
 
 Testbench
@@ -136,7 +138,46 @@ restart       200 ns core reset in the            peaks of the dwell, no flag, i
               one-block dwell of the defaults
               at one sample per ``fe_clk``
               cycle, then at the nominal rate
+no_code       START before any LOAD_CODE after    ``REFUSED`` without ``LATE`` and state 0  Busy and refusals,
+              power-up, also with a passed        for each refused START, no result word,   Resets
+              count; LOAD_CODE while an           the ``short`` peaks after the load, the
+              abort-done word is held, then       ``defaults`` peaks behind the first
+              START; START in the first cycle     load, state 1 after a one-word load
+              after a core reset; LOAD_CODE and
+              START straight after a core reset;
+              a one-word load
+fe_start      START in a held ``fe_rst_n``, then  state 1, no flag and no result word       Front-end reset
+              the release; both resets with the   while the reset is held, peaks and ``N``  and dwells
+              core released first; held,          after the release; abort-done word with
+              released and asserted again while   cause 1 and ``FE_RESET`` after the
+              waiting and while accumulating;     release and just after a START; cause 0
+              ABORT after 5,000 cycles in a held  and no flag for the ABORT, with ``N``
+              reset; ``fe_rst_n`` just after a    unchanged
+              START
 ============  ==================================  ========================================  ==================
+
+The bench section of design.json holds twelve runs, the most that sign-off
+allows. ``no_code`` and ``fe_start`` therefore run as a second bench of the
+same top and file, listed under ``[[extra_bench]]`` in
+signoff/acq_engine.toml. The coverage and mutants checks run it together
+with the twelve, and each of its runs must pass there with no mutant on. The
+bench check, the gate-level simulations and ``--release`` run the twelve
+alone.
+
+Both runs fail on the RTL of release 1.2.1 (rtl/ with eco/metal_fix/rtl.patch
+reversed), on which the twelve still pass:
+
+============  ================================================================
+Run           First failure on release 1.2.1
+============  ================================================================
+no_code       ``START before any LOAD_CODE after power-up: status flags 00000
+              state 1, expected flags 00010 state 0``, then the same for the
+              START after a refused load and in the first cycle after a core
+              reset, with eight peak words of a dwell over the unloaded code
+fe_start      ``START in a held front-end reset: 1 unexpected result words,
+              first 4000000100000000`` (an abort-done word with cause 1), and
+              ``flags 10000 state 0``
+============  ================================================================
 
 Readings and limits
 -------------------
@@ -162,8 +203,9 @@ Mutant survivors
 ----------------
 
 Four mutants of ``signoff run --only mutants`` survived the runs of commit
-16553da. One of them is now caught by a testbench run, two are proved to
-change nothing at the ports, and one is still a survivor.
+16553da. One of them is now caught by a testbench run, and three are proved
+to change nothing at the ports. Sign-off still lists the last three, because
+its own proof gives up after about a minute.
 
 =================================================  ==================================
 Mutant                                             Outcome
@@ -173,8 +215,10 @@ Mutant                                             Outcome
 pointer synchronizer of bit 1 never reset          ``fifo_sync`` proof (about 30 s)
 ``valid1`` stuck at 1 in the coherent read enable  proved equivalent by the
 of slice 3                                         ``coherent_read`` proof (about 50 s)
-``!cancel`` stuck at 1 in ``candidate_valid`` of   survivor, proof undecided
-slice 2's peak tracker
+``!cancel`` stuck at 1 in ``candidate_valid`` of   proved equivalent by the
+slice 2's peak tracker                             ``second_peak`` and
+                                                   ``second_peak_sequencer`` proofs
+                                                   (about 2 s together)
 =================================================  ==================================
 
 Each mutant is written as a patch of rtl/ in tests/cases/mutants/
@@ -243,13 +287,14 @@ coherent sum is written only three cycles after a read with ``valid1`` high.
 =========================  =========================================================
 Target                     Work
 =========================  =========================================================
-``prove-mutants``          both proofs, one ``PASS``, ``CEX`` or ``FAIL`` line each
-                           with its time; exits non-zero on a counterexample, an
-                           error or a time-out (``PROOF_TIMEOUT``, 1,200 s)
+``prove-mutants``          the four proofs, one ``PASS``, ``CEX`` or ``FAIL`` line
+                           each with its time; exits non-zero on a counterexample,
+                           an error or a time-out (``PROOF_TIMEOUT``, 1,200 s)
 ``prove-mutants-fault``    the ``fifo_sync`` proof on bit 2 of the next read pointer
                            inverted (fifo_read_pointer_bit2_inverted.patch, caught by
-                           ``reset_core``); passes only on a counterexample
-``prove-mutants-open``     the second peak proof that is still undecided
+                           ``reset_core``), and the ``second_peak`` proof on
+                           ``peak2_found`` never set (second_peak_found_stuck.patch,
+                           caught by ``peaks``); passes only on two counterexamples
 =========================  =========================================================
 
 The targets are in formal/formal.mk and write to ``FORMAL`` (build/formal),
@@ -259,18 +304,96 @@ Second peak after an abort
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant takes a candidate in the cycle after an abort that cuts the
-second peak search. It can change the second peak and ``search_done`` of
-the slice, but the sequencer reads neither before the next search starts,
-which clears both and replaces the second peak with the first candidate more
-than 3 phases from the first peak. No proof of this was completed. A miter of
-the sequencer and the tracker was undecided after 25 minutes of PDR and 25
-minutes of ABC's ``dprove``. The model of ``prove-mutants-open`` has one
-sequencer watching both trackers, under the conditions that the command
-decoder and the slice put on them: START and DUMP only while idle, a tracker
-update only six cycles after an evaluation, and the dwell settings changed
-only while idle. It was undecided after 45 minutes of PDR. Bounded checks
-cannot reach the mutant, because its effect needs a full search of 512
-phases after an evaluation. It stays listed.
+second peak search. It can change the second peak, ``peak2_found`` and
+``search_done`` of the slice, but the sequencer reads neither before the next
+search starts, which clears both flags, and the first candidate more than 3
+phases from the first peak then replaces the second peak in both designs. A
+miter of the sequencer and both trackers was undecided after 45 minutes of
+PDR, so the claim is split in two proofs that share one contract
+(formal/second_peak_contract.sv). A search runs from ``search_start`` until
+an abort or the next dwell. The contract holds that no tracker update comes
+in a search, that a search starts on a tracker that has not read for three
+cycles, that ``search_done`` is read only in a search, and that the peaks are
+read only in a search that is done.
+
+=========================  ==============================  ===============================
+Proof                      Part                            Compared or checked
+=========================  ==============================  ===============================
+``second_peak``            both trackers, every input      ``search_read``, ``search_addr``
+                           free, the contract assumed      and the first peak in every
+                                                           cycle, ``search_done`` where it
+                                                           is read, the second peak where
+                                                           it is read
+``second_peak_sequencer``  the sequencer and the           the contract, with
+                           unmutated tracker, the other    ``search_done`` read in state 3
+                           slices' flags and peaks free,   with ``search_ready`` and the
+                           updates six cycles after an     peaks read by ``peak_issue``
+                           evaluation, START and DUMP
+                           only while idle, dwell
+                           settings changed only while
+                           idle
+=========================  ==============================  ===============================
+
+Both are k-induction proofs (SymbiYosys, ``smtbmc yices``, depth 4) with
+helper invariants, which are proved with them. In ``second_peak`` the two
+trackers differ only in the candidate after an abort and what it changes, a
+search reads phases 0 to 511 in order and takes each as a candidate two
+cycles later, and with the first peak fixed a candidate more than 3 phases
+away comes among phases 0 to 7, so the second peak is set in both designs
+before ``search_done``. In ``second_peak_sequencer`` each filled block is
+evaluated once and none is filled after the last (fill and evaluation
+counters one block apart while a block waits), the search starts ten cycles
+after the last evaluation, and the tracker reads only in state 3 or in the
+first cycles of an abort. Every helper invariant holds in the cycle after a
+core reset, whatever the registers without a reset hold. Since the sequencer
+of the unmutated design keeps the contract, and both trackers give the same
+values wherever a reader that keeps it looks, the sequencer of the mutated
+design reads the same values in every cycle and the ports cannot differ.
+
+A cover task of ``second_peak`` reaches an abort that cuts a search and a
+second peak that differs between the trackers, so the contract does not
+exclude the mutant's own effect. On ``peak2_found`` never set the
+``second_peak`` proof ends in a counterexample, which ``prove-mutants-fault``
+requires. The contract proof fails as it should on a copy whose search
+starts four cycles after the last evaluation instead of ten.
+
+Fixes of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+No mutant of the sign-off draw lies in the logic of ``code_loaded`` or
+``front_end_seen``. The runs were therefore also made on hand-made mutants
+of that logic, each in a copy of the checkout with all fourteen runs.
+
+=====================================================  ============================================
+Mutant                                                 First run that fails
+=====================================================  ============================================
+``code_loaded`` reset to 1                             ``no_code``, START after power-up
+a refused LOAD_CODE sets ``code_loaded``               ``no_code``, START after a refused load
+``code_loaded`` never reset                            ``no_code``, START in the first cycle after
+                                                       a core reset
+``start_late`` without ``code_loaded``                 ``no_code``, passed START (``LATE`` set)
+``start_refused`` without ``!code_loaded``             ``no_code``, START after power-up (no flag)
+``front_end_seen`` kept while idle                     ``fe_start``, START in a held reset
+``front_end_seen`` never set                           ``reset_fe``, ``reset_sweep`` and ``fe_start``
+``fe_abort`` without ``front_end_seen`` (release       ``fe_start``, START in a held reset
+1.2.1)
+``front_end_seen`` reset to 1                          none
+=====================================================  ============================================
+
+The last one changes nothing at the ports. ``fe_running`` resets to 1, so
+``front_end_seen`` is 1 in the first cycle after the core reset in both
+designs, and no dwell can run before it.
+
+With the second bench in signoff/acq_engine.toml, ``signoff run
+signoff/acq_engine.toml --only design,bench,coverage,mutants`` on the
+working tree passes all four groups (211 s for the mutants). Coverage is
+99.75% of lines (800 of 802) and 98.83% of branches (339 of 343), the same
+as the twelve runs alone, and the lines of ``code_loaded`` and
+``front_end_seen`` are reached (the reset and set arms of ``code_loaded``
+1,330 and 7,874 times over all runs). The mutants are 29 of 30 (96.7%) and
+18 of 20 (90%) in control logic, with the survivors above. On the RTL of
+release 1.2.1 the same command passes the design and bench groups and fails
+coverage and mutants, because ``no_code`` fails with no mutant on.
 
 Own checks
 ----------

@@ -2,7 +2,8 @@
 HANDOFF := build/handoff
 FINAL_PARASITICS = $(FLOW)/parasitics/6_final
 HANDOFF_VIEWS := acq_engine.gds acq_engine.v acq_engine.def acq_engine.lef acq_engine_slow.lib \
-	acq_engine_fast.lib acq_engine_slow.spef acq_engine_fast.spef acq_engine_func.sdc acq_engine_shift.sdc
+	acq_engine_fast.lib acq_engine_slow.spef acq_engine_fast.spef acq_engine_func.sdc acq_engine_shift.sdc \
+	acq_engine_scan_chains.txt
 
 # Release 1.3's views are those of the fixed copy, which the fix stage writes into build/handoff.
 .PHONY: handoff handoff-fault

@@ -21,6 +21,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the runs of release 1.3's fixes, beyond the twelve that the bench holds
+[[extra_bench]]
+top = "acq_engine_tb"
+files = ["tb/acq_engine_tb.sv"]
+plusargs = ["+test=no_code", "+test=fe_start"]
+
 # release 1.2.1's routed database is the base, and the fix is made in metal from its spare cells
 [frozen]
 start = "build/flow/6_final.odb"
@@ -95,3 +101,8 @@ built = "build/handoff/acq_engine_func.sdc"
 [[rebuilt]]
 committed = "handoff/revision_a/acq_engine_shift.sdc"
 built = "build/handoff/acq_engine_shift.sdc"
+
+# scan chains in shift order, for chip test
+[[rebuilt]]
+committed = "handoff/revision_a/acq_engine_scan_chains.txt"
+built = "build/handoff/acq_engine_scan_chains.txt"

@@ -111,3 +111,8 @@ built = "build/handoff_b/acq_engine_func.sdc"
 [[rebuilt]]
 committed = "handoff/revision_b/acq_engine_shift.sdc"
 built = "build/handoff_b/acq_engine_shift.sdc"
+
+# scan chains in shift order, for chip test
+[[rebuilt]]
+committed = "handoff/revision_b/acq_engine_scan_chains.txt"
+built = "build/handoff_b/acq_engine_scan_chains.txt"
