@@ -72,7 +72,8 @@ base-rtl:
 	rm -rf $(BASE_RTL)
 	mkdir -p $(BASE_RTL)/rtl
 	cp $(RTL_FILES) $(BASE_RTL)/rtl/
-	patch -R -p1 -s --no-backup-if-mismatch -d $(BASE_RTL) < $(FIX_RTL_PATCH)
+	patch -R -p1 --fuzz=0 --no-backup-if-mismatch -d $(BASE_RTL) < $(FIX_RTL_PATCH) | tee $(BASE_RTL)/patch.log
+	! grep -q "offset\|fuzz" $(BASE_RTL)/patch.log
 	$(PYTHON_EXE) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 		design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
 		json.dump(design, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(BASE_RTL) $(BASE_DESIGN)
@@ -251,7 +252,8 @@ FIXED_OWN_A = SCAN_NETLIST=$(FIXED)/6_final.v TARGETS_DB=$(FIXED)/6_final.odb SP
 
 signoff-a: fix fixed-synth handoff
 	$(RECORD) signoff/acq_engine.toml --record --out build/signoff/acq_engine; echo $$? > build/signoff/acq_engine.status
-	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets check-spares fix-moved-signoff $(FIXED_OWN_A)
+	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets check-spares fix-moved-signoff \
+		check-gate-runs check-gate-runs-fault $(FIXED_OWN_A)
 	test "$$(cat build/signoff/acq_engine.status)" = 0
 
 # checks
@@ -361,6 +363,26 @@ check-scan-fault:
 		--out $(OWN)/scan_fault --jobs $(NUM_CORES) | tee $(OWN)/scan_fault/check.log
 	grep -q "^FAIL  chain_3 .* [1-9][0-9]* wrong" $(OWN)/scan_fault/check.log
 	grep -q "^FAIL  chain_4 .* [1-9][0-9]* wrong" $(OWN)/scan_fault/check.log
+
+# the bench runs of release 1.3's fixes on each fixed netlist, which the bench check and gatesim leave out
+# since the bench holds twelve runs at most; both must fail on the base netlist
+GATE_RUNS = --test no_code --test fe_start --seeds 2 --jobs $(NUM_CORES)
+GATE_NETLIST ?= $(FIXED)/6_final.v
+GATE_NETLIST_B ?= $(FIXED_B)/6_final.v
+
+.PHONY: check-gate-runs check-gate-runs-b check-gate-runs-fault
+
+check-gate-runs:
+	$(PIN) $(PYTHON_EXE) scripts/gate_runs.py --netlist $(GATE_NETLIST) --out $(OWN)/gate_runs $(GATE_RUNS)
+
+check-gate-runs-b:
+	$(PIN) $(PYTHON_EXE) scripts/gate_runs.py --netlist $(GATE_NETLIST_B) --out $(OWN)/gate_runs_b $(GATE_RUNS)
+
+check-gate-runs-fault:
+	! $(PIN) $(PYTHON_EXE) scripts/gate_runs.py --netlist $(FLOW)/6_final.v --out $(OWN)/gate_runs_fault $(GATE_RUNS) \
+		| tee $(OWN)/gate_runs_fault.log
+	test "$$(grep -c '^FAIL  no_code ' $(OWN)/gate_runs_fault.log)" -eq 2
+	test "$$(grep -c '^FAIL  fe_start ' $(OWN)/gate_runs_fault.log)" -eq 2
 
 # four-state reset of the RTL
 .PHONY: check-reset-x check-reset-x-fault

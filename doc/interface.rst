@@ -15,30 +15,30 @@ Ports
 Every input is registered next to its pin and every output comes from a
 register. No path runs combinationally from an input to an output.
 
-=================  =====  =========  ==========================================
-Port               Dir    Clock      Function
-=================  =====  =========  ==========================================
-``clk``            in                core clock, 115 MHz (8.695 ns)
-``rst_n``          in     async      core reset, active low
-``fe_clk``         in                front-end clock, 16.368 MHz (61.09 ns)
-``fe_rst_n``       in     async      front-end reset, active low
-``smp_valid``      in     fe_clk     a sample is present on ``smp_i`` and
-                                     ``smp_q``
-``smp_i[3:0]``     in     fe_clk     in-phase sample, two's complement
-``smp_q[3:0]``     in     fe_clk     quadrature sample, two's complement
-``cmd_data[31:0]`` in     clk        command word
-``cmd_valid``      in     clk        command word valid
-``cmd_ready``      out    clk        command stream ready
-``res_data[63:0]`` out    clk        result word
-``res_valid``      out    clk        result word valid
-``res_ready``      in     clk        result stream ready
-``scan_en``        in     shift      scan shift enable, also the clock gates'
-                                     test enable
-``scan_mode``      in     shift      test mode, bypasses the reset
-                                     synchronizers
-``scan_in[7:0]``   in     shift      scan chain inputs
-``scan_out[7:0]``  out    shift      scan chain outputs
-=================  =====  =========  ==========================================
+==================  =====  =========  ==========================================
+Port                Dir    Clock      Function
+==================  =====  =========  ==========================================
+``clk``             in                core clock, 115 MHz (8.695 ns)
+``rst_n``           in     async      core reset, active low
+``fe_clk``          in                front-end clock, 16.368 MHz (61.09 ns)
+``fe_rst_n``        in     async      front-end reset, active low
+``smp_valid``       in     fe_clk     a sample is present on ``smp_i`` and
+                                      ``smp_q``
+``smp_i[3:0]``      in     fe_clk     in-phase sample, two's complement
+``smp_q[3:0]``      in     fe_clk     quadrature sample, two's complement
+``cmd_data[31:0]``  in     clk        command word
+``cmd_valid``       in     clk        command word valid
+``cmd_ready``       out    clk        command stream ready
+``res_data[63:0]``  out    clk        result word
+``res_valid``       out    clk        result word valid
+``res_ready``       in     clk        result stream ready
+``scan_en``         in     shift      scan shift enable, also the clock gates'
+                                      test enable
+``scan_mode``       in     shift      test mode, bypasses the reset
+                                      synchronizers
+``scan_in[7:0]``    in     shift      scan chain inputs
+``scan_out[7:0]``   out    shift      scan chain outputs
+==================  =====  =========  ==========================================
 
 ``scan_en`` and ``scan_mode`` must be low in functional operation.
 
@@ -82,16 +82,16 @@ in each clock domain that they reach.
 =============  =======================================================  =========
 Reset          Effect                                                   Minimum
 =============  =======================================================  =========
-``rst_n``      Clears all core state, both sides of the sample FIFO,      200 ns
+``rst_n``      Clears all core state, both sides of the sample FIFO,    200 ns
                the sample count, the configuration registers, the
                flags and the record that code has been loaded. The
                code memory keeps its contents. Any dwell, dump or
-               unsent word is lost. A command
-               packet cut by the reset is lost, and the host resends it
-               from its header. ``cmd_ready`` and ``res_valid`` are low
-               from the assertion until the release has passed the
-               ``clk`` synchronizer. Samples are ignored until the
-               release has passed the ``fe_clk`` synchronizer.
+               unsent word is lost. A command packet cut by the reset
+               is lost, and the host resends it from its header.
+               ``cmd_ready`` and ``res_valid`` are low from the
+               assertion until the release has passed the ``clk``
+               synchronizer. Samples are ignored until the release has
+               passed the ``fe_clk`` synchronizer.
 ``fe_rst_n``   Blocks the sample input. A dwell that has not yet          200 ns
                started its reports, and that has seen the front end
                running since its ``START``, ends as an abort does,
@@ -134,7 +134,9 @@ State                        ``fe_rst_n`` asserted               ``fe_rst_n`` re
 1 waiting, started in reset  already held: the dwell stays in    the dwell goes on waiting for
                              state 1 without a flag for as       ``S``, and a later assertion
                              long as the reset is held           ends it as above
-2 accumulating               the dwell ends as above             no effect
+2 accumulating, seen         the dwell ends as above             no effect
+2 accumulating, in reset     the dwell stays in state 2 without  the dwell goes on, and a later
+                             a flag while the reset is held      assertion ends it as above
 3 second peak search         the dwell ends as above             no effect
 4 sending peaks              no effect                           no effect
 5 dumping                    no effect                           no effect
@@ -142,7 +144,8 @@ State                        ``fe_rst_n`` asserted               ``fe_rst_n`` re
 ===========================  ==================================  ==============================
 
 "Front end seen" covers a ``START`` decided while the front end ran and one
-decided in a held reset that has been released since.
+decided in a held reset that has been released since. State 2 is reached in
+a held reset only by the sample in flight described below.
 
 The sample count stands still while the front end is in reset, so a dwell
 started in a held reset takes the samples ``S`` onward from those that arrive

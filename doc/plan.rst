@@ -420,8 +420,9 @@ Scan
 Every flop is replaced by a scan flop at the floorplan, before the power grid
 is built. After global placement the flops are stitched by location into
 eight chains: chain 0 holds the 92 ``fe_clk`` flops and chains 1 to 7 split
-the ``clk`` flops evenly (1,281 or 1,282 each), so no chain crosses a clock
-and none needs a lockup latch. No chain ends on a synchronizer's first stage.
+the ``clk`` flops evenly (1,281 or 1,282 each in release 1.2.1, and 1,282 or
+1,283 once release 1.3's fix has added a flop to chains 4 and 5), so no
+chain crosses a clock and none needs a lockup latch. No chain ends on a synchronizer's first stage.
 ``scan_in[i]`` and ``scan_out[i]`` are the ports of chain ``i``. The clock
 gates take ``scan_en`` as their test enable, and ``scan_mode`` bypasses the
 reset synchronizers.
@@ -557,7 +558,11 @@ the names of the base's final netlist. The layout flow synthesizes a copy of
 rtl/ with the RTL patch taken back out (build/base), so the base is release
 1.2.1's layout exactly, and ``make check-base`` compares each base stage with
 flow/manifest.sha256 before a fix is made on it. No second copy of the RTL is
-kept.
+kept. rtl/ carries the fix, rather than a patched copy of frozen RTL,
+because release 1.3 ships the fixed design: the bench, the model and
+sign-off's logic checks all judge rtl/. The base stays exactly reproducible,
+since the reversed patch must apply without offset or fuzz and the base's
+netlist must equal the manifest's.
 
 The netlist patch holds one statement a line:
 
@@ -584,7 +589,10 @@ their output nets and ports, rather than the generated names of gates and
 repair buffers. One name of synthesis is used: ``_000554_``, the output of
 the flop that holds ``u_fe_reset_seen`` inverted. It is a register's output
 net in the base's netlist, and the frozen base guarantees it, since the fix
-is only ever made on a base whose digests equal the manifest's.
+is only ever made on a base whose digests equal the manifest's. Note that
+after the fix the nets named ``u_cmd.base_bad`` and ``_000554_`` are driven
+by the fix's gates and carry the gated values, while the registers' own
+outputs move to ``fix_base_bad`` and ``fix_front_end_stopped``.
 
 A gate takes the free spare of its kind nearest the cells that its data pins
 reach. A group is complete while it still holds a free spare of every kind,

@@ -113,7 +113,8 @@ FIXED_OWN_B = START_DB=$(FIXED)/6_final.odb CHECK_DB=$(FIXED_B)/6_final.odb REVB
 
 signoff-b: fix-b fixed-synth handoff-b
 	$(RECORD) signoff/acq_engine_b.toml --record --out build/signoff/acq_engine_b; echo $$? > build/signoff/acq_engine_b.status
-	$(MAKE) --no-print-directory -k signoff-b-bounds check-revb check-scan-b check-targets-b check-spares-b $(FIXED_OWN_B)
+	$(MAKE) --no-print-directory -k signoff-b-bounds check-revb check-scan-b check-targets-b check-spares-b \
+		check-gate-runs-b $(FIXED_OWN_B)
 	test "$$(cat build/signoff/acq_engine_b.status)" = 0
 
 signoff-b-bounds: fix fix-b fixed-synth

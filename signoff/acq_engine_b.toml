@@ -22,6 +22,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the runs of release 1.3's fixes, beyond the twelve that the bench holds
+[[extra_bench]]
+top = "acq_engine_tb"
+files = ["tb/acq_engine_tb.sv"]
+plusargs = ["+test=no_code", "+test=fe_start"]
+
 # command and result streams at half the core period
 [[timing.port]]
 name = "cmd_*"
