@@ -119,5 +119,5 @@ signoff-b: fix-b fixed-synth handoff-b
 
 signoff-b-bounds: fix fix-b fixed-synth
 	mkdir -p build/signoff
-	$(PIN) signoff run signoff/acq_engine_b_bounds.toml --only frozen,goals --out build/signoff/acq_engine_b_bounds \
+	$(PIN) signoff run signoff/acq_engine_b_bounds.toml --only frozen,size,placement,bench,goals --out build/signoff/acq_engine_b_bounds \
 		| tee build/signoff/acq_engine_b_bounds.log

@@ -1135,17 +1135,17 @@ MACRO acq_engine
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  0 0 2329.585 1803.06 ;
+     RECT  0 0 2327.665 1803.06 ;
     LAYER Metal2 ;
-     RECT  0 0 2329.585 1803.06 ;
+     RECT  0 0 2327.665 1803.06 ;
     LAYER Metal3 ;
-     RECT  0 0 2329.585 1803.06 ;
+     RECT  0 0 2327.665 1803.06 ;
     LAYER Metal4 ;
-     RECT  0 0 2329.585 1803.06 ;
+     RECT  0 0 2327.665 1803.06 ;
     LAYER Metal5 ;
-     RECT  0 0 2329.585 1803.06 ;
+     RECT  0 0 2327.665 1803.06 ;
     LAYER TopMetal1 ;
-     RECT  0 0 2329.585 1803.06 ;
+     RECT  0 0 2327.665 1803.06 ;
   END
 END acq_engine
 END LIBRARY
