@@ -444,3 +444,185 @@ its third attempt and on the trial placement of the new groups.
      - minor
      - Both configurations are written.
      - ``signoff validate`` on each
+
+Release 1.3 review
+------------------
+
+Before the release build, the requirements, the plan's section on metal-only
+fixes, doc/interface.rst, eco/metal_fix and the changed stage and scripts
+(flow/metal_eco.tcl, flow/metal_eco.mk, scripts/report_fix_paths.tcl,
+scripts/scan_shift.py, the Makefile's base-rtl and do-synth, and the three
+sign-off configurations) were read by a reviewer who had not written them,
+looking for what would make the shipped fix wrong. The cases were worked on
+a development run of the fix stage on release 1.2.1's databases of both
+revisions (at 76265d2, whose fix-stage files the release build uses
+unchanged) and on release 1.2.1's final netlists. No finding was serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The two runs that test the fixes (``no_code``, ``fe_start``) stand
+       under ``[[extra_bench]]`` in signoff/acq_engine.toml, because
+       design.json already holds twelve runs. The bench check, gatesim on
+       both fixed netlists and ``--release`` run only the twelve, and these
+       pass unchanged on release 1.2.1's RTL (rtl/ with
+       eco/metal_fix/rtl.patch reversed: bench 16 of 16 items, 22 s). So the
+       release bars cannot tell 1.3 from 1.2.1. signoff/acq_engine_b.toml
+       has no extra bench at all.
+     - minor
+     - Not folded into ``reset_core`` and ``reset_fe``, because the twelve
+       runs stay exactly as they were. signoff/acq_engine_b.toml takes the
+       extra bench too, and the own check ``check-gate-runs`` (and ``-b``)
+       runs both on each fixed netlist from two random starts, part of
+       ``make signoff``. ``check-gate-runs-fault`` shows both failing on
+       the base netlist. The release bars still run the twelve alone.
+     - ``signoff run signoff/acq_engine.toml --only design,bench`` on the
+       reversed copy must fail ``reset_core`` and ``reset_fe``
+   * - F2
+     - ``@reset(SOURCE)`` follows every kind of gate for 16 levels. From
+       ``u_core_reset_sync.stage2`` it also passes 10 ``o21ai`` and 4
+       ``a21o`` of the clock-gate enables. A leaf reached through a gate
+       that also reads ``scan_mode`` or another reset would differ from the
+       RTL only where equiv does not look (``scan_mode`` high). On this base
+       there is no such leaf: the same 120 leaves are reached through the
+       bypass (``_179993_``, ``_179995_``) and buffers alone, and the two
+       chosen leaves (net8224, net8215) are among them.
+     - minor
+     - Listed. On this base the chosen leaves are among those that the
+       bypass and buffers alone reach, and the leaf choice was not
+       narrowed, since that changes the stage's edits.
+     - a walk of the fixed netlist from the source, any gate against
+       buffers only (120 and 120 leaves)
+   * - F3
+     - ``stitch`` adds a load to the link's functional net without the
+       fanout limit that ``nearest_net`` applies. ``next_count[15]`` now
+       has 8 inputs, the limit. A joined pin takes the nearest free diode
+       at any distance, and with group 37's four used, four diodes hang
+       132 to 147 um from their pins (``spare_g10_diode_1`` to ``_3`` on
+       net8215, net22743 and ``next_count[15]``, ``spare_g80_diode_3``).
+       report_fix_paths.tcl times only the new gates and links. The
+       existing paths through nets that gained a pin lose up to 0.54 ns
+       at the slow corner (``u_cmd.code_data_word`` 4.629 to 4.089 ns),
+       which no stage report shows.
+     - minor
+     - Listed. The limit of 8 is met (``electrical`` passes), the distant
+       diodes routed within the antenna rule, and the existing paths
+       through the touched nets are timed by sign-off's ``slack``.
+     - STA of both final databases through the seven touched nets (slack
+       kept at 3.09 ns or more); sign-off ``electrical`` and ``slack``
+   * - F4
+     - ``@chain`` is resolved when its gate statement is read. A later
+       ``disconnect`` or ``connect`` can move the driver of the link that
+       it took, and the chain then runs through whatever drives that net.
+       When ``code_loaded`` was stitched, ``_000554_`` to
+       ``u_seq.dwell_load`` was still a link between free leaves, and the
+       sequencer part rewires it four statements later.
+     - minor
+     - Listed. No later statement of this patch touches the two links,
+       and the chains shift with 0 wrong bits. Moving the stitch would
+       change the order of the stage's edits, and so the routed result.
+     - scan_shift.py on each fixed netlist (all eight chains, 0 wrong bits)
+   * - F5
+     - In the first antenna round an untouched net over the limit gets its
+       start wires back. A net rerouted only to clear the east margin
+       (net8089, net8105, net8109, net8113 on revision A) is not in
+       ``touched``, so it would be restored into the band while the
+       blockages stand. The stage then fails on a marker or a wire in the
+       band instead of giving a diode. It is loud, but it stops the fix.
+     - minor
+     - None needed. The stage adds the cleared nets to the touched nets
+       when it destroys their wires, before the first route, so none of
+       them is ever restored.
+     - the stage log of revision A (``clear margin ... 4 nets``)
+   * - F6
+     - The fix differs between the revisions in one connection. Revision
+       A's copy has ``spare_g67_diode_2`` on net8101, a neighbour that the
+       east-margin reroute disturbed (second antenna round), and revision
+       B has none. The 11 gates (both flops among them), both scan links and
+       the other 20 diodes take the same spares and nets. Group 67's diodes now
+       differ, so a later fix mapped by the same rules can take different
+       spares in the two revisions.
+     - note
+     - Stated in the record. check-spares and check-spares-b each check
+       their copy against its own list of used spares.
+     - instance comparison of the four netlists (36 and 35 instances
+       changed, all shared ones alike)
+   * - F7
+     - The patch against the RTL in states that equiv with ``scan_en`` and
+       ``scan_mode`` low does not reach. In shift the two ``o21ai`` pass
+       ``base_bad`` and the synchronizer's inverted output unchanged. With
+       ``scan_mode`` high the new flops reset from the pin like their
+       neighbours. Their clock leaves reach ``clk`` through buffers only.
+       The rewired nets have one functional load each (``_142010_``,
+       ``_099989_``), as the RTL uses ``base_bad`` and ``fe_running``. No
+       difference was found. Note that the nets named
+       ``u_cmd.base_bad`` and ``_000554_`` now carry the gated functions,
+       and the registers' own outputs are ``fix_base_bad`` and
+       ``fix_front_end_stopped``.
+     - note
+     - The plan names the two nets and the registers' new output nets.
+     - scan_shift.py with simulation on both fixed netlists (56 s and 53 s)
+   * - F8
+     - Scan chains. Each new flop is inserted once and no existing order
+       changes, the same in both revisions: ``spare_g41_sdfrbpq_1_1`` in
+       chain 4 at position 952, between
+       ``g_slice[0].u_slice.take_valid`` and ``u_seq.fill_pos[2]``, and
+       ``spare_g37_sdfrbpq_1_0`` in chain 5 at 688, between
+       ``next_count[15]`` and ``u_seq.first_count[0]``. All three ends of
+       each link share one leaf. The worst hold of a new connection is
+       0.192 ns at the fast corner, in both modes and revisions. The plan's
+       Scan section still gives 1,281 or 1,282 flops a chain (now 1,282
+       and 1,283).
+     - note
+     - The plan's Scan section gives the new lengths, and the chain lists
+       ship with the views (acq_engine_scan_chains.txt).
+     - ``scan_shift.py --list-only`` on the base and fixed netlists, chain
+       lists compared; reports/fix_paths_func.txt and fix_paths_shift.txt
+   * - F9
+     - doc/interface.rst: the state table says a front-end reset always
+       ends a dwell in state 2. The paragraph below it says a dwell that
+       took the in-flight sample as its first is in state 2 and is not
+       ended. Also, the flag is set for two cycles after a core reset with
+       ``fe_rst_n`` held, because the synchronizer resets to "released".
+       No ``START`` can be decided that early (the first is five cycles
+       after ``cmd_ready`` rises, behind a code word), so no port shows it.
+     - minor
+     - Row 2 is split like row 1. The two cycles after a core reset show
+       at no port and are not specified.
+     - ``fe_start``; a hand count of the earliest ``START`` after a core
+       reset
+   * - F10
+     - The requirements keep the frozen design's RTL as it is and have make
+       apply the ECO's patch to a copy, with its own configuration. Here
+       rtl/ carries the fix and ``base-rtl`` reverses the patch.
+       signoff/acq_engine.toml and acq_engine_b.toml judge only the fixed
+       copies, so the base rests on the manifest's digests alone.
+       ``patch -R -s`` takes a hunk at an offset without a word, and only
+       check-base would then stop the fix.
+     - minor
+     - The plan gives the reason: release 1.3 ships the fixed design, so
+       rtl/, the bench, the model and sign-off judge it. ``base-rtl`` now
+       fails on a hunk taken at an offset or with fuzz, and ``check-base``
+       compares every base stage with the manifest before the fix.
+     - ``make base-rtl`` on a copy with one line added at the top of
+       rtl/cmd_decoder.sv fails (``Hunk #3 succeeded at 228 (offset 1
+       line)``), and passes on the checkout
+   * - F11
+     - The gate's target is the centroid of its input nets' cells, and its
+       output's loads do not count. ``load_refused_inverted`` took
+       ``spare_g04_inv_2_0`` by the code SRAM (y 588 um), since
+       ``u_cmd.load_refused`` lies on the code-register clock. Its only
+       load is 600 um north in group 41, so ``fix_load_refused_n`` runs
+       655 um (slack 6.4 ns, antenna 2.1% with a diode).
+     - note
+     - Listed. The wire meets timing and the antenna rule, and the
+       placement rule was not changed, since that changes the stage's
+       edits.
+     - reports/spare_map.txt, metal_eco_ratios.txt
