@@ -11,26 +11,31 @@ doc/interface.rst, and the floorplan and clocking in doc/plan.rst.
 Views
 -----
 
-``make handoff`` writes the views into build/handoff/ from the routed
-database of ``make final``, which it brings up to date first.
+Release 1.3 is release 1.2.1's layout with two functional fixes made in
+metal (doc/interface.rst, doc/plan.rst, Metal-only fixes). ``make handoff``
+gives the views in build/handoff/, which the fix stage (``make fix``) writes
+from the fixed copy of revision A, build/fixed/6_final.odb, after it has
+built release 1.2.1's base and checked it against the manifest.
 
-=======================  ======================================================
-File                     Contents
-=======================  ======================================================
-acq_engine.gds           layout with the standard cells and SRAMs merged in, a
-                         copy of build/flow/6_final.gds
-acq_engine.lef           abstract, written by ``write_abstract_lef
-                         -bloat_occupied_layers`` from the final database
-acq_engine.v             routed netlist without fill cells or supply
-                         connections, a copy of build/flow/6_final.v
-acq_engine.def           routed design, a copy of build/flow/6_final.def
-acq_engine_slow.lib      timing model at the slow corner
-acq_engine_fast.lib      timing model at the fast corner
-acq_engine_slow.spef     parasitics at the slow corner
-acq_engine_fast.spef     parasitics at the fast corner
-acq_engine_func.sdc      constraints of the functional mode
-acq_engine_shift.sdc     constraints of the scan shift mode
-=======================  ======================================================
+==========================  ===================================================
+File                        Contents
+==========================  ===================================================
+acq_engine.gds              layout with the standard cells and SRAMs merged in,
+                            a copy of build/fixed/6_final.gds
+acq_engine.lef              abstract, written by ``write_abstract_lef
+                            -bloat_occupied_layers`` from the fixed database
+acq_engine.v                routed netlist without fill cells or supply
+                            connections, a copy of build/fixed/6_final.v
+acq_engine.def              routed design, a copy of build/fixed/6_final.def
+acq_engine.odb              the fixed database
+acq_engine_slow.lib         timing model at the slow corner
+acq_engine_fast.lib         timing model at the fast corner
+acq_engine_slow.spef        parasitics at the slow corner
+acq_engine_fast.spef        parasitics at the fast corner
+acq_engine_func.sdc         constraints of the functional mode
+acq_engine_shift.sdc        constraints of the scan shift mode
+acq_engine_scan_chains.txt  each scan chain's flops in shift order
+==========================  ===================================================
 
 The SPEF files are copies of the final stage's extraction (flow/extract.tcl),
 which extracts as sign-off does. The kit's OpenRCX rules are run once with the
@@ -39,15 +44,13 @@ slow corner and 0.88 at the fast corner, with the resistance unscaled. On
 route-4's final database the two extractions agree in every net's total
 capacitance and resistance and in worst slack at both corners.
 
-The targets are in flow/handoff.mk and the OpenROAD sessions in
-flow/handoff.tcl. The abstract, each timing model and the constraints of each
-mode are written in separate sessions, logged in build/handoff/logs/.
-Beside each view a ``.hash`` file holds the digest of its inputs, and the view
-is written again only when the content of those inputs changes.
-``make do-handoff`` writes the views from the final database as it stands,
-without running the flow.
+The targets are in flow/metal_eco.mk and flow/handoff.mk, and the OpenROAD
+sessions in flow/handoff.tcl. The abstract, each timing model and the
+constraints of each mode are written in separate sessions, logged in
+build/handoff/logs/.
 
-The last step of ``do-handoff`` checks the folder. It fails when a view is
+The last step of the fix stage and ``make handoff`` check the folder. The
+check fails when a view is
 missing or empty, when the abstract lacks one of the ports in the DEF's pin
 list or the VDD and VSS pins, or when a timing model lacks a signal port.
 ``make handoff-fault`` runs the check on the views, which must pass, and then
@@ -67,10 +70,11 @@ layout, so the chip can route across the block on TopMetal2 alone. Pins lie
 on the west, north and south edges of both revisions, so the rectangle
 reaches those edges. In revision B the result pins take it to the east edge
 as well. Revision A has no pin on the east edge, and its rectangle ends at
-the furthest wire in the east margin (x 2328.625 um in release 1.1). A strip
-8.975 um wide along the east edge is therefore open on every layer. The
-layout has nothing in it, but its width follows the routing of each build,
-so a chip that routes in it must check it again with every release.
+the furthest wire in the east margin (x 2327.665 um in release 1.3). A strip
+9.935 um wide along the east edge is therefore open on every layer. From
+release 1.3 on, the fix stage keeps every wire of revision A at least 9.4 um
+from that edge (doc/plan.rst, Metal-only fixes), so the strip stays at least
+that wide in later metal-only releases.
 
 ======================================  ===============================  ======
 Ports                                   Edge                             Layer
@@ -189,6 +193,40 @@ from the mean clock arrival at the block's port registers, with an
 no budget, only the bound above. Revision B tightens the command
 and result budgets to 4.35 ns.
 
+Scan chains
+-----------
+
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with
+``scan_mode`` and ``scan_en`` high, one ``clk`` or ``fe_clk`` edge a bit, and
+none is inverted. acq_engine_scan_chains.txt lists each chain's flops in
+shift order (the first listed takes ``scan_in`` first), as
+scripts/scan_shift.py traces them from the final netlist, and the own check
+``check-scan`` shifts a pattern through every chain of that netlist.
+
+=====  ==========  ===========  ===========  ======================================
+Chain  Clock       Release      Release 1.3  Release 1.3 change
+                   1.2.1        (both
+                                revisions)
+=====  ==========  ===========  ===========  ======================================
+0      ``fe_clk``  92           92
+1      ``clk``     1,281        1,281
+2, 3   ``clk``     1,282        1,282
+4      ``clk``     1,281        1,282        ``code_loaded`` inserted at position
+                                             952, between
+                                             ``g_slice[0].u_slice.take_valid`` and
+                                             ``u_seq.fill_pos[2]``
+5      ``clk``     1,282        1,283        ``front_end_seen`` inserted at
+                                             position 688, between
+                                             ``next_count[15]`` and
+                                             ``u_seq.first_count[0]``
+6, 7   ``clk``     1,282        1,282
+=====  ==========  ===========  ===========  ======================================
+
+The new flops are spare cells (``spare_g41_sdfrbpq_1_1`` and
+``spare_g37_sdfrbpq_1_0``), so the list names them so. Test patterns for
+release 1.2.1 must be generated again for chains 4 and 5, and the longest
+chain is now 1,283 flops.
+
 Timing views
 ------------
 
@@ -229,9 +267,9 @@ sign-off.
 =======================  ================================  ================================
 Item                     Revision A                        Revision B
 =======================  ================================  ================================
-routed database          build/flow/6_final.odb            build/revb/6_final.odb
-built by                 ``make final``                    ``make revb``, from revision A's
-                                                           final database
+routed database          build/fixed/6_final.odb           build/fixed_b/6_final.odb
+built by                 ``make fix``, from the base of    ``make fix-b``, from the base of
+                         ``make final``                    ``make revb``
 views                    build/handoff/, ``make handoff``  build/handoff_b/, ``make
                                                            handoff-b``
 functional constraints   constraints/func.sdc              constraints/func.sdc, then
@@ -263,8 +301,8 @@ Comparison with earlier releases
 
 ``make compare-views`` compares the abstract and both timing models of each
 revision in handoff/ (``VIEWS_NEW``) with those committed at each release in
-``VIEWS_BASES``, which are release 1.1 (commit c04e55e) and release 1.0.1
-(commit 7f622a8). Each release is printed under its own heading, and the
+``VIEWS_BASES``, which are release 1.2.1 (commit a2b367b), release 1.2
+(commit e2f8321) and release 1.1 (commit c04e55e). Each release is printed under its own heading, and the
 target fails when any comparison fails. A comparison fails when:
 
 - a view is missing, or its pins, obstructions or timing arcs cannot be read,
@@ -296,6 +334,51 @@ Each must fail, the second on ``obstruction_Metal3`` alone.
 
 Open items
 ----------
+
+Release 1.3 is release 1.2.1's layout with the fixes of eco/metal_fix made
+in metal in both revisions. Its views are committed in handoff/revision_a and
+handoff/revision_b. ``make compare-views`` compared them with release 1.2.1
+(a2b367b), release 1.2 (e2f8321) and release 1.1 (c04e55e), and all six
+comparisons passed. The outline, all 131 signal pins and both supply pins
+are unchanged in both revisions, and each model has the same 133 pins and
+184 arcs.
+
+Revision A's obstructions end at x 2327.665 um on every layer, 1.92 um west
+of release 1.2.1's, 0.48 um west of release 1.2's and 0.96 um west of release
+1.1's, so they lie within every earlier extent. The fix stage routed the four
+nets that reached into the east margin (``net8089``, ``net8105``, ``net8109``
+and ``net8113``) again, with the margin blocked. Revision B's obstructions
+cover the die as before, and its abstract is unchanged.
+
+Against release 1.2.1 no arc changed by more than 0.001 ns. Revision A's
+lines against a2b367b read::
+
+    arcs  slow  hold_rising  largest +0.001 ns at scan_in[7] fall_constraint  (41 arcs changed of 51)
+    arcs  slow  max_clock_tree_path  largest +0.000 ns at clk cell_rise  (1 arcs changed of 2)
+    arcs  slow  rising_edge  largest +0.001 ns at scan_out[7] cell_fall  (73 arcs changed of 74)
+    arcs  slow  setup_rising  largest -0.001 ns at scan_in[7] rise_constraint  (43 arcs changed of 55)
+
+The fix adds a load to two leaves of the ``clk`` tree and changes the wires
+of 58 nets in revision A (47 in revision B), which moves the extracted
+parasitics of the clock and port nets by a few femtofarads, so the tables
+change in their last digits. Against releases 1.2 and 1.1 the lines are
+those of release 1.2.1 (below) within 0.003 ns. A chip timed against release
+1.2.1's models needs no change of its port timing.
+
+The fixes change what the chip's firmware must do (doc/interface.rst):
+
+- After every core reset, the code must be loaded (``LOAD_CODE``, at least
+  one code word written) before the first ``START``. A ``START`` before that
+  is refused with ``REFUSED``, as a ``START`` with a bad code base is, and
+  sets no ``LATE``. The code memory keeps its contents through a core reset,
+  but the record that it holds code does not.
+- A ``START`` decided while ``fe_rst_n`` is held is kept: the dwell waits
+  for its first sample after the release, and no ``FE_RESET`` flag or
+  abort-done word of cause 1 comes. Firmware that resets the front end for
+  a retune can queue the next dwell during the reset. Firmware that waited
+  for ``FE_RESET`` to learn that such a dwell had ended must now release
+  the front end or send ``ABORT``. A front-end reset asserted after the
+  ``START``, or after the release, ends a dwell as before.
 
 Release 1.2.1 places one more spare group, beside the south edge's scan and
 clock-control inputs, and four antenna diodes in every group (doc/plan.rst,
