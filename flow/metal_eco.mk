@@ -29,17 +29,22 @@ FIX_INPUTS = $(FIX_START_STAMP) $(FIX_NETLIST_PATCH) $(SETTINGS) flow/metal_eco.
 
 .PHONY: fix fix-b metal-eco do-metal-eco check-base
 
-fix: final check-base
+fix: final
+	$(MAKE) --no-print-directory check-base BASE_LEVELS=acq_engine BASE_WORK=$(REPEAT_WORK)/base_a
 	@$(MAKE) --no-print-directory metal-eco FIX_REVISION=a FIX_DIR=$(FIXED)
 
-fix-b: revb check-base
+fix-b: revb
+	$(MAKE) --no-print-directory check-base
 	@$(MAKE) --no-print-directory metal-eco FIX_REVISION=b FIX_DIR=$(FIXED_B)
 
 # The base must be release 1.2.1's layout exactly, so its stage digests are compared with the manifest
-# before a fix is made on it.
+# before a fix is made on it. Revision A's fix needs only revision A's stages.
+BASE_LEVELS ?= acq_engine acq_engine_b
+BASE_WORK ?= $(REPEAT_WORK)/base
+
 check-base:
-	$(STAGE_DIGESTS) check $(BUILD) $(STAGE_FOLDERS) --manifest $(MANIFEST) --work $(REPEAT_WORK)/base \
-		--jobs $(NUM_CORES) --levels acq_engine acq_engine_b
+	$(STAGE_DIGESTS) check $(BUILD) $(STAGE_FOLDERS) --manifest $(MANIFEST) --work $(BASE_WORK) \
+		--jobs $(NUM_CORES) --levels $(BASE_LEVELS)
 
 metal-eco:
 	@test -f $(FIX_START_STAMP) || { echo "metal-eco: $(FIX_START) is not a finished database; run make final or make revb"; exit 1; }
@@ -120,3 +125,17 @@ fix-moved-signoff: fix-moved fixed-synth
 	! $(PIN) signoff run signoff/acq_engine_fix_moved.toml --only logic --out build/signoff/acq_engine_fix_moved \
 		| tee build/signoff/acq_engine_fix_moved.log
 	grep -q "^FAIL  frozen " build/signoff/acq_engine_fix_moved.log
+
+# the layers whose shapes the fix changed, from the GDS of each revision's base and fixed copy
+.PHONY: check-layers check-layers-fault
+
+check-layers:
+	mkdir -p $(OWN)
+	$(PIN) $(PYTHON_EXE) scripts/gds_layers.py $(GDS) $(FIXED)/6_final.gds | tee $(OWN)/layers_a.txt
+	$(PIN) $(PYTHON_EXE) scripts/gds_layers.py $(REVB_GDS) $(FIXED_B)/6_final.gds | tee $(OWN)/layers_b.txt
+
+# Revision B adds a cell and moves 61 against revision A, so its base against revision A's must fail.
+check-layers-fault:
+	mkdir -p $(OWN)
+	! $(PIN) $(PYTHON_EXE) scripts/gds_layers.py $(GDS) $(REVB_GDS) | tee $(OWN)/layers_fault.txt
+	grep -q "^FAIL  placements" $(OWN)/layers_fault.txt

@@ -389,6 +389,39 @@ standard-cell area without macros.
      - 0
      - as route-23
      - 16-metal-qualified.rst
+   * - fixed-24, fixed-b-16
+     - RTL 16553da with eco/metal_fix, flow 15e663f
+     - release 1.3's fix stage on route-24's and revb-16's databases; the
+       views committed at 9ed823c
+     - +0.721 A, +0.560 B
+     - 0
+     - +0.074 A, +0.072 B (fast)
+     - 0
+     - 0
+     - as route-24 (11 spares and 21 or 20 diodes wired)
+     - 17-metal-fix.rst
+   * - route-25, revb-17, fixed-25, fixed-b-17
+     - 9ed823c
+     - release 1.3: clean build, ``make signoff``; base equal to route-23 in
+       20 of 20 stage digests, fixed copies equal to fixed-24 and
+       fixed-b-16
+     - as fixed-24
+     - 0
+     - as fixed-24
+     - 0
+     - 0
+     - as route-24
+     - 17-metal-fix.rst
+   * - route-26, revb-18, fixed-26, fixed-b-18
+     - 9ed823c
+     - second clean build for ``make check-repeat``
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - 0
+     - as route-24
+     - 17-metal-fix.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
@@ -405,12 +438,16 @@ Releases
 
 Every release is one commit. Its figures come from the runs below, built at
 the commits given, and the README compares the current release's figures
-with the targets. The commits after a2b367b add release 1.2.1's records,
-none of which is an input of a build stage.
+with the targets. The commits after 9ed823c add release 1.3's records, docs
+and make targets (check-base split by revision, check-layers), none of which
+is an input of a build stage.
 
 =======  =======  ==================  ==========================================
 Release  Commit   Runs                Build
 =======  =======  ==================  ==========================================
+1.3      9ed823c  route-25, revb-17,  one ``make signoff`` in a fresh clone of
+                  fixed-25,           9ed823c, release 1.2.1's base fixed in
+                  fixed-b-17          metal (17-metal-fix.rst)
 1.2.1    a2b367b  route-24, revb-16   one ``make signoff`` in a fresh clone of
                                       a2b367b, equal to route-23 and revb-15
                                       (8a59b97) in every stage result

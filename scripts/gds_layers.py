@@ -89,6 +89,20 @@ new_vias = placements(fixed, fixed_top, False)
 print(f"{'changed' if old_vias != new_vias else 'unchanged'}  via instances  {sum((old_vias - new_vias).values())} removed, "
       f"{sum((new_vias - old_vias).values())} added, {sum(new_vias.values())} in all")
 
+# the layers of the vias that were removed or added
+via_layers = set()
+for layout, placed_vias in ((base, old_vias - new_vias), (fixed, new_vias - old_vias)):
+    for item in placed_vias:
+        cell = layout.cell(item.split()[0])
+        for index in layout.layer_indexes():
+            if not cell.shapes(index).is_empty():
+                via_layers.add(layer_name(layout.get_info(index)))
+for name in sorted(via_layers):
+    failed += name in BASE_LAYERS
+    if name not in changed:
+        changed.append(name)
+print(f"{'FAIL' if via_layers & BASE_LAYERS else 'changed'}  via layers  {' '.join(sorted(via_layers)) or 'none'}")
+
 old_places = placements(base, base_top, True)
 new_places = placements(fixed, fixed_top, True)
 moved = sum((old_places - new_places).values()) + sum((new_places - old_places).values())
