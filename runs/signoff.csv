@@ -3,28 +3,27 @@ acq_engine,bench_hypotheses,2048
 acq_engine,cell_area_um2,1.23252e+06
 acq_engine,core_area_um2,4.1208e+06
 acq_engine,die_area_um2,4.21483e+06
-acq_engine,excepted_endpoints,1570
+acq_engine,excepted_endpoints,1576
 acq_engine,exceptions,20
-acq_engine,hold_slack_ns,0.073931
+acq_engine,hold_slack_ns,0.07393
 acq_engine,max_delays_ns,8
 acq_engine,period_ns,8.695
-acq_engine,power_mw,65.4334
-acq_engine,setup_slack_ns,0.721473
-acq_engine,synth_cells,112526
-acq_engine,timed_endpoints,38799
-acq_engine,wire_length_um,3.44296e+06
+acq_engine,power_mw,65.45
+acq_engine,setup_slack_ns,0.721378
+acq_engine,synth_cells,108216
+acq_engine,timed_endpoints,38812
+acq_engine,wire_length_um,3.44661e+06
 acq_engine_b,bench_hypotheses,2048
 acq_engine_b,cell_area_um2,1.23302e+06
 acq_engine_b,core_area_um2,4.1208e+06
 acq_engine_b,die_area_um2,4.21483e+06
-acq_engine_b,excepted_endpoints,1570
+acq_engine_b,excepted_endpoints,1576
 acq_engine_b,exceptions,20
-acq_engine_b,hold_slack_ns,0.070173
+acq_engine_b,hold_slack_ns,0.072444
 acq_engine_b,max_delays_ns,8
 acq_engine_b,period_ns,8.695
-acq_engine_b,power_mw,65.476
-acq_engine_b,revision_b_cells,0.0806798
-acq_engine_b,setup_slack_ns,0.560864
-acq_engine_b,synth_cells,112526
-acq_engine_b,timed_endpoints,38799
-acq_engine_b,wire_length_um,3.51881e+06
+acq_engine_b,power_mw,65.4924
+acq_engine_b,setup_slack_ns,0.560056
+acq_engine_b,synth_cells,108216
+acq_engine_b,timed_endpoints,38812
+acq_engine_b,wire_length_um,3.52218e+06
