@@ -11,6 +11,14 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # design
 TAPS ?= 24
+# The layout is closed at the 125 MHz grade, whose configuration gives the core period; the 115 MHz grade
+# is the same layout timed at its own period. Every stage and sign-off SDC reads it from the environment.
+CLOSING_GRADE ?= signoff/acq_engine_125.toml
+CORE_PERIOD_NS := $(shell $(PYTHON_EXE) scripts/grade_period.py $(CLOSING_GRADE))
+ifeq ($(CORE_PERIOD_NS),)
+$(error no core period in $(CLOSING_GRADE))
+endif
+export CORE_PERIOD_NS
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
@@ -39,44 +47,25 @@ SRAM_VIEWS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/l*/RM_IHPSG1
 # Yosys names each cell's source as a path from the ORFS folder, where it runs, to the checkout. The
 # netlist keeps the path from the checkout only, so that it is the same in every folder.
 SOURCE_PREFIX = $(shell $(PYTHON_EXE) -c 'import os, sys; print(os.path.relpath(sys.argv[1], sys.argv[2]))' $(CURDIR) $(FLOW_HOME))
-# Release 1.2.1's layout is the base of release 1.3's metal fix, so the layout flow synthesizes a copy of
-# rtl/ with the fix's RTL patch taken back out. Yosys names the copy's sources by their real path, which the
-# netlist gives as the checkout's own.
-FIX_RTL_PATCH := eco/metal_fix/rtl.patch
-BASE_RTL := build/base
-BASE_DESIGN := $(BASE_RTL)/design.json
-BASE_PREFIX = $(shell $(PYTHON_EXE) -c 'import os, sys; print(os.path.relpath(os.path.realpath(sys.argv[1]), sys.argv[2]))' $(BASE_RTL) $(FLOW_HOME))
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FIX_RTL_PATCH) flow/config.mk $(SRAM_VIEWS)
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk $(SRAM_VIEWS)
 FLOORPLAN_INPUTS = $(NETLIST).hash flow/config.mk flow/floorplan.tcl constraints/func.sdc
 PLACE_INPUTS = $(FLOORPLAN).hash flow/config.mk flow/place.tcl flow/spare_cells.tcl flow/layout_image.py constraints/func.sdc
 
 .PHONY: synth floorplan place do-synth do-floorplan do-place
 
 synth:
-	@if $(call current,$(NETLIST),$(SYNTH_INPUTS),TAPS=$(TAPS) src=checkout); then echo "synth: up to date"; \
+	@if $(call current,$(NETLIST),$(SYNTH_INPUTS),TAPS=$(TAPS) period=$(CORE_PERIOD_NS)); then echo "synth: up to date"; \
 	else $(MAKE) --no-print-directory do-synth; fi
 
-do-synth: base-rtl
+do-synth:
 	rm -f $(NETLIST).hash
 	mkdir -p $(FLOW)/logs $(FLOW)/reports
 	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/reports
-	$(ORFS) DESIGN_JSON=$(abspath $(BASE_DESIGN)) synth
-	sed -e 's#"$(BASE_PREFIX)/#"#g' -e 's#|$(BASE_PREFIX)/#|#g' $(ORFS_RESULTS)/1_2_yosys.v > $(NETLIST)
-	! grep -n -m3 -F -e '$(BASE_PREFIX)/' -e '$(SOURCE_PREFIX)/' -e '$(CURDIR)' -e '/base/rtl/' $(NETLIST)
+	$(ORFS) synth
+	sed -e 's#"$(SOURCE_PREFIX)/#"#g' -e 's#|$(SOURCE_PREFIX)/#|#g' $(ORFS_RESULTS)/1_2_yosys.v > $(NETLIST)
+	! grep -n -m3 -F -e '$(SOURCE_PREFIX)/' -e '$(CURDIR)' $(NETLIST)
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/acq_engine/base/synth_stat.txt $(FLOW)/reports/synth_stat.txt
-	$(call stamp,$(NETLIST),$(SYNTH_INPUTS),TAPS=$(TAPS) src=checkout)
-
-.PHONY: base-rtl
-
-base-rtl:
-	rm -rf $(BASE_RTL)
-	mkdir -p $(BASE_RTL)/rtl
-	cp $(RTL_FILES) $(BASE_RTL)/rtl/
-	patch -R -p1 --fuzz=0 --no-backup-if-mismatch -d $(BASE_RTL) < $(FIX_RTL_PATCH) | tee $(BASE_RTL)/patch.log
-	! grep -q "offset\|fuzz" $(BASE_RTL)/patch.log
-	$(PYTHON_EXE) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-		design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
-		json.dump(design, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(BASE_RTL) $(BASE_DESIGN)
+	$(call stamp,$(NETLIST),$(SYNTH_INPUTS),TAPS=$(TAPS) period=$(CORE_PERIOD_NS))
 
 floorplan: synth
 	@if $(call current,$(FLOORPLAN),$(FLOORPLAN_INPUTS)); then echo "floorplan: up to date"; \
@@ -231,30 +220,40 @@ power-sources: floorplan
 
 # sign-off
 
-.PHONY: signoff
+.PHONY: signoff signoff-a signoff-a-115 signoff-a-125 designs
 
-# Revision B is built from revision A's final database. Each revision's base, release 1.2.1's layout, is
-# checked against the manifest, fixed in metal, and the fixed copies are signed off side by side.
-# Each run writes its figures into runs/signoff.csv (--record), which lands with the run's record.
-# The file is rewritten whole by each run, so the two runs take a lock in turn and never overlap.
-RECORD_LOCK := build/signoff/record.lock
-RECORD = mkdir -p $(dir $(RECORD_LOCK)) && $(PIN) flock $(RECORD_LOCK) signoff run
-.PHONY: signoff-a
+# Revision B is built from revision A's final database. The four sign-offs, each revision in each grade,
+# run side by side on cores of their own, and each writes its figures into runs/signoff.csv (--record),
+# which sign-off rewrites under a lock of its own. A run's exit status is kept in a file, so that the own
+# checks run after a failed sign-off too and the verdict is read after them.
+SIGNOFF_CPUS_A115 ?= 0-3
+SIGNOFF_CPUS_A125 ?= 4-7
+SIGNOFF_CPUS_B115 ?= 8-10
+SIGNOFF_CPUS_B125 ?= 11-14
+signoff_record = mkdir -p build/signoff && taskset -c $(2) signoff run signoff/$(1).toml --record --out build/signoff/$(1); \
+	echo $$? > build/signoff/$(1).status
 
 signoff: final revb
-	$(MAKE) --no-print-directory check-base
 	$(MAKE) --no-print-directory -j2 -k signoff-a signoff-b
 
-# Sign-off's exit status is kept in a file, so that the own checks run after a failed sign-off too and the
-# verdict is read after them. A recipe line that calls $(MAKE) runs even under make -n, so it does nothing else.
-FIXED_OWN_A = SCAN_NETLIST=$(FIXED)/6_final.v TARGETS_DB=$(FIXED)/6_final.odb SPARES_DB=$(FIXED)/6_final.odb \
-	SPARES_USED=$(FIXED)/reports/spares_used.txt
+# the design description of each configuration, at its grade's period
+designs:
+	for config in acq_engine acq_engine_125 acq_engine_b acq_engine_125_b acq_engine_b_bounds; do \
+		$(PYTHON_EXE) scripts/grade_design.py signoff/$$config.toml || exit 1; \
+	done
 
-signoff-a: fix fixed-synth handoff
-	$(RECORD) signoff/acq_engine.toml --record --out build/signoff/acq_engine; echo $$? > build/signoff/acq_engine.status
-	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets check-spares fix-moved-signoff \
-		check-gate-runs check-gate-runs-fault $(FIXED_OWN_A)
+signoff-a: handoff designs
+	$(MAKE) --no-print-directory -j2 -k signoff-a-115 signoff-a-125
+	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets check-targets-115 check-spares \
+		check-gate-runs
 	test "$$(cat build/signoff/acq_engine.status)" = 0
+	test "$$(cat build/signoff/acq_engine_125.status)" = 0
+
+signoff-a-115:
+	$(call signoff_record,acq_engine,$(SIGNOFF_CPUS_A115))
+
+signoff-a-125:
+	$(call signoff_record,acq_engine_125,$(SIGNOFF_CPUS_A125))
 
 # checks
 
@@ -295,6 +294,7 @@ CI_CHECKS := function floorplan floorplan-fault placed placed-fault spares spare
 ci:
 	rm -rf $(CI)
 	mkdir -p $(CI)
+	$(MAKE) --no-print-directory designs
 	$(MAKE) --no-print-directory -j2 -k ci-function ci-flow; \
 	passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
@@ -304,7 +304,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function:
+ci-function: designs
 	taskset -c $(CI_CPUS) signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants \
 		--out $(CI)/function > $(CI)/function.log 2>&1 && touch $(CI)/function.pass; \
 	tail -n 12 $(CI)/function.log
@@ -364,11 +364,11 @@ check-scan-fault:
 	grep -q "^FAIL  chain_3 .* [1-9][0-9]* wrong" $(OWN)/scan_fault/check.log
 	grep -q "^FAIL  chain_4 .* [1-9][0-9]* wrong" $(OWN)/scan_fault/check.log
 
-# the bench runs of release 1.3's fixes on each fixed netlist, which the bench check and gatesim leave out
-# since the bench holds twelve runs at most; both must fail on the base netlist
-GATE_RUNS = --test no_code --test fe_start --seeds 2 --jobs $(NUM_CORES)
-GATE_NETLIST ?= $(FIXED)/6_final.v
-GATE_NETLIST_B ?= $(FIXED_B)/6_final.v
+# the bench runs of release 1.3's fixes on each final netlist, which the bench check and gatesim leave out
+# since the bench holds twelve runs at most
+GATE_RUNS = --test no_code --test fe_start --seeds 2 --jobs $(NUM_CORES) --period-ns $(CORE_PERIOD_NS)
+GATE_NETLIST ?= $(FLOW)/6_final.v
+GATE_NETLIST_B ?= $(REVB)/6_final.v
 
 .PHONY: check-gate-runs check-gate-runs-b check-gate-runs-fault
 
@@ -398,17 +398,26 @@ check-reset-x-fault:
 	! $(PIN) scripts/reset_x.sh $(OWN)/reset_x_fault/source $(OWN)/reset_x_fault | tee $(OWN)/reset_x_fault/check.log
 	grep -q "^reset_x: .*, [1-9][0-9]* with an unknown control output" $(OWN)/reset_x_fault/check.log
 
-# targets that sign-off does not measure
+# targets that sign-off does not measure, in the grade that the layout is closed at and in the 115 MHz grade
+# The streams' least slack at revision B's budget is the target of each grade.
 TARGETS_DB ?= $(NEWEST_DB)
+TARGET_PORT_SLACK_NS ?= 0.20
+TARGET_PORT_SLACK_115_NS ?= 0.30
+PERIOD_115_NS = $(shell $(PYTHON_EXE) scripts/grade_period.py signoff/acq_engine.toml)
 
-.PHONY: check-targets check-targets-fault
+.PHONY: check-targets check-targets-115 check-targets-fault
 
 check-targets:
-	TARGETS_DB=$(TARGETS_DB) $(OPENROAD) scripts/report_targets.tcl
+	TARGET_PORT_SLACK_NS=$(TARGET_PORT_SLACK_NS) TARGETS_DB=$(TARGETS_DB) $(OPENROAD) scripts/report_targets.tcl
+
+check-targets-115:
+	CORE_PERIOD_NS=$(PERIOD_115_NS) TARGET_PORT_SLACK_NS=$(TARGET_PORT_SLACK_115_NS) TARGETS_DB=$(TARGETS_DB) \
+		$(OPENROAD) scripts/report_targets.tcl
 
 check-targets-fault:
 	TARGETS_DB=$(TARGETS_DB) $(OPENROAD) tests/cases/sram_clock_off_tree.tcl
-	! TARGETS_DB=$(OWN_FLOW)/fault/sram_clock_off_tree.odb $(OPENROAD) scripts/report_targets.tcl \
+	! TARGET_PORT_SLACK_NS=$(TARGET_PORT_SLACK_NS) TARGETS_DB=$(OWN_FLOW)/fault/sram_clock_off_tree.odb \
+		$(OPENROAD) scripts/report_targets.tcl \
 		| tee $(OWN_FLOW)/fault/check_targets.log
 	grep -q "^FAIL  clock_clk_slow .*SRAM clock pins .*, outside " $(OWN_FLOW)/fault/check_targets.log
 

@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": null,
+      "target_ns": null
     },
     {
       "port": "fe_clk",

@@ -49,5 +49,6 @@ if {$view in $::env(CORNERS)} {
 foreach sdc $::env(MODE_SDC) {
     source $::env(PROJECT_ROOT)/$sdc
 }
-write_sdc -no_timestamp $handoff/acq_engine_$view.sdc
-note_view $handoff/acq_engine_$view.sdc handoff-b
+# one file for each grade, named by SDC_NAME
+write_sdc -no_timestamp $handoff/$::env(SDC_NAME).sdc
+note_view $handoff/$::env(SDC_NAME).sdc handoff-b

@@ -70,54 +70,96 @@ check-revb-fault: check-revb
 	grep -q "^FAIL  clock_tree .*, [1-9][0-9]* differ" $(REVB_OWN)/fault/check.log
 
 # the project's target report on revision B: skew, SRAM lead, port registers of the pins that stay,
-# result pins on the east edge, and both streams at 4.35 ns
-.PHONY: check-targets-b check-targets-b-fault
+# result pins on the east edge, and both streams at half the period
+.PHONY: check-targets-b check-targets-b-115 check-targets-b-fault
 
 REVB_TARGETS_DB ?= $(REVB_FINAL)
 
 check-targets-b:
-	TARGETS_REVISION=b TARGETS_DB=$(REVB_TARGETS_DB) $(OPENROAD) scripts/report_targets.tcl
+	TARGET_PORT_SLACK_NS=$(TARGET_PORT_SLACK_NS) TARGETS_REVISION=b TARGETS_DB=$(REVB_TARGETS_DB) \
+		$(OPENROAD) scripts/report_targets.tcl
+
+check-targets-b-115:
+	CORE_PERIOD_NS=$(PERIOD_115_NS) TARGET_PORT_SLACK_NS=$(TARGET_PORT_SLACK_115_NS) TARGETS_REVISION=b \
+		TARGETS_DB=$(REVB_TARGETS_DB) $(OPENROAD) scripts/report_targets.tcl
 
 check-targets-b-fault:
 	TARGETS_DB=$(REVB_FINAL) FAULT_DIR=$(REVB_OWN)/fault $(OPENROAD) tests/cases/result_pin_north.tcl
-	! TARGETS_REVISION=b TARGETS_DB=$(REVB_OWN)/fault/result_pin_north.odb $(OPENROAD) scripts/report_targets.tcl \
+	! TARGET_PORT_SLACK_NS=$(TARGET_PORT_SLACK_NS) TARGETS_REVISION=b TARGETS_DB=$(REVB_OWN)/fault/result_pin_north.odb \
+		$(OPENROAD) scripts/report_targets.tcl \
 		| tee $(REVB_OWN)/fault/check_targets.log
 	grep -q "^FAIL  revision_b_pins  65 of 66" $(REVB_OWN)/fault/check_targets.log
 
-# hand-off views of revision B, under the same names as revision A's in a folder of their own, written
-# from its fixed copy
+# hand-off views of revision B, under the same names as revision A's in a folder of their own
 HANDOFF_B := build/handoff_b
+REVB_ABSTRACT_INPUTS = $(REVB_GDS).hash eco/handoff_b.tcl flow/view_note.tcl
+REVB_MODEL_INPUTS = $(REVB_GDS).hash $(REVB_PARASITICS)/$(1).spef $(REVB_FUNC_SDC) $(SDC_HELPERS) $(SETTINGS) \
+	$(call corner_libs,$(2)) eco/handoff_b.tcl flow/view_note.tcl
+REVB_MODE_INPUTS = $(REVB_GDS).hash $(REVB_PARASITICS)/slow.spef $(REVB_PARASITICS)/fast.spef $(1) $(2) $(SDC_HELPERS) \
+	$(SETTINGS) $(call corner_libs,SLOW) $(call corner_libs,FAST) eco/handoff_b.tcl flow/view_note.tcl
+copy_view_b = $(call refresh,$(HANDOFF_B)/$(1),$(2),cp $(2) $(HANDOFF_B)/$(1))
+handoff_b_session = VIEW=$(1) MODE_SDC="$(2)" HANDOFF_DIR=$(HANDOFF_B) $(REVB_ENV) $(OPENROAD) eco/handoff_b.tcl \
+	2>&1 | tee $(HANDOFF_B)/logs/$(1).log
+revb_mode_sdc = $(if $(filter shift,$(1)),constraints/shift.sdc,$(REVB_FUNC_SDC))
+# $(call grade_session_b,NAME,CONFIG,MODE) writes NAME_MODE.sdc at the period that CONFIG gives
+grade_session_b = CORE_PERIOD_NS=$$($(PYTHON_EXE) scripts/grade_period.py $(2)) SDC_NAME=$(1)_$(3) \
+	VIEW=$(3) MODE_SDC="$(call revb_mode_sdc,$(3))" HANDOFF_DIR=$(HANDOFF_B) $(REVB_ENV) $(OPENROAD) eco/handoff_b.tcl \
+	2>&1 | tee $(HANDOFF_B)/logs/$(1)_$(3).log
+grade_views_b = $(foreach grade,$(GRADES),$(foreach mode,func shift,\
+	$(call refresh,$(HANDOFF_B)/$(firstword $(subst =, ,$(grade)))_$(mode).sdc,\
+		$(call REVB_MODE_INPUTS,$(call revb_mode_sdc,$(mode)),$(lastword $(subst =, ,$(grade)))),\
+		$(call grade_session_b,$(firstword $(subst =, ,$(grade))),$(lastword $(subst =, ,$(grade))),$(mode))) &&))
 
-.PHONY: handoff-b
+.PHONY: handoff-b do-handoff-b
 
-handoff-b: fix-b
-	@test -s $(HANDOFF_B)/acq_engine.odb || { echo "FAIL  acq_engine.odb missing or empty"; exit 1; }
+handoff-b: revb
+	@$(MAKE) --no-print-directory do-handoff-b
+
+do-handoff-b:
+	mkdir -p $(HANDOFF_B)/logs
+	@$(call copy_view_b,acq_engine.gds,$(REVB_GDS))
+	@$(call copy_view_b,acq_engine.odb,$(REVB_FINAL))
+	@$(call copy_view_b,acq_engine.v,$(REVB)/6_final.v)
+	@$(call copy_view_b,acq_engine.def,$(REVB)/6_final.def)
+	@$(call copy_view_b,acq_engine_slow.spef,$(REVB_PARASITICS)/slow.spef)
+	@$(call copy_view_b,acq_engine_fast.spef,$(REVB_PARASITICS)/fast.spef)
+	@$(call refresh,$(HANDOFF_B)/acq_engine.lef,$(REVB_ABSTRACT_INPUTS),$(call handoff_b_session,abstract,))
+	@$(call refresh,$(HANDOFF_B)/acq_engine_slow.lib,$(call REVB_MODEL_INPUTS,slow,SLOW),\
+		$(call handoff_b_session,slow,$(REVB_FUNC_SDC)),period=$(CORE_PERIOD_NS))
+	@$(call refresh,$(HANDOFF_B)/acq_engine_fast.lib,$(call REVB_MODEL_INPUTS,fast,FAST),\
+		$(call handoff_b_session,fast,$(REVB_FUNC_SDC)),period=$(CORE_PERIOD_NS))
+	@$(grade_views_b) true
+	@$(call refresh,$(HANDOFF_B)/acq_engine_scan_chains.txt,$(REVB_GDS).hash scripts/scan_shift.py,\
+		$(PIN) $(PYTHON_EXE) scripts/scan_shift.py --netlist $(REVB)/6_final.v --out $(HANDOFF_B)/scan \
+		--list $(HANDOFF_B)/acq_engine_scan_chains.txt --list-only)
 	@$(call check_handoff,$(HANDOFF_B))
 
 # scan shift through revision B's netlist, into a folder of its own
 .PHONY: check-scan-b
 
-SCAN_NETLIST_B ?= $(FIXED_B)/6_final.v
+SCAN_NETLIST_B ?= $(REVB)/6_final.v
 
 check-scan-b:
 	$(PIN) $(PYTHON_EXE) scripts/scan_shift.py --netlist $(SCAN_NETLIST_B) --out $(OWN)/scan_b --jobs $(NUM_CORES)
 
-# sign-off of revision B's fixed copy and the own checks that apply to it
+# sign-off of revision B in both grades, side by side, and the own checks that apply to it
 # The four-state reset check reads the RTL, which both revisions share, so it runs with revision A's.
-# Revision B's bounds against revision A are judged on the two fixed copies, with the fixed copy of
-# revision A as the start.
-.PHONY: signoff-b signoff-b-bounds
+.PHONY: signoff-b signoff-b-115 signoff-b-125 signoff-b-bounds
 
-FIXED_OWN_B = START_DB=$(FIXED)/6_final.odb CHECK_DB=$(FIXED_B)/6_final.odb REVB_TARGETS_DB=$(FIXED_B)/6_final.odb \
-	SPARES_B_DB=$(FIXED_B)/6_final.odb SPARES_B_USED=$(FIXED_B)/reports/spares_used.txt
-
-signoff-b: fix-b fixed-synth handoff-b
-	$(RECORD) signoff/acq_engine_b.toml --record --out build/signoff/acq_engine_b; echo $$? > build/signoff/acq_engine_b.status
-	$(MAKE) --no-print-directory -k signoff-b-bounds check-revb check-scan-b check-targets-b check-spares-b \
-		check-gate-runs-b $(FIXED_OWN_B)
+signoff-b: revb handoff-b designs
+	$(MAKE) --no-print-directory -j2 -k signoff-b-115 signoff-b-125
+	$(MAKE) --no-print-directory -k signoff-b-bounds check-revb check-scan-b check-targets-b check-targets-b-115 \
+		check-spares-b check-gate-runs-b
 	test "$$(cat build/signoff/acq_engine_b.status)" = 0
+	test "$$(cat build/signoff/acq_engine_125_b.status)" = 0
 
-signoff-b-bounds: fix fix-b fixed-synth
+signoff-b-115:
+	$(call signoff_record,acq_engine_b,$(SIGNOFF_CPUS_B115))
+
+signoff-b-125:
+	$(call signoff_record,acq_engine_125_b,$(SIGNOFF_CPUS_B125))
+
+signoff-b-bounds: designs
 	mkdir -p build/signoff
 	$(PIN) signoff run signoff/acq_engine_b_bounds.toml --only frozen,size,placement,bench,goals --out build/signoff/acq_engine_b_bounds \
 		| tee build/signoff/acq_engine_b_bounds.log

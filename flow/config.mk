@@ -34,7 +34,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # synthesis
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8695
+# the core period of the grade that the layout is closed at, which the project's Makefile exports
+export ABC_CLOCK_PERIOD_IN_PS = $(shell $(PYTHON_EXE) -c 'import os; print(round(float(os.environ["CORE_PERIOD_NS"]) * 1000))')
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan

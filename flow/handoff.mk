@@ -3,13 +3,54 @@ HANDOFF := build/handoff
 FINAL_PARASITICS = $(FLOW)/parasitics/6_final
 HANDOFF_VIEWS := acq_engine.gds acq_engine.v acq_engine.def acq_engine.lef acq_engine_slow.lib \
 	acq_engine_fast.lib acq_engine_slow.spef acq_engine_fast.spef acq_engine_func.sdc acq_engine_shift.sdc \
-	acq_engine_scan_chains.txt
+	acq_engine_125_func.sdc acq_engine_125_shift.sdc acq_engine_scan_chains.txt
 
-# Release 1.3's views are those of the fixed copy, which the fix stage writes into build/handoff.
-.PHONY: handoff handoff-fault
+# inputs of the views that a session writes
+# The Liberty models are written at the period of the grade that the layout is closed at; their arcs do
+# not depend on it. Each grade gets its own SDC of each mode.
+SDC_HELPERS := /opt/signoff/sdc.tcl
+GRADES := acq_engine=signoff/acq_engine.toml acq_engine_125=signoff/acq_engine_125.toml
+grade_sdc_names = $(foreach grade,$(GRADES),$(firstword $(subst =, ,$(grade)))_func.sdc $(firstword $(subst =, ,$(grade)))_shift.sdc)
+corner_libs = $(shell sed -n 's/^set env($(1)_LIB_FILES) {\(.*\)}/\1/p' $(SETTINGS))
+ABSTRACT_INPUTS = $(GDS).hash flow/handoff.tcl flow/view_note.tcl
+MODEL_INPUTS = $(GDS).hash $(FINAL_PARASITICS)/$(1).spef constraints/func.sdc $(SDC_HELPERS) \
+	$(SETTINGS) $(call corner_libs,$(2)) flow/handoff.tcl flow/view_note.tcl
+MODE_INPUTS = $(GDS).hash $(FINAL_PARASITICS)/slow.spef $(FINAL_PARASITICS)/fast.spef constraints/$(1).sdc $(2) \
+	$(SDC_HELPERS) $(SETTINGS) $(call corner_libs,SLOW) $(call corner_libs,FAST) flow/handoff.tcl flow/view_note.tcl
+CHAIN_INPUTS = $(GDS).hash scripts/scan_shift.py
 
-handoff: fix
-	@test -s $(HANDOFF)/acq_engine.odb || { echo "FAIL  acq_engine.odb missing or empty"; exit 1; }
+# $(call refresh,VIEW,INPUTS,COMMAND[,EXTRA]) runs the command unless the view's inputs are unchanged
+refresh = if $(call current,$(1),$(2),$(4)); then echo "handoff: $(notdir $(1)) up to date"; \
+	else echo "handoff: writing $(notdir $(1))"; rm -f $(1).hash && $(3) && $(call stamp,$(1),$(2),$(4)); fi
+copy_view = $(call refresh,$(HANDOFF)/$(1),$(2),cp $(2) $(HANDOFF)/$(1))
+handoff_session = VIEW=$(1) HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/logs/$(1).log
+# $(call grade_session,NAME,CONFIG,MODE) writes NAME_MODE.sdc at the period that CONFIG gives
+grade_session = CORE_PERIOD_NS=$$($(PYTHON_EXE) scripts/grade_period.py $(2)) SDC_NAME=$(1)_$(3) \
+	VIEW=$(3) HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/logs/$(1)_$(3).log
+grade_views = $(foreach grade,$(GRADES),$(foreach mode,func shift,\
+	$(call refresh,$(HANDOFF)/$(firstword $(subst =, ,$(grade)))_$(mode).sdc,$(call MODE_INPUTS,$(mode),$(lastword $(subst =, ,$(grade)))),\
+		$(call grade_session,$(firstword $(subst =, ,$(grade))),$(lastword $(subst =, ,$(grade))),$(mode))) &&))
+
+.PHONY: handoff do-handoff handoff-fault
+
+handoff: final
+	@$(MAKE) --no-print-directory do-handoff
+
+do-handoff:
+	mkdir -p $(HANDOFF)/logs
+	@$(call copy_view,acq_engine.gds,$(GDS))
+	@$(call copy_view,acq_engine.odb,$(FINAL))
+	@$(call copy_view,acq_engine.v,$(FLOW)/6_final.v)
+	@$(call copy_view,acq_engine.def,$(FLOW)/6_final.def)
+	@$(call copy_view,acq_engine_slow.spef,$(FINAL_PARASITICS)/slow.spef)
+	@$(call copy_view,acq_engine_fast.spef,$(FINAL_PARASITICS)/fast.spef)
+	@$(call refresh,$(HANDOFF)/acq_engine.lef,$(ABSTRACT_INPUTS),$(call handoff_session,abstract))
+	@$(call refresh,$(HANDOFF)/acq_engine_slow.lib,$(call MODEL_INPUTS,slow,SLOW),$(call handoff_session,slow),period=$(CORE_PERIOD_NS))
+	@$(call refresh,$(HANDOFF)/acq_engine_fast.lib,$(call MODEL_INPUTS,fast,FAST),$(call handoff_session,fast),period=$(CORE_PERIOD_NS))
+	@$(grade_views) true
+	@$(call refresh,$(HANDOFF)/acq_engine_scan_chains.txt,$(CHAIN_INPUTS),\
+		$(PIN) $(PYTHON_EXE) scripts/scan_shift.py --netlist $(FLOW)/6_final.v --out $(HANDOFF)/scan \
+		--list $(HANDOFF)/acq_engine_scan_chains.txt --list-only)
 	@$(call check_handoff,$(HANDOFF))
 
 # $(call check_handoff,FOLDER) fails on a view that is missing or empty, an abstract without every port

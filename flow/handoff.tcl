@@ -45,5 +45,6 @@ if {$view in $::env(CORNERS)} {
 
 # constraints of one mode, resolved so that they read without the signoff helpers
 source $::env(PROJECT_ROOT)/constraints/$view.sdc
-write_sdc -no_timestamp $handoff/acq_engine_$view.sdc
-note_view $handoff/acq_engine_$view.sdc handoff
+# one file for each grade, named by SDC_NAME
+write_sdc -no_timestamp $handoff/$::env(SDC_NAME).sdc
+note_view $handoff/$::env(SDC_NAME).sdc handoff

@@ -4,8 +4,7 @@ MANIFEST ?= flow/manifest.sha256
 REPEAT_WORK ?= build/repeat
 REPEAT_FAULT ?= build/repeat_fault
 BUILD_THREADS ?= $(NUM_CORES)
-STAGE_FOLDERS = --folder acq_engine=$(notdir $(FLOW)) --folder acq_engine_b=$(notdir $(REVB)) \
-	--folder acq_engine_fix=$(notdir $(FIXED)) --folder acq_engine_b_fix=$(notdir $(FIXED_B))
+STAGE_FOLDERS = --folder acq_engine=$(notdir $(FLOW)) --folder acq_engine_b=$(notdir $(REVB))
 STAGE_DIGESTS = $(PIN) $(PYTHON_EXE) scripts/stage_digests.py
 
 .PHONY: manifest check-repeat check-repeat-fault

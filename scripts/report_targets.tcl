@@ -251,7 +251,7 @@ if {[llength $kept]} {
 }
 
 # revision B
-# The result stream moves to the east edge, in slice 2's channel, and both streams get 4.35 ns. The
+# The result stream moves to the east edge, in slice 2's channel, and both streams get half the period. The
 # pins are moved in this session's copy of the database, which is never written.
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 foreach inst [$block getInsts] {
@@ -304,7 +304,8 @@ foreach name $result_ports {
 # The target for revision A is an estimate with the pins moved; on revision B it reads the pins in place.
 source $root/constraints/func.sdc
 estimate_parasitics -placement
-set revision_b_budget 4.35
+set revision_b_budget [port_budget 0.5 $core_period]
+set port_margin $::env(TARGET_PORT_SLACK_NS)
 set core [at_mean_arrival clk]
 set command_inputs [get_ports {cmd_data[*] cmd_valid}]
 set command_outputs [get_ports cmd_ready]
@@ -345,11 +346,12 @@ foreach stream {command result} {
             set ok 0
             lappend figures "$corner no path"
         } else {
-            set ok [expr {$ok && $slack >= 0.0}]
+            set ok [expr {$ok && $slack >= $port_margin}]
             lappend figures [format "%s %+.3f ns" $corner $slack]
         }
     }
-    result $ok revision_b_$stream "worst setup slack at $revision_b_budget ns in and out: [join $figures {, }]"
+    result $ok revision_b_$stream \
+        "worst setup slack at $revision_b_budget ns in and out, at least $port_margin ns: [join $figures {, }]"
 }
 
 finish

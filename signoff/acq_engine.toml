@@ -1,15 +1,18 @@
 include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml"]
-design = "design.json"
+name = "acq_engine"
+design = "build/design/acq_engine.json"
 
-# release 1.3: the fixed copy of revision A, judged against the fixed RTL and the netlist synthesized from it
+# release 2.0: revision A, timed in the 115 MHz grade
 [files]
-synth = "build/fixed/1_synth.v"
-odb = "build/fixed/6_final.odb"
-gds = "build/fixed/6_final.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
+# the core period of the grade, which the SDC reads
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "shift"
@@ -26,12 +29,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 top = "acq_engine_tb"
 files = ["tb/acq_engine_tb.sv"]
 plusargs = ["+test=no_code", "+test=fe_start"]
-
-# release 1.2.1's routed database is the base, and the fix is made in metal from its spare cells
-[frozen]
-start = "build/flow/6_final.odb"
-keep = ["base_layers", "pins", "outline"]
-reason = "a metal-only fix: every cell stays where release 1.2.1 placed it, and only wires and vias change"
 
 # clock-domain crossings
 # In shift mode scan_mode bypasses every reset synchronizer and the tester holds both resets released,

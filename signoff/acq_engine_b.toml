@@ -1,16 +1,18 @@
 include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml"]
 name = "acq_engine_b"
-design = "design.json"
+design = "build/design/acq_engine_b.json"
 
-# release 1.3: the fixed copy of revision B, judged against the fixed RTL and the netlist synthesized from it
+# release 2.0: revision B, the interface ECO on revision A's routed database, timed in the 115 MHz grade
 [files]
-synth = "build/fixed/1_synth.v"
-odb = "build/fixed_b/6_final.odb"
-gds = "build/fixed_b/6_final.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/revb/6_final.odb"
+gds = "build/revb/6_final.gds"
 
+# the core period of the grade, which the SDC reads
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "eco/func_b.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "shift"
@@ -41,13 +43,8 @@ modes = ["func"]
 input_ns = [0.0, 4.35]
 output_ns = [0.0, 4.35]
 
-# Release 1.2.1's revision B is the base, and the fix is made in metal from its spare cells. Revision B's
-# own bounds against revision A (tree, logic, pins and the cells added or moved) are judged on the fixed
-# copies of both by signoff/acq_engine_b_bounds.toml.
-[frozen]
-start = "build/revb/6_final.odb"
-keep = ["base_layers", "pins", "outline"]
-reason = "a metal-only fix: every cell stays where release 1.2.1's revision B placed it, and only wires and vias change"
+# Revision B's own bounds against revision A (tree, logic, pins and the cells added or moved) are
+# judged by signoff/acq_engine_b_bounds.toml.
 
 # clock-domain crossings
 # In shift mode scan_mode bypasses every reset synchronizer and the tester holds both resets released,

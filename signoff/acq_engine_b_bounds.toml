@@ -1,16 +1,17 @@
 include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml"]
 name = "acq_engine_b_bounds"
-design = "design.json"
+design = "build/design/acq_engine_b_bounds.json"
 
-# the fixed copy of revision B, for its bounds against the fixed copy of revision A
+# revision B, for its bounds against revision A
 [files]
-synth = "build/fixed/1_synth.v"
-odb = "build/fixed_b/6_final.odb"
-gds = "build/fixed_b/6_final.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/revb/6_final.odb"
+gds = "build/revb/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "eco/func_b.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "shift"
@@ -35,10 +36,9 @@ modes = ["func"]
 input_ns = [0.0, 4.35]
 output_ns = [0.0, 4.35]
 
-# Revision B's bounds, on the fixed copies: revision A's fixed database is the start, and only the result
-# pins move. Both copies carry the same fix, so the clock tree and the logic must still agree.
+# Revision B's bounds: revision A's final database is the start, and only the result pins move.
 [frozen]
-start = "build/fixed/6_final.odb"
+start = "build/flow/6_final.odb"
 keep = ["clock_tree", "logic", "outline", "ports", "pins", "pin_order"]
 except = ["res_data*", "res_valid", "res_ready"]
 reason = "the result stream's 66 pins move from the north edge to the east edge, in slice 2's channel"
