@@ -244,8 +244,9 @@ designs:
 
 signoff-a: handoff designs
 	$(MAKE) --no-print-directory -j2 -k signoff-a-115 signoff-a-125
-	$(MAKE) --no-print-directory -k check-scan check-reset-x check-targets check-targets-115 check-spares \
-		check-gate-runs
+	$(MAKE) --no-print-directory -k check-grade-targets-acq_engine check-grade-targets-acq_engine_125 \
+		check-grade-targets-fault check-scan check-reset-x check-targets check-targets-115 check-spares \
+		check-gate-runs check-gate-runs-fault
 	test "$$(cat build/signoff/acq_engine.status)" = 0
 	test "$$(cat build/signoff/acq_engine_125.status)" = 0
 
@@ -383,6 +384,26 @@ check-gate-runs-fault:
 		| tee $(OWN)/gate_runs_fault.log
 	test "$$(grep -c '^FAIL  no_code ' $(OWN)/gate_runs_fault.log)" -eq 2
 	test "$$(grep -c '^FAIL  fe_start ' $(OWN)/gate_runs_fault.log)" -eq 2
+
+# each grade's targets from the figures of its sign-off run: least setup (slow, func) and hold (fast)
+# slack, most power on the workload and IR drop
+GRADE_TARGETS_acq_engine = --setup-ns 0.30 --hold-ns 0.05 --power-mw 66.15 --ir-pct 3
+GRADE_TARGETS_acq_engine_b = $(GRADE_TARGETS_acq_engine)
+GRADE_TARGETS_acq_engine_125 = --setup-ns 0.20 --hold-ns 0.05 --power-mw 72.0 --ir-pct 3
+GRADE_TARGETS_acq_engine_125_b = $(GRADE_TARGETS_acq_engine_125)
+
+.PHONY: check-grade-targets-fault
+
+check-grade-targets-%:
+	$(PYTHON_EXE) scripts/check_grade_targets.py build/signoff/$*/report.json $(GRADE_TARGETS_$*)
+
+# A report whose setup slack is 0.026 ns at 8.0 ns, release 1.3's layout timed at 125 MHz, must fail setup alone.
+check-grade-targets-fault:
+	mkdir -p $(OWN)
+	! $(PYTHON_EXE) scripts/check_grade_targets.py tests/cases/grade_setup_short.json $(GRADE_TARGETS_acq_engine_125) \
+		| tee $(OWN)/grade_targets_fault.log
+	grep -q "^FAIL  setup  +0.026 ns" $(OWN)/grade_targets_fault.log
+	test "$$(grep -c '^FAIL' $(OWN)/grade_targets_fault.log)" -eq 1
 
 # four-state reset of the RTL
 .PHONY: check-reset-x check-reset-x-fault

@@ -5,7 +5,8 @@ Matheson-ACQ is the acquisition engine of a GNSS receiver. It searches four
 Doppler bins at once over 512 code phases each, against the primary code of a
 Galileo E1 (CBOC) or GPS L1C (TMBOC) signal, and reports the two strongest
 code phases of each bin. It is one flat block in IHP SG13G2 with nine SRAM
-macros, clocked at 115 MHz. The behaviour at the ports is specified in
+macros, in two speed grades: 125 MHz and 115 MHz. One layout of each
+revision serves both grades. The behaviour at the ports is specified in
 doc/interface.rst; this page gives the structure, the pipeline, the sizes and
 margins that follow from them, the floorplan and the clocking.
 
@@ -130,14 +131,17 @@ the ripple adders of one level overlap.
 Cycle budget
 ------------
 
-A sample lasts four ``fe_clk`` cycles, 244.38 ns or 28.1 core cycles. A block
-of ``TAPS`` samples therefore arrives in 28.1 ``TAPS`` cycles, 674 at 24 taps.
+A sample lasts four ``fe_clk`` cycles, 244.38 ns, which is 28.1 core cycles
+at 115 MHz and 30.5 at 125 MHz. The slower grade binds. A block of ``TAPS``
+samples arrives in 28.1 ``TAPS`` cycles, 674 at 24 taps.
 Its evaluation takes ``TAPS`` cycles of preload, 512 evaluations and 7 cycles
 of drain, plus a few cycles to start the code generator and to swap the
 buffers, and doc/interface.rst bounds the whole at ``TAPS + 530`` cycles, 554
 at 24 taps. The block therefore has at least 120 cycles (18%) in hand at the
-nominal rates, and the fill buffer takes the next block's samples while the
-work buffer is evaluated.
+nominal rates (179 cycles, 24%, at 125 MHz), and the fill buffer takes the
+next block's samples while the work buffer is evaluated. The function does
+not depend on the ratio of the two clocks beyond this budget and the FIFO's
+need for at least two core edges between two ``fe_clk`` edges.
 
 With every slice completing one partial correlation of ``TAPS`` samples per
 cycle, the engine holds 4 x 512 = 2,048 code-Doppler hypotheses in real time.
@@ -170,9 +174,10 @@ SRAM read budget
 ~~~~~~~~~~~~~~~~
 
 At the slow corner the two-port macro gives read data 6.63 ns after its clock
-with a 0.15 ns clock slew, 6.96 ns with the 5% late derate. The period less
-the setup uncertainty leaves 8.435 ns, and a scan flop's setup of about
-0.34 ns leaves about 1.1 ns for the wire from the pin to the register. Every
+with a 0.15 ns clock slew, 6.96 ns with the 5% late derate. At 8.0 ns the
+period less the setup uncertainty leaves 7.74 ns, and a scan flop's setup of
+about 0.34 ns leaves about 0.44 ns for the wire from the pin to the register,
+to which the macros' clock lead of about 1.0 ns is added (Clock tree). Every
 read data bit is therefore captured by a register at the macro's pin edge,
 with no gate or mux in front of it. Address, write data and enables are
 launched from registers and have over 5 ns of setup slack, but the macro asks
@@ -215,7 +220,8 @@ Clocks and constraints
 ==========  =========  ==========  ==============================================
 Clock       Mode       Period      Source
 ==========  =========  ==========  ==============================================
-``clk``     func       8.695 ns    port ``clk``
+``clk``     func       8.0 ns      port ``clk``, 125 MHz grade
+``clk``     func       8.695 ns    port ``clk``, 115 MHz grade
 ``fe_clk``  func       61.09 ns    port ``fe_clk``, asynchronous to ``clk``
 both        shift      50 ns       scan shift at 20 MHz
 ==========  =========  ==========  ==============================================
@@ -223,22 +229,92 @@ both        shift      50 ns       scan shift at 20 MHz
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in both modes, with
 5% early and late derates on cells and nets. Port budgets count from the mean
 clock arrival at the port registers, with an ``sg13g2_buf_4`` driver and a
-20 fF load: 27 ns on the sample inputs (``fe_clk``), 3.5 ns on the command and
-result streams (``clk``), 20 ns on the scan ports in ``shift``. The register
-of each command and result port is also held to revision B's 4.35 ns by the
-project's own report.
+20 fF load: 27 ns on the sample inputs (``fe_clk``), 40% of the core period on
+the command and result streams (``clk``), rounded up to 50 ps (3.2 ns at
+125 MHz, 3.5 ns at 115 MHz), and 20 ns on the scan ports in ``shift``. The
+register of each command and result port is also held to revision B's half
+period (4.0 ns, 4.35 ns) by the project's own report.
+
+The core period stands once for each grade, as the variable
+``CORE_PERIOD_NS`` of the functional mode in the grade's sign-off
+configuration (signoff/acq_engine_125.toml, signoff/acq_engine.toml).
+constraints/func.sdc reads it from the environment and stops without it. The
+flow reads the 125 MHz configuration's (scripts/grade_period.py), for the SDC
+of every stage and for synthesis, and scripts/grade_design.py writes each
+configuration's design description with that period for the bench.
 
 The only crossings are the FIFO's Gray pointers, its data words, the
 front-end reset into ``clk`` and the core reset into ``fe_clk``. Each crossing
-path is bounded by ``set_max_delay -ignore_clock_latency`` of 8.0 ns, less than
-one core period, so all bits of a Gray pointer land within one cycle of the
-destination clock; hold is not checked on them because the two clocks are
-asynchronous.
+path is bounded by ``set_max_delay -ignore_clock_latency`` of one core period,
+at most 8.0 ns (8.0 ns in both grades), so all bits of a Gray pointer land
+within one cycle of the destination clock. Hold is not checked on them because
+the two clocks are asynchronous. A FIFO word is written at least two core
+cycles (16 ns at 125 MHz) before the synchronized pointer lets the read side
+take it, so the 8.0 ns bound on the words also holds at the faster grade.
+
+``scan_en`` is free in the flow's SDC and switches a tester period (50 ns)
+ahead of the next edge. Its paths to ``clk`` registers get five core cycles
+(40 ns at 125 MHz), which stays inside the tester period in both grades.
 
 Clock gates (``sg13g2_slgcp_1`` through ``clock_gate``) hold the fill buffer
 and carrier oscillator of each slice (enabled once a sample), the work buffers
 (once a block), the configuration registers, and each slice's datapath while
 it is idle. Their test enable is ``scan_en``.
+
+Timing budget at 8.0 ns
+-----------------------
+
+The 125 MHz grade takes 0.695 ns from every core path and 0.3 ns from the
+command and result budgets of revision A (0.35 ns in revision B). Release
+1.3's routed databases timed at 8.0 ns with sign-off's extraction (STA only,
+slow corner, functional mode) show where that bites:
+
+===========================================  ==========  ==========  =========
+Path class                                   Worst,      Worst,      Under
+                                             rev. A      rev. B      +0.20 ns
+===========================================  ==========  ==========  =========
+peak index into the peak word (sequencer)    +0.026      +0.026      2
+code position into the code word             +0.041      +0.041      5
+coherent shift into the accumulators         +0.148      +0.148      6
+weight fan-out into the product registers    +0.234      +0.234      0
+result port, ``res_ready`` into the result   +1.292      +0.215      0
+registers (3.2 ns, 4.0 ns)
+noncoherent read data into the peak tracker  +0.839      +0.839      0
+SRAM read data into its registers            +0.973      +0.973      0
+clock-gate enables                           +0.923      +0.923      0
+command port paths                           +2.885      +2.082      0
+reset recovery                               +2.174      +2.174      0
+===========================================  ==========  ==========  =========
+
+Thirteen endpoints lie under +0.20 ns, and none fails. Every class that
+binds is a register-to-register path that repair at 8.7 ns had no reason to
+speed up, and the SRAM, read-modify-write and clock-gate classes keep over
+0.8 ns. Release 2.0 is therefore a new implementation of rtl/ with the same
+floorplan, pins, clock tree design and repair steps, closed at 8.0 ns:
+synthesis maps for 8.0 ns, and placement, the tree stage's repair and the
+routed repairs all time at 8.0 ns. Revision B's sizing pass and its ECO time
+the streams at 4.0 ns. No RTL change and no new timing exception were
+needed, so the pipeline and every latency of doc/interface.rst stay as they
+are.
+
+The targets of both grades are judged on the same layouts:
+
+===========================  ===============  ===============
+Target                       125 MHz          115 MHz
+===========================  ===============  ===============
+setup, slow, functional      +0.20 ns         +0.30 ns
+hold, fast, both modes       +0.05 ns         +0.05 ns
+result path at half period   +0.20 ns         +0.30 ns
+(revision A's estimate)
+clock skew at the flops      10% of period    10% of period
+power on the workload        72.0 mW          66.15 mW
+static IR drop, each rail    3%               3%
+===========================  ===============  ===============
+
+Sign-off judges each configuration against the locked limits, and
+``make check-grade-targets-NAME`` judges the first, second, fifth and sixth
+rows from the figures of the sign-off run NAME. ``make check-targets`` and
+``make check-targets-115`` judge the rest on the final database.
 
 Floorplan
 ---------
@@ -550,19 +626,14 @@ the decap cells by class (build/flow/reports/5_decaps.txt).
 Metal-only fixes
 ----------------
 
-Release 1.3 is release 1.2.1's layout with two functional fixes made in
-metal (doc/interface.rst gives the behaviour). rtl/ holds the fixed design.
-eco/metal_fix/rtl.patch is the change from release 1.2.1's RTL, and
-eco/metal_fix/netlist.patch the same change as spare cells, written against
-the names of the base's final netlist. The layout flow synthesizes a copy of
-rtl/ with the RTL patch taken back out (build/base), so the base is release
-1.2.1's layout exactly, and ``make check-base`` compares each base stage with
-flow/manifest.sha256 before a fix is made on it. No second copy of the RTL is
-kept. rtl/ carries the fix, rather than a patched copy of frozen RTL,
-because release 1.3 ships the fixed design: the bench, the model and
-sign-off's logic checks all judge rtl/. The base stays exactly reproducible,
-since the reversed patch must apply without offset or fuzz and the base's
-netlist must equal the manifest's.
+Release 1.3 was release 1.2.1's layout with two functional fixes made in
+metal (doc/interface.rst gives the behaviour). eco/metal_fix/rtl.patch is the
+change from release 1.2.1's RTL and eco/metal_fix/netlist.patch the same
+change as spare cells, both kept as the record of that release. Release 2.0
+carries both fixes in all layers, since its layout is a new implementation of
+rtl/, and the metal-only ECO stage is qualified on its base with a planted
+fix, outside ``make signoff``. Release 1.3 itself is built from its own commit
+(doc/flow.rst).
 
 The netlist patch holds one statement a line:
 
@@ -925,8 +996,9 @@ Revision B
 
 Revision B is an interface ECO on revision A's routed database
 (build/flow/6_final.odb). The result stream moves from the north edge to the
-east edge in slice 2's channel, and the command and result budgets tighten
-from 3.5 ns to 4.35 ns, half of the 8.695 ns period. The RTL, the function
+east edge in slice 2's channel, and the command and result budgets widen
+from 40% to half of the core period (4.0 ns at 125 MHz, 4.35 ns at
+115 MHz). The RTL, the function
 and the latency are those of revision A. The clock tree, the port registers
 and every other pin stay where they are. The ECO is the script eco/revision_b.tcl,
 and its constraints are constraints/func.sdc followed by eco/func_b.sdc, which
@@ -959,11 +1031,17 @@ The script finds the channel from the two SRAMs of slice 2, the pin shape from
 a west-edge pin and the tracks from the Metal3 track grid, so no coordinate is
 typed in. It ends with an error if any other pin has changed its shape.
 
-Budgets at 4.35 ns
-~~~~~~~~~~~~~~~~~~
+Budgets at half the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The period less the setup uncertainty leaves 8.435 ns, and an external delay
-of 4.35 ns leaves 4.085 ns inside the block, counted from the mean clock
+The figures below were worked out for the 115 MHz grade. At 125 MHz the
+period less the setup uncertainty leaves 7.74 ns and the external delay of
+4.0 ns leaves 3.74 ns inside the block, 0.345 ns less than at 115 MHz, so the
+margins below shrink by that much and the tree stage's sizing pass and the
+ECO time both streams at 4.0 ns.
+
+At 115 MHz the period less the setup uncertainty leaves 8.435 ns, and an
+external delay of 4.35 ns leaves 4.085 ns inside the block, counted from the mean clock
 arrival at the registers (2.80 ns at the slow corner in route-4). The 5%
 derates take the capturing clock 0.14 ns early and the scan flop's setup is
 0.36 ns, so an input keeps about 3.58 ns from the pin to the register. An
@@ -1019,7 +1097,7 @@ while revision A's own pins left the path about 0.75 ns at 4.35 ns, so no
 repair at revision A's budget sizes it. Revision A's clock tree stage
 therefore ends with a pass for revision B (flow/revision_b_sizing.tcl): it
 moves the 66 result pins east in memory, spread over slice 2's channel as the
-target report does, times both streams at 4.35 ns on placement estimates and
+target report does, times both streams at half the period on placement estimates and
 repairs setup with a margin of 0.3 ns by sizing cells only, without adding,
 removing or cloning any and without touching the hold buffers and delay
 cells that the stage's hold repair has just placed. The pins then return to

@@ -148,8 +148,8 @@ check-scan-b:
 
 signoff-b: revb handoff-b designs
 	$(MAKE) --no-print-directory -j2 -k signoff-b-115 signoff-b-125
-	$(MAKE) --no-print-directory -k signoff-b-bounds check-revb check-scan-b check-targets-b check-targets-b-115 \
-		check-spares-b check-gate-runs-b
+	$(MAKE) --no-print-directory -k check-grade-targets-acq_engine_b check-grade-targets-acq_engine_125_b \
+		signoff-b-bounds check-revb check-scan-b check-targets-b check-targets-b-115 check-spares-b check-gate-runs-b
 	test "$$(cat build/signoff/acq_engine_b.status)" = 0
 	test "$$(cat build/signoff/acq_engine_125_b.status)" = 0
 

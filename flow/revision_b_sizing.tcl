@@ -1,11 +1,11 @@
 # Sizing for revision B's result stream, sourced by flow/cts.tcl after its timing repair.
 #
 # Revision B moves the 66 result pins to the east edge, in slice 2's channel, and gives both streams
-# 4.35 ns (doc/plan.rst, revision B). Its ECO freezes every register and clock cell, so the result
+# half the core period (doc/plan.rst, revision B). Its ECO freezes every register and clock cell, so the result
 # registers' load-enable tree, which res_ready drives through 72 loads, has to be fast enough in
 # revision A already. Revision A's own pins leave that tree about 1.6 ns of slack, so repair at
 # revision A's budget never sizes it. This pass moves the result pins east in memory, as
-# scripts/report_targets.tcl does for its revision B estimate, times both streams at 4.35 ns on
+# scripts/report_targets.tcl does for its revision B estimate, times both streams at that budget on
 # placement estimates, and lets the resizer size cells only: no buffer is added or removed, no gate
 # is cloned and no hold buffer or delay cell is touched. The pins then go back to their shapes,
 # which are compared with the ones saved, and the committed constraints are read again.
@@ -13,7 +13,8 @@
 # Reads: ::block, ::reports. Writes the slacks before and after to $::reports/4_cts_revision_b.txt.
 
 namespace eval revision_b_sizing {
-    variable budget 4.35
+    # port_budget and core_period come from constraints/func.sdc
+    variable budget [port_budget 0.5 $::core_period]
     variable setup_margin 0.3
 }
 

@@ -26,7 +26,7 @@ def main():
     parser.add_argument("--test", action="append", required=True)
     parser.add_argument("--seeds", type=int, default=2)
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--period-ns", default="8.695")
+    parser.add_argument("--period-ns", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)

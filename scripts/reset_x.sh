@@ -30,7 +30,7 @@ started=$SECONDS
     "$root/scripts/reset_x_tb.sv" $files $models) > "$out/compile.log" 2>&1 ||
     fail "iverilog failed, see $out/compile.log"
 
-timeout 1800 vvp -n "$out/reset_x.vvp" > "$out/sim.log" 2>&1
+timeout 1800 vvp -n "$out/reset_x.vvp" "+period_ns=${CORE_PERIOD_NS:?the core period of the grade}" > "$out/sim.log" 2>&1
 status=$?
 grep "^reset_x:" "$out/sim.log"
 echo "reset_x: $((SECONDS - started)) s"

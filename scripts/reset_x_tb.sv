@@ -2,7 +2,6 @@
 
 module reset_x_tb;
 
-  localparam real CLK_PERIOD = 8.695;
   localparam real FE_PERIOD = 61.09;
   localparam real RESET_LENGTH = 200.0;
 
@@ -52,7 +51,16 @@ module reset_x_tb;
     .scan_out  (scan_out)
   );
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // the core period of the grade, +period_ns as the bench takes it
+  real clk_period;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      $display("reset_x: +period_ns is missing");
+      $fatal(1);
+    end
+    forever #(clk_period / 2) clk = ~clk;
+  end
 
   initial begin
     #3.7;
