@@ -230,7 +230,9 @@ SIGNOFF_CPUS_A115 ?= 0-3
 SIGNOFF_CPUS_A125 ?= 4-7
 SIGNOFF_CPUS_B115 ?= 8-10
 SIGNOFF_CPUS_B125 ?= 11-14
-signoff_record = mkdir -p build/signoff && taskset -c $(2) signoff run signoff/$(1).toml --record --out build/signoff/$(1); \
+# The exported period is taken out of sign-off's environment, so that each run's SDC reads its configuration's.
+signoff_record = mkdir -p build/signoff && taskset -c $(2) env -u CORE_PERIOD_NS signoff run signoff/$(1).toml --record \
+	--out build/signoff/$(1); \
 	echo $$? > build/signoff/$(1).status
 
 signoff: final revb
@@ -287,8 +289,8 @@ check-placed-fault: place
 # The function checks run on cores 0 to 6 beside the flow, which keeps cores 7 to 14.
 CI := build/ci
 CI_CPUS ?= 0-6
-CI_CHECKS := function floorplan floorplan-fault placed placed-fault spares spares-fault repair-case-fault views-fault \
-	views-obstruction-fault mutant-proofs mutant-proofs-fault early
+CI_CHECKS := function function-125 floorplan floorplan-fault placed placed-fault spares spares-fault repair-case-fault views-fault \
+	views-obstruction-fault grade-targets-fault mutant-proofs mutant-proofs-fault early
 
 .PHONY: ci ci-function ci-flow
 
@@ -306,9 +308,12 @@ ci:
 	test $$failed -eq 0
 
 ci-function: designs
-	taskset -c $(CI_CPUS) signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants \
+	taskset -c $(CI_CPUS) env -u CORE_PERIOD_NS signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants \
 		--out $(CI)/function > $(CI)/function.log 2>&1 && touch $(CI)/function.pass; \
 	tail -n 12 $(CI)/function.log
+	taskset -c $(CI_CPUS) env -u CORE_PERIOD_NS signoff run signoff/acq_engine_125.toml --only design,bench \
+		--out $(CI)/function_125 > $(CI)/function-125.log 2>&1 && touch $(CI)/function-125.pass; \
+	tail -n 4 $(CI)/function-125.log
 
 ci-flow:
 	$(MAKE) --no-print-directory check-floorplan > $(CI)/floorplan.log 2>&1 && touch $(CI)/floorplan.pass; \
@@ -329,11 +334,13 @@ ci-flow:
 	tail -n 2 $(CI)/views-fault.log
 	$(MAKE) --no-print-directory compare-views-obstruction-fault > $(CI)/views-obstruction-fault.log 2>&1 \
 		&& touch $(CI)/views-obstruction-fault.pass; tail -n 2 $(CI)/views-obstruction-fault.log
+	$(MAKE) --no-print-directory check-grade-targets-fault > $(CI)/grade-targets-fault.log 2>&1 \
+		&& touch $(CI)/grade-targets-fault.pass; tail -n 2 $(CI)/grade-targets-fault.log
 	$(MAKE) --no-print-directory prove-mutants FORMAL=$(CI)/formal FORMAL_CPUS=$(CPUS) > $(CI)/mutant-proofs.log 2>&1 \
 		&& touch $(CI)/mutant-proofs.pass; tail -n 2 $(CI)/mutant-proofs.log
 	$(MAKE) --no-print-directory prove-mutants-fault FORMAL=$(CI)/formal FORMAL_CPUS=$(CPUS) > $(CI)/mutant-proofs-fault.log 2>&1 \
 		&& touch $(CI)/mutant-proofs-fault.pass; tail -n 2 $(CI)/mutant-proofs-fault.log
-	taskset -c $(CPUS) signoff run signoff/acq_engine.toml --early $(PLACED) > $(CI)/early.log 2>&1 && touch $(CI)/early.pass; \
+	taskset -c $(CPUS) env -u CORE_PERIOD_NS signoff run signoff/acq_engine.toml --early $(PLACED) > $(CI)/early.log 2>&1 && touch $(CI)/early.pass; \
 	tail -n 8 $(CI)/early.log
 
 # own checks
@@ -367,17 +374,23 @@ check-scan-fault:
 
 # the bench runs of release 1.3's fixes on each final netlist, which the bench check and gatesim leave out
 # since the bench holds twelve runs at most
-GATE_RUNS = --test no_code --test fe_start --seeds 2 --jobs $(NUM_CORES) --period-ns $(CORE_PERIOD_NS)
+GATE_RUNS = --test no_code --test fe_start --seeds 2 --jobs $(NUM_CORES)
 GATE_NETLIST ?= $(FLOW)/6_final.v
 GATE_NETLIST_B ?= $(REVB)/6_final.v
 
 .PHONY: check-gate-runs check-gate-runs-b check-gate-runs-fault
 
 check-gate-runs:
-	$(PIN) $(PYTHON_EXE) scripts/gate_runs.py --netlist $(GATE_NETLIST) --out $(OWN)/gate_runs $(GATE_RUNS)
+	$(PIN) $(PYTHON_EXE) scripts/gate_runs.py --netlist $(GATE_NETLIST) --out $(OWN)/gate_runs $(GATE_RUNS) \
+		--period-ns $(CORE_PERIOD_NS)
+	$(PIN) $(PYTHON_EXE) scripts/gate_runs.py --netlist $(GATE_NETLIST) --out $(OWN)/gate_runs_115 $(GATE_RUNS) \
+		--period-ns $(PERIOD_115_NS)
 
 check-gate-runs-b:
-	$(PIN) $(PYTHON_EXE) scripts/gate_runs.py --netlist $(GATE_NETLIST_B) --out $(OWN)/gate_runs_b $(GATE_RUNS)
+	$(PIN) $(PYTHON_EXE) scripts/gate_runs.py --netlist $(GATE_NETLIST_B) --out $(OWN)/gate_runs_b $(GATE_RUNS) \
+		--period-ns $(CORE_PERIOD_NS)
+	$(PIN) $(PYTHON_EXE) scripts/gate_runs.py --netlist $(GATE_NETLIST_B) --out $(OWN)/gate_runs_b_115 $(GATE_RUNS) \
+		--period-ns $(PERIOD_115_NS)
 
 check-gate-runs-fault:
 	! $(PIN) $(PYTHON_EXE) scripts/gate_runs.py --netlist $(FLOW)/6_final.v --out $(OWN)/gate_runs_fault $(GATE_RUNS) \
@@ -395,21 +408,27 @@ GRADE_TARGETS_acq_engine_125_b = $(GRADE_TARGETS_acq_engine_125)
 .PHONY: check-grade-targets-fault
 
 check-grade-targets-%:
-	$(PYTHON_EXE) scripts/check_grade_targets.py build/signoff/$*/report.json $(GRADE_TARGETS_$*)
+	$(PYTHON_EXE) scripts/check_grade_targets.py build/signoff/$*/report.json $(GRADE_TARGETS_$*) \
+		--period-ns $$($(PYTHON_EXE) scripts/grade_period.py signoff/$*.toml)
 
-# A report whose setup slack is 0.026 ns at 8.0 ns, release 1.3's layout timed at 125 MHz, must fail setup alone.
+# A report whose setup slack is 0.026 ns at 8.0 ns, release 1.3's layout timed at 125 MHz, must fail setup
+# alone, and the same report judged as the 115 MHz grade's must fail on its period.
 check-grade-targets-fault:
 	mkdir -p $(OWN)
 	! $(PYTHON_EXE) scripts/check_grade_targets.py tests/cases/grade_setup_short.json $(GRADE_TARGETS_acq_engine_125) \
-		| tee $(OWN)/grade_targets_fault.log
+		--period-ns 8.0 | tee $(OWN)/grade_targets_fault.log
 	grep -q "^FAIL  setup  +0.026 ns" $(OWN)/grade_targets_fault.log
 	test "$$(grep -c '^FAIL' $(OWN)/grade_targets_fault.log)" -eq 1
+	! $(PYTHON_EXE) scripts/check_grade_targets.py tests/cases/grade_setup_short.json $(GRADE_TARGETS_acq_engine) \
+		--period-ns 8.695 | tee $(OWN)/grade_targets_period_fault.log
+	grep -q "^FAIL  period  8 ns in the report, 8.695 ns for the grade" $(OWN)/grade_targets_period_fault.log
 
 # four-state reset of the RTL
 .PHONY: check-reset-x check-reset-x-fault
 
 check-reset-x:
 	$(PIN) scripts/reset_x.sh . $(OWN)/reset_x
+	CORE_PERIOD_NS=$(PERIOD_115_NS) $(PIN) scripts/reset_x.sh . $(OWN)/reset_x_115
 
 check-reset-x-fault:
 	rm -rf $(OWN)/reset_x_fault

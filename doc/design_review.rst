@@ -626,3 +626,213 @@ unchanged) and on release 1.2.1's final netlists. No finding was serious.
        placement rule was not changed, since that changes the stage's
        edits.
      - reports/spare_map.txt, metal_eco_ratios.txt
+
+Release 2.0 review
+------------------
+
+Before the release build, the requirements, the plan's sections on the cycle
+budget, the SRAM read budget, clocks and constraints, the timing budget at
+8.0 ns, the clock tree and revision B, the constraint changes since release
+1.2.1, the grade scripts, the four sign-off configurations and the Makefile
+targets that run them were reviewed for what would make the 125 MHz sign-off
+wrong or too kind. The cases were worked from the files, from ``make -n`` of
+the own checks and hand-off recipes, and from ``signoff validate``, which
+reads all five configurations. No flow, sign-off or bench was run for the
+review itself. The fix column gives what was changed before the release
+build, and the last column the run that settles each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - ``check-gate-runs`` and ``check-gate-runs-fault`` run on the same
+       netlist. The flow now synthesizes rtl/, which holds release 1.3's
+       fixes, so build/flow/6_final.v is no longer the unfixed base, and
+       ``make -n check-gate-runs check-gate-runs-fault`` names it for both.
+       The first expects ``no_code`` and ``fe_start`` to pass and the second
+       expects two failures of each, so one of them fails and ``signoff-a``
+       stops. The fault case also no longer shows that the check can fail.
+     - serious
+     - Run the fault case on a planted netlist. A script in tests/cases
+       writes a copy of build/flow/6_final.v with the two fixes undone,
+       and the fault case runs on that copy (see the metal-only ECO
+       qualification record).
+     - ``make check-gate-runs check-gate-runs-fault`` on the release build:
+       no failure on 6_final.v, two ``FAIL`` lines for each run on the copy
+   * - R2-2
+     - eco/revision_b.tcl (lines 275 to 278) repairs setup with a 0.3 ns
+       margin over the whole design, with buffering allowed, because every
+       other endpoint of revision A had at least 0.45 ns (plan, Budgets at
+       half the period). That figure was read at 8.695 ns. At 8.0 ns each
+       endpoint has 0.695 ns less, release 1.3's layout already shows 13
+       endpoints under +0.20 ns, and the routed stages repair setup only to
+       +0.05 and +0.02 ns. A core endpoint at +0.10 ns in revision A is then
+       sized or buffered by the ECO, so revision B differs from A beyond its
+       pins and budgets, and the hold repair that follows may add only 1% of
+       buffers, timed on estimated wires.
+     - serious
+     - Fixed. eco/revision_b.tcl holds every instance outside the fan-in
+       and fan-out cones of the 100 stream ports (``dont_touch``) during
+       the setup repair, which now sizes only, since a buffer on a net with
+       a held load stops the resizer (RSZ-3006). The ECO stops with an
+       error if a cell outside the cones changed its cell. Hold repair runs
+       after the hold is released, as before, and reaches only endpoints
+       under the hold margin.
+     - ``make revb`` on the 8.0 ns layout with 5_revb.txt listing no cell
+       outside the cones; ``signoff-b-bounds`` (``frozen``,
+       ``revision_b_cells``); ``check-grade-targets-acq_engine_125_b``
+       (hold at the fast corner)
+   * - R2-3
+     - The tree stage's pass for revision B (flow/revision_b_sizing.tcl
+       line 140) sizes every endpoint under 0.3 ns, not only the result
+       stream, and runs after the stage's hold repair (flow/cts.tcl lines
+       74 to 80). At 8.0 ns the core paths between the stage's own 0.1 ns
+       margin and 0.3 ns are upsized too, which takes hold slack from them
+       until global route repairs hold again.
+     - minor
+     - Left as it is for release 2.0, since the change would repeat every
+       stage from the tree on. The pass sized 49 cells at 8.0 ns
+       (4_cts_revision_b.txt), and global route's hold repair follows it.
+       Listed in the plan.
+     - 4_cts_revision_b.txt (cells sized), ``make hold-drift``
+   * - R2-4
+     - The routed repairs close setup to +0.05 ns (flow/repair.tcl line 69)
+       and +0.02 ns (flow/eco.tcl line 202), under the 125 MHz target of
+       +0.20 ns. At 8.695 ns the same margins gave 0.695 ns more. Nothing in
+       the flow aims at the target, so a shortfall first shows in
+       ``check-grade-targets-acq_engine_125`` after sign-off.
+     - minor
+     - Fixed. flow/repair.tcl sizes setup to 0.25 ns and flow/eco.tcl to
+       0.22 ns. Both passes only size cells.
+     - 5_repair and 5_eco summaries; ``check-grade-targets-acq_engine_125``
+   * - R2-5
+     - The Makefile exports ``CORE_PERIOD_NS`` = 8.0 (lines 17 to 21) into
+       every recipe, sign-off runs included. The stop in
+       constraints/func.sdc on a missing period can then never fire under
+       make, and a tool session that sign-off starts without the
+       ``[[mode]]`` variables would time the 115 MHz configurations at
+       8.0 ns with 3.2 ns budgets instead of failing. Which sessions take
+       the variables cannot be told from the configurations.
+     - minor
+     - Fixed. Every sign-off run starts with ``env -u CORE_PERIOD_NS``
+       (``signoff_record``, ``signoff-b-bounds``, CI).
+     - the constraints as read under build/signoff/acq_engine/timing/func/
+       and the power run's period, both 8.695 ns
+   * - R2-6
+     - Own checks and CI each run one grade. ``check-reset-x`` and
+       ``check-gate-runs`` (and ``-b``) run at 8.0 ns only, while CI's
+       function and early runs use signoff/acq_engine.toml, at 8.695 ns
+       only. The bench at 8.0 ns therefore first runs in the release build,
+       and the four-state reset check and the gate runs of the 1.3 fixes
+       never run at 8.695 ns.
+     - minor
+     - Fixed. ``check-reset-x``, ``check-gate-runs`` and
+       ``check-gate-runs-b`` run at both periods (``PERIOD_115_NS``), and CI
+       runs ``design,bench`` of signoff/acq_engine_125.toml as the check
+       ``function-125``.
+     - ``make ci``; the own check logs of ``make signoff``
+   * - R2-7
+     - ``scan_in[0]``, ``scan_out[0]`` and the ``fe_clk`` delay of
+       ``scan_en`` take the core budget (constraints/func.sdc lines 74, 76
+       and 83), so they went from 3.5 to 3.2 ns although ``fe_clk`` stays
+       at 61.09 ns. The ``fe_clk`` side is timed more kindly for no reason.
+     - minor
+     - Left as it is for release 2.0, since constraints/func.sdc is an
+       input of every stage. These paths keep over 2.5 ns in release 1.3's
+       layout at 8.0 ns. Listed in the README.
+     - sign-off ``sdc``; the hand-off SDCs of both grades compared
+   * - R2-8
+     - scripts/check_grade_targets.py prints the report's period but does
+       not compare it with the grade, so a report from a run at the other
+       period is judged against this grade's targets. Its fault case tries
+       only the setup branch.
+     - minor
+     - Fixed. The script takes ``--period-ns`` from
+       scripts/grade_period.py and fails on a report of another period, and
+       the fault case judges the same report as the 115 MHz grade's.
+     - ``make check-grade-targets-fault``
+   * - R2-9
+     - Documents still give the 115 MHz grade alone: doc/interface.rst
+       (``clk`` 8.695 ns, ``28.1 TAPS`` cycles), doc/integration.rst (clock,
+       the SDC table at 8.695 ns, budgets of 3.5 and 4.35 ns, one SDC pair),
+       doc/verification.rst (4.35 ns, 0.87 ns), the plan's Clock tree
+       section (0.87 ns) and the comment in formal/fifo_sync_env.sv
+       (8.695 ns). The integration notes do not say which SDC serves which
+       grade, nor that acq_engine_func.sdc is now the 115 MHz one.
+     - minor
+     - Fixed in the documents and the formal comment, with a table of
+       hand-off files by grade in doc/integration.rst.
+     - ``grep -n '8\.695\|4\.35\|0\.87' doc/*.rst formal/*.sv``
+   * - R2-10
+     - The crossing bound is now one whole core period (8.0 ns at 8.0 ns),
+       where the architecture says under one period. Worked case: the write
+       pointer changes once per sample (244.4 ns), at most once per
+       ``fe_clk`` cycle (61.09 ns), and the read pointer follows at the
+       same rate. With the bound less the capture flop's setup, a pointer's
+       bits spread by under 8.0 ns, far under the time between changes, so
+       each synchronizer sees the old or the new value. A word is written at
+       the ``fe_clk`` edge that moves the pointer and is taken at least two
+       core edges after the first synchronizer stage, 16 ns at 125 MHz,
+       against its bound of 8.0 ns.
+     - note
+     - None. The bound is sound in both grades, and the SDC says "at most
+       one core period".
+     - sign-off ``constrained`` and ``crossings``; the ``fifo_sync`` proof
+       (two ``clk`` rises between ``fe_clk`` rises, 7.6 at 8.0 ns)
+   * - R2-11
+     - Clock-gate and reset paths. The functional enables of the 30 clock
+       gates are timed as gating checks (+0.923 ns on release 1.3's layout
+       at 8.0 ns), and reset release as recovery and removal from the
+       synchronizers (+2.174 ns), with the pins bounded at 8.0 ns. The test
+       enable, ``scan_en``, is held by case analysis in both sign-off modes
+       and is timed only by the flow's SDC (``scan_controls_free``), at
+       five core cycles, 40 ns at 8.0 ns, inside the 50 ns tester period.
+       This is as in release 1.3.
+     - note
+     - None.
+     - sign-off ``slack`` (gating, recovery, removal) in both 125 MHz
+       configurations
+   * - R2-12
+     - The locked bench's reset sweep steps 4.3 to 4.4 ns, half of
+       8.695 ns. At 8.0 ns a step is more than half a period, so each core
+       cycle of the transfer still gets at least one offset but not always
+       two. The ``clk`` phase against ``fe_clk`` drifts in any case.
+     - note
+     - None, since the bench is locked. Each cycle of the transfer is still
+       reached.
+     - ``+test=reset_sweep`` in sign-off's bench of acq_engine_125
+   * - R2-13
+     - Hand-off per grade. One GDS, LEF, netlist, SPEF pair, Liberty pair
+       (written at 8.0 ns, with arcs that do not depend on the period) and
+       scan chain list serve both grades, and each grade has its own SDC
+       pair. handoff/ holds no 125 MHz SDC yet, so ``rebuilt`` fails in both
+       125 MHz configurations until the release build's views are
+       committed.
+     - note
+     - Commit the views of the release build before the sign-off run that
+       records the release.
+     - sign-off ``rebuilt`` in all four configurations
+   * - R2-14
+     - Configurations. acq_engine_125_b.toml differs from
+       acq_engine_125.toml only in name, design description, database,
+       eco/func_b.sdc, the 4.0 ns stream entries and the revision B views,
+       and from acq_engine_b.toml only in period, budgets and SDC names.
+       Revision B's bounds are judged at 8.695 ns alone
+       (acq_engine_b_bounds.toml), which does not matter since they do not
+       depend on the period, and hold at the fast corner is the same in both
+       grades, since sign-off times no multicycle path. The hard-coded
+       8.0 ns in constraints/shift.sdc and in ``min(8.0, ...)`` is the locked
+       ``max_delay_ns``. signoff/acq_engine_fix_moved.toml and
+       flow/metal_eco.mk still name design.json, whose period is now open,
+       and build/fixed, so they would fail if run. They are not part of
+       ``make signoff``.
+     - note
+     - Remove the release 1.3 fix-stage configuration and targets, or mark
+       them as that release's.
+     - ``signoff validate`` on each configuration (all five read)

@@ -17,20 +17,25 @@ any folder.
 Sign-off
 --------
 
-``make signoff`` builds both revisions' bases, checks them against the
-manifest (``check-base``), fixes them in metal and signs off the fixed copies
-side by side, each with ``--record``. ``make signoff-a`` runs ``signoff run
-signoff/acq_engine.toml`` and the own checks ``check-scan``,
-``check-reset-x``, ``check-targets``, ``check-spares`` and
-``fix-moved-signoff`` on the fixed copy of revision A. ``make signoff-b``
-runs ``signoff run signoff/acq_engine_b.toml`` and ``signoff-b-bounds``,
-``check-revb``, ``check-scan-b``, ``check-targets-b`` and ``check-spares-b``
-on the fixed copy of revision B (``check-revb`` against the fixed copy of
-revision A). Each keeps sign-off's exit status in a file, so that its own
-checks run after a failed sign-off too, and calls ``$(MAKE)`` on a recipe
-line of its own. ``make -n signoff`` therefore prints the commands without
-running any. The two ``--record`` runs take a lock in turn (``flock``), so
-they never write runs/signoff.csv at once.
+The layout of each revision is closed at the 125 MHz grade, whose period
+the Makefile reads from signoff/acq_engine_125.toml (``CORE_PERIOD_NS``) and
+exports to every stage. ``make signoff`` builds both revisions and runs the
+four sign-offs, each revision in each grade, side by side on cores of their
+own (``SIGNOFF_CPUS_A115`` and the like), each with ``--record``. Sign-off
+locks runs/signoff.csv while it writes it, so the runs need no lock of their
+own. ``make designs`` writes each configuration's design description
+(build/design/NAME.json) at its grade's period first.
+
+``make signoff-a`` runs ``signoff run`` on signoff/acq_engine.toml (115 MHz)
+and signoff/acq_engine_125.toml (125 MHz), then the own checks
+``check-grade-targets-acq_engine``, ``check-grade-targets-acq_engine_125``,
+``check-scan``, ``check-reset-x``, ``check-targets`` (125 MHz),
+``check-targets-115``, ``check-spares`` and ``check-gate-runs`` on
+build/flow. ``make signoff-b`` does the same for revision B on build/revb,
+with ``signoff-b-bounds`` and ``check-revb`` against revision A. Each keeps
+sign-off's exit status in a file, so that its own checks run after a failed
+sign-off too, and calls ``$(MAKE)`` on a recipe line of its own. ``make -n
+signoff`` therefore prints the commands without running any.
 
 The release bars (``signoff run --release``) compare a run's figures with
 the record, so they run after it, on their own. The own checks have
@@ -38,48 +43,39 @@ the record, so they run after it, on their own. The own checks have
 ``check-scan-b`` and ``check-spares-b`` run the scripts of ``check-scan``
 and ``check-spares``.
 
+Release 1.3 is built from its own commit, 9ed823c, with its own ``make
+signoff``, which builds release 1.2.1's base, compares it with that commit's
+manifest and makes the metal fix. Its stage digests, those of the fix stage
+included, are in flow/manifest.sha256 as of commit e1e6ee7, so a second
+build of release 1.3 is compared with ``make check-repeat
+MANIFEST=FILE``, where FILE is that commit's manifest (``git show
+e1e6ee7:flow/manifest.sha256``).
+
 Hand-off views
 --------------
 
-``make handoff`` and ``make handoff-b`` give the views for chip integration
-in build/handoff/ and build/handoff_b/ (doc/integration.rst), which the fix
-stage writes from the fixed copies, and check them. The LEF
-abstract, Liberty models and SDC of both revisions are committed in
-handoff/ as these targets write them, and each sign-off finds them equal to
-the build's (``[[rebuilt]]``).
+``make handoff`` and ``make handoff-b`` write the views for chip integration
+into build/handoff/ and build/handoff_b/ (doc/integration.rst) from each
+revision's final database, and check them. Each view is written again only
+when its inputs change. The Liberty models are written at 8.0 ns, since their
+arcs do not depend on the period, and each grade has an SDC of each mode
+(acq_engine_func.sdc and acq_engine_shift.sdc at 115 MHz,
+acq_engine_125_func.sdc and acq_engine_125_shift.sdc at 125 MHz). The LEF
+abstract, Liberty models, SDCs and scan chain lists of both revisions are
+committed in handoff/ as these targets write them, and each sign-off finds
+them equal to the build's (``[[rebuilt]]``).
 
 ``make compare-views`` compares them with those of earlier releases
-(``VIEWS_BASES``, releases 1.2.1, 1.2 and 1.1): the outline, every pin's layer,
-place and size, the supply pins, the obstructions by layer, and every timing
-arc of the models. It prints the largest change of each kind of arc in each
-corner.
+(``VIEWS_BASES``): the outline, every pin's layer, place and size, the supply
+pins, the obstructions by layer, and every timing arc of the models. It
+prints the largest change of each kind of arc in each corner.
 
 Metal-only fixes
 ----------------
 
-Release 1.3 is release 1.2.1's layout with the fix of eco/metal_fix made in
-metal (doc/plan.rst, Metal-only fixes). ``make signoff`` builds each
-revision's base from rtl/ with the RTL patch taken back out, compares it with
-the manifest, fixes it and signs off the fixed copy.
-
-=============================  ==============================================================
-Target                         Work
-=============================  ==============================================================
-``check-base``                 each base stage's digest against flow/manifest.sha256
-``fix``                        revision A's fix: build/fixed, views in build/handoff
-``fix-b``                      revision B's fix: build/fixed_b, views in build/handoff_b
-``fixed-synth``                the netlist of rtl/ that sign-off reads (build/fixed/1_synth.v)
-``fix-moved-signoff``          a copy of build/fixed with one spare moved by a site, which
-                               ``frozen`` must fail
-``signoff-b-bounds``           revision B's bounds on the fixed copies
-                               (signoff/acq_engine_b_bounds.toml)
-=============================  ==============================================================
-
-``make fix`` and ``make fix-b`` fail if the router leaves a marker or an
-antenna violation, if a rerouted net's ratios cannot be read, or if a wire
-is left in the clear margin. Each writes its timing of the new paths
-(reports/fix_paths_func.txt and fix_paths_shift.txt) and the scan chains in
-shift order (reports/scan_chains.txt).
+The metal-only ECO stage (flow/metal_eco.mk, doc/plan.rst, Metal-only fixes)
+is qualified on release 2.0's base with a planted fix in each revision,
+outside ``make signoff``.
 
 Analysis and repeatability
 --------------------------
@@ -120,6 +116,7 @@ N failed``:
 - the repair case's check on a summary that still misses
 - the comparison of hand-off views on a copy with one pin moved and on one
   with an obstruction grown
+- the grade target check on a report whose setup slack is short
 - the two mutant proofs and their counterexample case (formal/)
 - ``signoff run --early`` on the placed database
 

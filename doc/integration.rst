@@ -11,29 +11,32 @@ doc/interface.rst, and the floorplan and clocking in doc/plan.rst.
 Views
 -----
 
-Release 1.3 is release 1.2.1's layout with two functional fixes made in
-metal (doc/interface.rst, doc/plan.rst, Metal-only fixes). ``make handoff``
-gives the views in build/handoff/, which the fix stage (``make fix``) writes
-from the fixed copy of revision A, build/fixed/6_final.odb, after it has
-built release 1.2.1's base and checked it against the manifest.
+Release 2.0 is a new layout of each revision in the 125 MHz speed grade,
+with release 1.3's two fixes in all layers. The same layout serves the
+115 MHz grade. ``make handoff`` writes the views of revision A into
+build/handoff/ from the final database, build/flow/6_final.odb. One set of
+views serves both grades, except the constraints, which each grade has of
+its own.
 
 ==========================  ===================================================
 File                        Contents
 ==========================  ===================================================
 acq_engine.gds              layout with the standard cells and SRAMs merged in,
-                            a copy of build/fixed/6_final.gds
+                            a copy of build/flow/6_final.gds
 acq_engine.lef              abstract, written by ``write_abstract_lef
-                            -bloat_occupied_layers`` from the fixed database
+                            -bloat_occupied_layers`` from the final database
 acq_engine.v                routed netlist without fill cells or supply
-                            connections, a copy of build/fixed/6_final.v
-acq_engine.def              routed design, a copy of build/fixed/6_final.def
-acq_engine.odb              the fixed database
+                            connections, a copy of build/flow/6_final.v
+acq_engine.def              routed design, a copy of build/flow/6_final.def
+acq_engine.odb              the final database
 acq_engine_slow.lib         timing model at the slow corner
 acq_engine_fast.lib         timing model at the fast corner
 acq_engine_slow.spef        parasitics at the slow corner
 acq_engine_fast.spef        parasitics at the fast corner
-acq_engine_func.sdc         constraints of the functional mode
-acq_engine_shift.sdc        constraints of the scan shift mode
+acq_engine_125_func.sdc     constraints of the functional mode, 125 MHz
+acq_engine_125_shift.sdc    constraints of the scan shift mode, 125 MHz grade
+acq_engine_func.sdc         constraints of the functional mode, 115 MHz
+acq_engine_shift.sdc        constraints of the scan shift mode, 115 MHz grade
 acq_engine_scan_chains.txt  each scan chain's flops in shift order
 ==========================  ===================================================
 
@@ -44,13 +47,12 @@ slow corner and 0.88 at the fast corner, with the resistance unscaled. On
 route-4's final database the two extractions agree in every net's total
 capacitance and resistance and in worst slack at both corners.
 
-The targets are in flow/metal_eco.mk and flow/handoff.mk, and the OpenROAD
+The targets are in flow/handoff.mk, and the OpenROAD
 sessions in flow/handoff.tcl. The abstract, each timing model and the
 constraints of each mode are written in separate sessions, logged in
 build/handoff/logs/.
 
-The last step of the fix stage and ``make handoff`` check the folder. The
-check fails when a view is
+``make handoff`` checks the folder. The check fails when a view is
 missing or empty, when the abstract lacks one of the ports in the DEF's pin
 list or the VDD and VSS pins, or when a timing model lacks a signal port.
 ``make handoff-fault`` runs the check on the views, which must pass, and then
@@ -123,7 +125,8 @@ levels.
 Clocks and resets
 -----------------
 
-``clk`` (115 MHz) and ``fe_clk`` (16.368 MHz) are asynchronous to each other
+``clk`` (125 MHz, or 115 MHz in the slower grade) and ``fe_clk``
+(16.368 MHz) are asynchronous to each other
 and cross only inside the block, in the sample FIFO. The block holds the clock
 trees of both, and the chip delivers each clock to its pin. The timing models
 give the insertion delay from the pin to the registers as the minimum and
@@ -149,7 +152,8 @@ Modes and constraints
 =======  ======================  ============================  ================
 Mode     Constraints             Clocks                        Scan controls
 =======  ======================  ============================  ================
-func     constraints/func.sdc    ``clk`` 8.695 ns,             both held at 0
+func     constraints/func.sdc    ``clk`` 8.0 ns (125 MHz) or   both held at 0
+                                 8.695 ns (115 MHz),
                                  ``fe_clk`` 61.09 ns
 shift    constraints/shift.sdc   both 50 ns                    both held at 1
 =======  ======================  ============================  ================
@@ -159,8 +163,11 @@ and derates of 5% early and late on cells and nets. The only exceptions are
 the bounds on the FIFO crossings and on the resets, each with its reason in
 the constraints.
 
-acq_engine_func.sdc and acq_engine_shift.sdc are those constraints as
-``write_sdc`` writes them from a session with both corners, the final
+constraints/func.sdc takes the core period from the environment variable
+``CORE_PERIOD_NS``, which each grade's sign-off configuration sets. The
+hand-off files acq_engine_125_func.sdc and acq_engine_125_shift.sdc (125 MHz)
+and acq_engine_func.sdc and acq_engine_shift.sdc (115 MHz) are those
+constraints as ``write_sdc`` writes them from a session with both corners, the final
 database and its parasitics, and the clock tree marked as built. Unlike the
 committed files, they read without /opt/signoff/sdc.tcl. Their port delays
 name a reference pin, the clock pin of the register whose clock arrival lies
@@ -171,27 +178,31 @@ chip's top level.
 Port budgets
 ~~~~~~~~~~~~
 
-========================================  ========  ==========  ==========
-Ports                                     Clock     Input       Output
-========================================  ========  ==========  ==========
+========================================  ========  =============  =============
+Ports                                     Clock     Input          Output
+========================================  ========  =============  =============
 ``smp_valid``, ``smp_i``, ``smp_q``       fe_clk    27 ns
-``cmd_data``, ``cmd_valid``               clk       3.5 ns
-``cmd_ready``                             clk                   3.5 ns
-``res_ready``                             clk       3.5 ns
-``res_data``, ``res_valid``               clk                   3.5 ns
-``scan_en``, ``scan_mode``,               clk       3.5 ns
+``cmd_data``, ``cmd_valid``               clk       3.2 / 3.5 ns
+``cmd_ready``                             clk                      3.2 / 3.5 ns
+``res_ready``                             clk       3.2 / 3.5 ns
+``res_data``, ``res_valid``               clk                      3.2 / 3.5 ns
+``scan_en``, ``scan_mode``,               clk       3.2 / 3.5 ns
 ``scan_in[7:1]``
-``scan_out[7:1]``                         clk                   3.5 ns
-``scan_in[0]``                            fe_clk    3.5 ns
-``scan_out[0]``                           fe_clk                3.5 ns
-========================================  ========  ==========  ==========
+``scan_out[7:1]``                         clk                      3.2 / 3.5 ns
+``scan_in[0]``                            fe_clk    3.2 / 3.5 ns
+``scan_out[0]``                           fe_clk                   3.2 / 3.5 ns
+========================================  ========  =============  =============
 
-The table gives the maximum delays in functional mode. Every minimum delay is
+The table gives the maximum delays in functional mode at 125 MHz and at
+115 MHz, 40% of the core period rounded up to 50 ps. Those of ``scan_in[0]``,
+``scan_out[0]`` follow the core budget although they are timed against
+``fe_clk``. Every minimum delay is
 0 ns, and in shift mode every port but the resets has 20 ns. A budget counts
 from the mean clock arrival at the block's port registers, with an
 ``sg13g2_buf_4`` driving each input and 20 fF on each output. The resets have
-no budget, only the bound above. Revision B tightens the command
-and result budgets to 4.35 ns.
+no budget, only the bound above. Revision B widens the command
+and result budgets to half the core period, 4.0 ns at 125 MHz and 4.35 ns at
+115 MHz.
 
 Scan chains
 -----------
@@ -267,18 +278,19 @@ sign-off.
 =======================  ================================  ================================
 Item                     Revision A                        Revision B
 =======================  ================================  ================================
-routed database          build/fixed/6_final.odb           build/fixed_b/6_final.odb
-built by                 ``make fix``, from the base of    ``make fix-b``, from the base of
-                         ``make final``                    ``make revb``
+routed database          build/flow/6_final.odb            build/revb/6_final.odb
+built by                 ``make final``                    ``make revb``, from revision A's
+                                                           final database
 views                    build/handoff/, ``make handoff``  build/handoff_b/, ``make
                                                            handoff-b``
 functional constraints   constraints/func.sdc              constraints/func.sdc, then
                                                            eco/func_b.sdc
-sign-off                 signoff/acq_engine.toml           signoff/acq_engine_b.toml
+sign-off, 125 MHz        signoff/acq_engine_125.toml       signoff/acq_engine_125_b.toml
+sign-off, 115 MHz        signoff/acq_engine.toml           signoff/acq_engine_b.toml
 result pins              north, east end of the centre     east, in slice 2's channel,
                          column, Metal4                    Metal3
-command and result       3.5 ns                            4.35 ns
-budgets
+command and result       3.2 ns (125 MHz),                 4.0 ns (125 MHz),
+budgets                  3.5 ns (115 MHz)                  4.35 ns (115 MHz)
 =======================  ================================  ================================
 
 The 66 result pins lie on the east edge from y 1265.04 to 1428.84 um, 2.52 um
@@ -289,7 +301,7 @@ the block, and ``res_ready`` enters through an ``sg13g2_buf_8`` next to its
 pin. The command stream's pins do not move.
 
 In revision B the maximum input and output delays of the command and result
-streams are 4.35 ns. The other budgets, every minimum delay, the drivers and
+streams are half the core period. The other budgets, every minimum delay, the drivers and
 the loads are those of the port budget table above. The views of revision B
 have the same file names and cell name (``acq_engine``) as revision A's and
 are written by the same kind of session, with revision B's constraints for

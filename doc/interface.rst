@@ -18,7 +18,8 @@ register. No path runs combinationally from an input to an output.
 ==================  =====  =========  ==========================================
 Port                Dir    Clock      Function
 ==================  =====  =========  ==========================================
-``clk``             in                core clock, 115 MHz (8.695 ns)
+``clk``             in                core clock, 125 MHz (8.0 ns) or 115 MHz
+                                      (8.695 ns) by speed grade
 ``rst_n``           in     async      core reset, active low
 ``fe_clk``          in                front-end clock, 16.368 MHz (61.09 ns)
 ``fe_rst_n``        in     async      front-end reset, active low

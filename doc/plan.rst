@@ -1085,9 +1085,11 @@ that fan it out to the 72 result registers (1.52 ns) and a multiplexer
 (0.38 ns), 3.12 ns in all. The chip's ``sg13g2_buf_4`` cannot drive a further
 230 fF across 1.2 mm without using most of the 0.6 ns left. The ECO therefore
 puts an ``sg13g2_buf_8`` next to the pin to drive the wire, and then repairs
-setup with a margin of 0.3 ns, which sizes the fan-out string. Every other
-endpoint of revision A has at least 0.45 ns of slack, so the margin reaches
-only the port paths.
+setup with a margin of 0.3 ns by sizing, which sizes the fan-out string.
+Every cell outside the fan-in and fan-out cones of the 100 stream ports is
+held (``dont_touch``) meanwhile, because at 8.0 ns some of revision A's core
+endpoints lie under that margin, and the ECO stops with an error if a cell
+outside the cones changed.
 
 The ECO freezes the registers but not this string, so its depth is revision
 A's. In route-8 placement repair built the string behind an ``sg13g2_nor2b_1``
@@ -1108,6 +1110,12 @@ to +0.319 ns by sizing six cells, the ``nor2b`` and four of the string's
 buffers among them (report 4_cts_revision_b.txt), and ended with setup
 +0.317 ns and hold +0.137 ns fast on placement estimates. Its margin
 matches the ECO's.
+
+At 8.0 ns the pass reaches core paths too, since every endpoint under its
+0.3 ns margin is sized, not only the streams'. In release 2.0 it sized 49
+cells, the coherent shift registers among them (4_cts_revision_b.txt), after
+the stage's hold repair. Global route repairs hold again, so nothing is lost,
+but the pass is not confined to the streams as the ECO is.
 
 Each result output is driven by an ``sg13g2_buf_1`` port buffer next to its
 register. With 250 fF on it, that buffer would be at 83% of its 0.3 pF limit

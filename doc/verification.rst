@@ -260,7 +260,8 @@ Proof              Part                                    Compared             
 =================  ======================================  ======================================  ==================================
 ``fifo_sync``      sample input registers, reset           ``sample_incoming`` and ``fifo_data``   ``clk`` rises at least twice
                    synchronizers and ``sample_fifo`` of    at every step of both clocks            between two rises of ``fe_clk``
-                   ``acq_engine``, cut at the read side                                            (seven at 8.695 and 61.09 ns);
+                   ``acq_engine``, cut at the read side                                            (seven at 8.0 or 8.695 ns and
+                                                                                                   61.09 ns);
                                                                                                    ``scan_mode`` and ``scan_en``
                                                                                                    low; resets of any length
 ``coherent_read``  one ``acq_slice``, with the partial     slice outputs in every cycle; each      ``scan_en`` low

@@ -161,5 +161,5 @@ signoff-b-125:
 
 signoff-b-bounds: designs
 	mkdir -p build/signoff
-	$(PIN) signoff run signoff/acq_engine_b_bounds.toml --only frozen,size,placement,bench,goals --out build/signoff/acq_engine_b_bounds \
+	$(PIN) env -u CORE_PERIOD_NS signoff run signoff/acq_engine_b_bounds.toml --only frozen,size,placement,bench,goals --out build/signoff/acq_engine_b_bounds \
 		| tee build/signoff/acq_engine_b_bounds.log

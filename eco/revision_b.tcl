@@ -272,10 +272,41 @@ foreach name $result_ports {
 }
 summary "after the pin buffer and output sizing"
 
-# setup with a margin that only the port paths fall under, then hold
+# setup of the streams' paths with a margin, then hold
+# Every cell outside the streams' cones is held while the resizer runs. Revision A's core paths can lie
+# under this margin at 8.0 ns, and revision B must keep them as revision A built them.
+set stream_cells {}
+foreach cell [concat [get_fanout -flat -only_cells -from [get_ports {cmd_data[*] cmd_valid res_ready}]] \
+                  [get_fanin -flat -only_cells -to [get_ports {cmd_ready res_data[*] res_valid}]]] {
+    dict set stream_cells [get_full_name $cell] 1
+}
+set held_outside {}
+foreach inst [$block getInsts] {
+    if {![dict exists $stream_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_outside $inst
+    }
+}
+note "stream cones: [dict size $stream_cells] cells, [llength $held_outside] held outside them"
+# Sizing only: a buffer on a net with a held load stops the resizer (RSZ-3006), and a pin swap on a
+# routed net stops the incremental global route (GRT-0703).
 set setup_margin 0.3
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -verbose
+foreach inst $held_outside {
+    $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose
+set resized_outside 0
+foreach inst $held_outside {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized_outside
+    }
+}
+if {$resized_outside} {
+    error "$resized_outside cells outside the streams' cones were resized"
+}
 summary "after repair, estimated where changed"
 
 # only new and changed cells move

@@ -199,7 +199,8 @@ foreach name [dict keys $drivers] {
 # repaired to 0.050 ns read 0.024 ns once routed and extracted. Hold is therefore repaired to the flow's
 # margin of 0.05 ns and 0.03 ns more, so that 0.05 ns holds at sign-off.
 set eco_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.03}]
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+# setup to the 125 MHz target of 0.20 ns and a little more
+repair_timing -setup -setup_margin 0.22 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
 summary "after the edits, extracted where unchanged"
 

@@ -65,8 +65,10 @@ remove_plain_fillers
 # Only hold buffers and resized cells go in here. Buffers that split a long net were sized on the wire
 # load model (EST-0027), because only the extracted nets carry parasitics, so slew, load and setup
 # buffering are left to the stages before routing.
+# Setup is sized to the 125 MHz target of 0.20 ns and 0.05 ns more for the difference from sign-off's
+# extraction.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
 
 # New and resized cells take free sites, and every other cell keeps its place and its wires.

@@ -31,7 +31,7 @@ module fifo_sync_env (
     end
   end
 
-  // clk (8.695 ns) rises at least twice between two rises of fe_clk (61.09 ns)
+  // clk (8.0 or 8.695 ns) rises at least twice between two rises of fe_clk (61.09 ns)
   always_comb begin
     if (fe_rise) begin
       assume (clk_since_fe + 2'(clk_rise) >= 2'd2);

@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--hold-ns", type=float, required=True, help="least hold slack, fast corner, both modes")
     parser.add_argument("--power-mw", type=float, required=True, help="most power on the workload")
     parser.add_argument("--ir-pct", type=float, required=True, help="most static IR drop")
+    parser.add_argument("--period-ns", type=float, required=True, help="the grade's core period")
     args = parser.parse_args()
 
     try:
@@ -42,6 +43,9 @@ def main():
             return None
         return float(value)
 
+    period = figure("period_ns")
+    if period is not None:
+        result(abs(period - args.period_ns) < 1e-6, "period", f"{period:g} ns in the report, {args.period_ns:g} ns for the grade")
     setup = figure("setup_slack_func_slow_1p08V_125C_ns")
     if setup is not None:
         result(setup >= args.setup_ns, "setup", f"{setup:+.3f} ns slow func, at least {args.setup_ns:+.3f}")
