@@ -109,7 +109,7 @@ CTS_INPUTS = $(PLACED).hash flow/config.mk flow/cts.tcl flow/revision_b_sizing.t
 GLOBAL_ROUTE_INPUTS = $(CTS_DB).hash flow/config.mk flow/global_route.tcl flow/fill.tcl flow/hold_margins.tcl flow/rc.tcl constraints/func.sdc
 ROUTE_INPUTS = $(GLOBAL_ROUTED).hash flow/route.tcl flow/antenna_rounds.tcl flow/fill.tcl flow/rc.tcl
 REPAIR_INPUTS = $(ROUTED).hash flow/repair.tcl flow/antenna_rounds.tcl flow/fill.tcl flow/load_rounds.tcl flow/rewired.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
-ECO_INPUTS = $(REPAIRED).hash flow/eco.tcl flow/antenna_rounds.tcl flow/fill.tcl flow/load_rounds.tcl flow/rewired.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
+ECO_INPUTS = $(REPAIRED).hash flow/eco.tcl flow/clear_margin.tcl flow/antenna_rounds.tcl flow/fill.tcl flow/load_rounds.tcl flow/rewired.tcl flow/rc.tcl flow/extract.tcl constraints/func.sdc
 FINAL_INPUTS = $(ECO_DB).hash flow/finish.tcl flow/timing.tcl flow/rc.tcl flow/extract.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc
 
 .PHONY: cts grt route repair eco final do-cts do-grt do-route do-repair do-eco do-final
@@ -373,7 +373,7 @@ check-scan-fault:
 	grep -q "^FAIL  chain_4 .* [1-9][0-9]* wrong" $(OWN)/scan_fault/check.log
 
 # the bench runs of release 1.3's fixes on each final netlist, which the bench check and gatesim leave out
-# since the bench holds twelve runs at most
+# since the bench holds twelve runs at most; both must fail on a copy with the fixes undone
 GATE_RUNS = --test no_code --test fe_start --seeds 2 --jobs $(NUM_CORES)
 GATE_NETLIST ?= $(FLOW)/6_final.v
 GATE_NETLIST_B ?= $(REVB)/6_final.v
@@ -393,8 +393,10 @@ check-gate-runs-b:
 		--period-ns $(PERIOD_115_NS)
 
 check-gate-runs-fault:
-	! $(PIN) $(PYTHON_EXE) scripts/gate_runs.py --netlist $(FLOW)/6_final.v --out $(OWN)/gate_runs_fault $(GATE_RUNS) \
-		| tee $(OWN)/gate_runs_fault.log
+	rm -rf $(OWN)/gate_runs_fault
+	$(PYTHON_EXE) tests/cases/fixes_undone.py $(GATE_NETLIST) $(OWN)/gate_runs_fault/fixes_undone.v
+	! $(PIN) $(PYTHON_EXE) scripts/gate_runs.py --netlist $(OWN)/gate_runs_fault/fixes_undone.v --out $(OWN)/gate_runs_fault \
+		$(GATE_RUNS) --period-ns $(CORE_PERIOD_NS) | tee $(OWN)/gate_runs_fault.log
 	test "$$(grep -c '^FAIL  no_code ' $(OWN)/gate_runs_fault.log)" -eq 2
 	test "$$(grep -c '^FAIL  fe_start ' $(OWN)/gate_runs_fault.log)" -eq 2
 

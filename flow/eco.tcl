@@ -78,6 +78,12 @@ set connections [pin_nets]
 remove_plain_fillers
 global_route -start_incremental
 
+# clear margin on the edges without signal pins, held while this stage routes
+source $::env(PROJECT_ROOT)/flow/clear_margin.tcl
+set cleared [clear_margin_block $flow_dir/5_eco_margin.def]
+note "clear margin: $clear_margin um on the edges without signal pins ([dict keys $clear_margin_edges]),\
+    [llength $cleared] nets reach into it: [lmap net $cleared {$net getName}]"
+
 # clock fan-out
 # The tree builder leaves a root with more than the kit's fan-out of 8 on a small tree. Its loads are
 # split by position under new buffers of the root's own cell, so every sink gains the same stage.
@@ -242,6 +248,9 @@ set rewired [rewired_nets $connections]
 dict for {name net} $rewired {
     dict set touched $name $net
 }
+foreach net $cleared {
+    dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
     if {[set wire [$net getWire]] ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -266,6 +275,12 @@ set_max_capacitance 10 [current_design]
 set_max_transition 100 [current_design]
 load_rounds $flow_dir 5_eco $reports/5_eco_drc.rpt $reports/5_eco_antennas.txt $::env(HOLD_SLACK_MARGIN)
 summary "routed, extracted"
+
+set left [clear_margin_release $flow_dir/5_eco_margin.def]
+note "nets with wires in the clear margin after routing: [llength $left] $left"
 close $report
+if {[llength $left]} {
+    error "[llength $left] nets keep wires in the clear margin: $left"
+}
 
 write_db $flow_dir/5_eco.odb

@@ -99,7 +99,7 @@ handoff-fault:
 # Both revisions' committed views against those of each earlier release: the outline, every pin's layer,
 # place and size, the supply pins, the obstructions by layer, and the port timing of the Liberty models.
 # Each base is written as release=commit.
-VIEWS_BASES ?= 1.2.1=a2b367b 1.2=e2f8321 1.1=c04e55e
+VIEWS_BASES ?= 1.3=9ed823c 1.2=e2f8321 1.1=c04e55e
 VIEWS_NEW ?= handoff
 COMPARE := $(OWN)/compare_views
 
