@@ -222,21 +222,23 @@ power-sources: floorplan
 
 .PHONY: signoff signoff-a signoff-a-115 signoff-a-125 designs
 
-# Revision B is built from revision A's final database. The four sign-offs, each revision in each grade,
-# run side by side on cores of their own, and each writes its figures into runs/signoff.csv (--record),
-# which sign-off rewrites under a lock of its own. A run's exit status is kept in a file, so that the own
-# checks run after a failed sign-off too and the verdict is read after them.
-SIGNOFF_CPUS_A115 ?= 0-3
-SIGNOFF_CPUS_A125 ?= 4-7
-SIGNOFF_CPUS_B115 ?= 8-10
-SIGNOFF_CPUS_B125 ?= 11-14
+# Revision B is built from revision A's final database. The two grades of a revision are signed off side
+# by side on cores of their own, revision A's before revision B's: four runs at once ran out of memory
+# (48 GB) beside other work. Each writes its figures into runs/signoff.csv (--record), which sign-off
+# rewrites under a lock of its own. A run's exit status is kept in a file, so that the own checks run after
+# a failed sign-off too and the verdict is read after them.
+SIGNOFF_CPUS_A115 ?= 0-6
+SIGNOFF_CPUS_A125 ?= 7-14
+SIGNOFF_CPUS_B115 ?= 0-6
+SIGNOFF_CPUS_B125 ?= 7-14
 # The exported period is taken out of sign-off's environment, so that each run's SDC reads its configuration's.
 signoff_record = mkdir -p build/signoff && taskset -c $(2) env -u CORE_PERIOD_NS signoff run signoff/$(1).toml --record \
 	--out build/signoff/$(1); \
 	echo $$? > build/signoff/$(1).status
 
 signoff: final revb
-	$(MAKE) --no-print-directory -j2 -k signoff-a signoff-b
+	$(MAKE) --no-print-directory -k signoff-a; status=$$?; \
+	$(MAKE) --no-print-directory -k signoff-b && test $$status -eq 0
 
 # the design description of each configuration, at its grade's period
 designs:

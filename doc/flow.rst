@@ -20,10 +20,12 @@ Sign-off
 The layout of each revision is closed at the 125 MHz grade, whose period
 the Makefile reads from signoff/acq_engine_125.toml (``CORE_PERIOD_NS``) and
 exports to every stage. ``make signoff`` builds both revisions and runs the
-four sign-offs, each revision in each grade, side by side on cores of their
-own (``SIGNOFF_CPUS_A115`` and the like), each with ``--record``. Sign-off
-locks runs/signoff.csv while it writes it, so the runs need no lock of their
-own. ``make designs`` writes each configuration's design description
+four sign-offs, each revision in each grade, each with ``--record``. The two
+grades of a revision run side by side on cores of their own
+(``SIGNOFF_CPUS_A115`` and the like), revision A's pair before revision B's,
+since four runs at once beside other work ran out of the machine's 48 GB.
+Sign-off locks runs/signoff.csv while it writes it, so the runs need no lock
+of their own. ``make designs`` writes each configuration's design description
 (build/design/NAME.json) at its grade's period first.
 
 ``make signoff-a`` runs ``signoff run`` on signoff/acq_engine.toml (115 MHz)

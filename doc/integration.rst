@@ -313,7 +313,7 @@ Comparison with earlier releases
 
 ``make compare-views`` compares the abstract and both timing models of each
 revision in handoff/ (``VIEWS_NEW``) with those committed at each release in
-``VIEWS_BASES``, which are release 1.2.1 (commit a2b367b), release 1.2
+``VIEWS_BASES``, which are release 1.3 (commit 9ed823c), release 1.2
 (commit e2f8321) and release 1.1 (commit c04e55e). Each release is printed under its own heading, and the
 target fails when any comparison fails. A comparison fails when:
 
@@ -346,6 +346,53 @@ Each must fail, the second on ``obstruction_Metal3`` alone.
 
 Open items
 ----------
+
+Release 2.0 is a new layout of both revisions, closed at 125 MHz, in release
+1.3's outline and pins. Its views are those of the development runs
+route-28 and revb-20 (runs/18-speed-grade.rst). ``make compare-views``
+compared them with release 1.3 (9ed823c), release 1.2 (e2f8321) and release
+1.1 (c04e55e), and all six comparisons passed. The outline, all 131 signal
+pins and both supply pins are unchanged in both revisions, each model has
+the same 133 pins and 184 arcs, and both LEF abstracts are byte for byte
+those of release 1.3. Revision A's obstructions end at x 2327.665 um, as in
+release 1.3, because the ECO stage now holds the east margin clear
+(doc/plan.rst, Metal-only fixes).
+
+Every arc changed. Revision A's lines against 9ed823c read::
+
+    arcs  slow  hold_rising  largest -0.461 ns at scan_in[6] fall_constraint  (51 arcs changed of 51)
+    arcs  slow  max_clock_tree_path  largest -0.317 ns at clk cell_rise  (2 arcs changed of 2)
+    arcs  slow  min_clock_tree_path  largest +0.106 ns at fe_clk cell_rise  (2 arcs changed of 2)
+    arcs  slow  rising_edge  largest -0.431 ns at res_data[61] cell_rise  (74 arcs changed of 74)
+    arcs  slow  setup_rising  largest -0.625 ns at fe_rst_n rise_constraint  (55 arcs changed of 55)
+    arcs  fast  hold_rising  largest -0.214 ns at scan_in[6] fall_constraint  (51 arcs changed of 51)
+    arcs  fast  max_clock_tree_path  largest -0.112 ns at clk cell_rise  (2 arcs changed of 2)
+    arcs  fast  min_clock_tree_path  largest +0.042 ns at fe_clk cell_rise  (2 arcs changed of 2)
+    arcs  fast  rising_edge  largest -0.146 ns at res_data[61] cell_rise  (74 arcs changed of 74)
+    arcs  fast  setup_rising  largest +0.214 ns at scan_in[6] fall_constraint  (55 arcs changed of 55)
+
+Revision B's lines differ in the clock-to-output arcs, whose largest change
+is -0.645 ns at the slow corner and -0.215 ns at the fast corner, both at
+``res_data[61]``, and in the setup constraints, whose largest change is
+-0.791 ns at the slow corner and -0.342 ns at the fast corner, both at
+``res_ready``.
+
+The ``clk`` tree is shorter. The slow model gives its clock tree path as
+2.330 to 3.609 ns (rising edge), against 2.404 to 3.926 ns in release 1.3,
+and the fast model 1.011 to 1.508 ns, against 1.042 to 1.620 ns. The
+``fe_clk`` tree's shortest path grew by 0.106 ns at the slow corner. The
+tree design is unchanged (doc/plan.rst, Clock tree), and the shorter paths
+come from the new placement and repair at 8.0 ns. Because the insertion is
+shorter, inputs need less hold and outputs switch earlier: ``scan_in[6]``
+must be held 0.461 ns less at the slow corner, and ``res_data[61]`` changes
+0.431 ns (revision B 0.645 ns) sooner after the ``clk`` edge at the pin. The
+setup constraint of ``res_ready`` in revision B fell by 0.791 ns, because
+its 72-register fan-out was sized for 4.0 ns. A chip balanced and timed
+against release 1.3's models must be balanced and timed again against these,
+hold included, and must give the block ``clk`` at 8.0 ns with the 125 MHz
+grade's SDC, or at 8.695 ns with the 115 MHz grade's. The port budgets of
+the specification count from the flops' mean clock arrival and are met in
+both revisions and both grades (sign-off ``slack``).
 
 Release 1.3 is release 1.2.1's layout with the fixes of eco/metal_fix made
 in metal in both revisions. Its views are committed in handoff/revision_a and

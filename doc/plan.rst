@@ -752,6 +752,13 @@ nets that reach into the band again with the touched ones, and removes the
 blockages before the database is written. The stage fails if a wire is left
 in the band.
 
+From release 2.0 on the layout flow's own ECO stage does the same
+(flow/clear_margin.tcl, sourced by flow/eco.tcl). In route-27, the first
+2.0 build, its load rounds had again routed two nets into the band and grown
+the abstract 0.48 um past release 1.2's extent. With the band held, route-28
+left no wire in it, and revision A's abstract ends at x 2327.665 um as in
+release 1.3.
+
 The stage reports each judged input's net, span and protection before
 routing (reports/metal_eco_spans.txt), and after routing each rerouted net's
 routed length and worst antenna ratio against its limit

@@ -422,6 +422,29 @@ standard-cell area without macros.
      - 0
      - as route-24
      - 17-metal-fix.rst
+   * - route-27, revb-19
+     - rtl/ (release 1.3's fixes), flow 7823280
+     - release 2.0 development at 8.0 ns: routing, ECO, GDS, sign-off of A in
+       both grades (SIGNOFF PASS); revision A's abstract 0.48 um past release
+       1.2's obstruction
+     - +0.470 (125 MHz), +1.165 (115 MHz)
+     - 0
+     - +0.066 (fast)
+     - 0
+     - 0
+     - 1.210
+     - 18-speed-grade.rst
+   * - route-28, revb-20
+     - 555ddf8
+     - route-27 from the ECO stage on, with the east margin held clear;
+       views committed at e650415; sign-off of both revisions in both grades
+     - as route-27
+     - 0
+     - as route-27
+     - 0
+     - 0
+     - 1.210
+     - 18-speed-grade.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
@@ -445,6 +468,8 @@ is an input of a build stage.
 =======  =======  ==================  ==========================================
 Release  Commit   Runs                Build
 =======  =======  ==================  ==========================================
+2.0      not yet  route-28, revb-20   development runs (18-speed-grade.rst); the
+                                      release build has not been made
 1.3      9ed823c  route-25, revb-17,  one ``make signoff`` in a fresh clone of
                   fixed-25,           9ed823c, release 1.2.1's base fixed in
                   fixed-b-17          metal (17-metal-fix.rst)
