@@ -75,9 +75,36 @@ prints the largest change of each kind of arc in each corner.
 Metal-only fixes
 ----------------
 
-The metal-only ECO stage (flow/metal_eco.mk, doc/plan.rst, Metal-only fixes)
-is qualified on release 2.0's base with a planted fix in each revision,
-outside ``make signoff``.
+The metal-only ECO stage (doc/plan.rst, Metal-only fixes) is qualified on
+each new base with the planted fix of tests/cases/planted_fix, outside
+``make signoff``. ``make qualify-fix`` runs the targets below on finished
+final databases of both revisions and builds neither.
+
+=============================  ==============================================================
+Target                         Work
+=============================  ==============================================================
+``planted-synth``              the planted RTL patch applied to a copy of rtl/
+                               (build/planted_source) and synthesized
+                               (build/planted_synth/1_synth.v)
+``planted``                    the planted fix in metal on revision A: build/planted, views
+                               in build/planted/handoff
+``planted-b``                  the same on revision B: build/planted_b
+``planted-signoff``            ``signoff run signoff/acq_engine_planted.toml --only
+                               logic,timing,layout,decks`` (``planted-b-signoff`` for B)
+``planted-moved-signoff``      a copy of build/planted with one spare moved by a site,
+                               which ``frozen`` must fail
+``planted-checks``             scan shift and ``check-spares`` on the planted copy
+                               (``planted-b-checks`` for B)
+``check-layers``               the layers that each planted copy changed against its base
+=============================  ==============================================================
+
+``make planted`` and ``make planted-b`` fail if the router leaves a marker or
+an antenna violation, if a rerouted net's ratios cannot be read, or if a wire
+is left in the clear margin. Each writes its timing of the new paths and of
+the base's nets that gained or lost a pin (reports/fix_paths_func.txt and
+fix_paths_shift.txt) and the scan chains in shift order
+(reports/scan_chains.txt). ``FIX_PATCH``, ``FIX_REVISION`` and ``FIX_DIR``
+select another patch, revision or folder for ``make metal-eco``.
 
 Analysis and repeatability
 --------------------------

@@ -402,19 +402,54 @@ proc clock_leaves {} {
 }
 # reset leaves
 # The leaves are the nets that drive a register's reset pin and are reached from the named source
-# through gates other than registers, the scan bypass of the reset synchronizer included. A fix flop
-# on a leaf near it resets with its neighbours and needs no long net back to the synchronizer.
+# through buffers and inverters, and through at most one other gate whose other inputs are functions of
+# ports alone: the reset synchronizer's scan bypass. A gate that mixes in the state of a register, such
+# as a clock gate's enable, would give a leaf that differs from the source where equiv does not look, so
+# the walk stops there. A fix flop on a leaf near it resets with its neighbours and needs no long net
+# back to the synchronizer.
+proc repeats {master} {
+    return [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]
+}
+proc from_ports {net {depth 0}} {
+    if {$net eq "NULL" || $depth > 8} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] findMTerm CLK] ne "NULL"} {
+        return 0
+    }
+    set inputs 0
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+            if {![from_ports [$iterm getNet] [expr {$depth + 1}]]} {
+                return 0
+            }
+            incr inputs
+        }
+    }
+    return [expr {$inputs > 0}]
+}
 proc reset_leaves {source} {
     set start [$::block findNet [plain $source]]
     if {$start eq "NULL"} {
         error "no net $source for @reset"
     }
-    set queue [list [list $start 0]]
+    set queue [list [list $start 0 0]]
     set seen [dict create [$start getName] 1]
     set found {}
     while {[llength $queue]} {
         set queue [lassign $queue item]
-        lassign $item net depth
+        lassign $item net depth gates
         set leaf 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
@@ -431,11 +466,27 @@ proc reset_leaves {source} {
             if {$depth >= 16} {
                 continue
             }
+            set passed $gates
+            if {![repeats $master]} {
+                if {$gates >= 1} {
+                    continue
+                }
+                set other_inputs 1
+                foreach input [$inst getITerms] {
+                    if {$input ne $iterm && [$input isInputSignal] && ![from_ports [$input getNet]]} {
+                        set other_inputs 0
+                    }
+                }
+                if {!$other_inputs} {
+                    continue
+                }
+                incr passed
+            }
             foreach output [$inst getITerms] {
                 set next [$output getNet]
                 if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
                     dict set seen [$next getName] 1
-                    lappend queue [list $next [expr {$depth + 1}]]
+                    lappend queue [list $next [expr {$depth + 1}] $passed]
                 }
             }
         }
@@ -501,21 +552,24 @@ proc nearest_tree_net {source x y} {
 # A leaf whose driver already has the Liberty fanout limit of 8 loads cannot take one more. Diodes do
 # not count.
 set max_fanout 8
+proc loads_of {net} {
+    set loads 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            incr loads
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            incr loads
+        }
+    }
+    return $loads
+}
 proc nearest_net {nets x y} {
     set best ""
     foreach net $nets {
-        set loads 0
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] ne "INPUT"} {
-                incr loads
-            }
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-                incr loads
-            }
-        }
-        if {$loads >= $::max_fanout} {
+        if {[loads_of $net] >= $::max_fanout} {
             continue
         }
         set boxes {}
@@ -546,7 +600,8 @@ proc nearest_net {nets x y} {
 # A new flop joins the chain link that it lengthens least: its scan input takes the link's net, and the
 # link's next flop reads the new flop's output. Both ends of the link must be flops on free leaves of the
 # clk tree, like the new flop, and a link whose ends share the new flop's leaf is preferred by
-# leaf_penalty, so that the two new shift paths see little skew and need no hold cell.
+# leaf_penalty, so that the two new shift paths see little skew and need no hold cell. A link net that
+# already has the fanout limit of inputs is passed over, since the new scan input can bring a diode.
 set leaf_penalty 30.0
 set scan_rows {}
 set reach_notes {}
@@ -574,6 +629,15 @@ proc stitch {where name flop scan_input} {
         }
         set link [$next_input getNet]
         if {$link eq "NULL" || [spare_tie $link]} {
+            continue
+        }
+        set inputs 0
+        foreach iterm [$link getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr inputs
+            }
+        }
+        if {$inputs >= $::max_fanout} {
             continue
         }
         set previous ""
@@ -620,9 +684,48 @@ proc stitch {where name flop scan_input} {
         $new_leaf / [join $leaves_here " / "]"
 }
 
+# readers of each net
+# A gate is placed by the cells that its nets reach. A net that the patch creates reaches no cell until a
+# later statement joins it, so for a gate's output the cells on the other inputs of the gates that read
+# it, and the instances that connect statements join to it, count as well.
+set readers [dict create]
+foreach statement $statements {
+    set words [lassign [lindex $statement 1] keyword]
+    if {$keyword eq "gate" && [llength $words] >= 3} {
+        set master [[ord::get_db] findMaster sg13g2_[lindex $words 1]]
+        set inputs {}
+        foreach word [lrange $words 2 end] {
+            if {$master ne "NULL" && [regexp {^([^=]+)=([^@].*)$} $word -> pin net_name] && $pin ni {RESET_B SCD SCE} &&
+                [set mterm [$master findMTerm $pin]] ne "NULL" && [$mterm getIoType] eq "INPUT"} {
+                lappend inputs [plain $net_name]
+            }
+        }
+        foreach net_name $inputs {
+            foreach other $inputs {
+                if {$other ne $net_name} {
+                    dict lappend readers $net_name [list net $other]
+                }
+            }
+        }
+    } elseif {$keyword eq "connect" && [llength $words] == 2} {
+        lassign $words reference net_name
+        set slash [string last / $reference]
+        set inst [$block findInst [plain [string range $reference 0 [expr {$slash - 1}]]]]
+        if {$slash > 0 && $inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $reference [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+                dict lappend readers [plain $net_name] [list inst $inst]
+            }
+        }
+    }
+}
+
 # each statement in file order
+# A new flop is stitched into its chain once every statement has been read, so that no later
+# statement can move the driver of the link that it took.
 set die [$block getDieArea]
 set mapped {}
+set chains {}
 set freed [dict create]
 foreach statement $statements {
     lassign $statement line_number words
@@ -674,12 +777,25 @@ foreach statement $statements {
                 if {[string index $net_name 0] eq "@" || $pin in {RESET_B SCD SCE}} {
                     continue
                 }
-                set net [$block findNet [plain $net_name]]
-                if {$net eq "NULL"} {
-                    continue
+                set reach_nets [list [plain $net_name]]
+                if {[[$master findMTerm $pin] getIoType] eq "OUTPUT" && [dict exists $readers [plain $net_name]]} {
+                    foreach reader [dict get $readers [plain $net_name]] {
+                        lassign $reader reader_kind object
+                        if {$reader_kind eq "inst"} {
+                            dict set reached [$object getName] $object
+                        } else {
+                            lappend reach_nets $object
+                        }
+                    }
                 }
-                foreach iterm [$net getITerms] {
-                    dict set reached [[$iterm getInst] getName] [$iterm getInst]
+                foreach reach_net $reach_nets {
+                    set net [$block findNet $reach_net]
+                    if {$net eq "NULL"} {
+                        continue
+                    }
+                    foreach iterm [$net getITerms] {
+                        dict set reached [[$iterm getInst] getName] [$iterm getInst]
+                    }
                 }
             }
             if {[dict size $reached]} {
@@ -787,7 +903,7 @@ foreach statement $statements {
                 join_pin $where $iterm $net
             }
             if {$chained ne ""} {
-                stitch $where $name $best $chained
+                lappend chains [list $where $name $best $chained]
             }
         }
         disconnect {
@@ -848,10 +964,21 @@ foreach statement $statements {
     }
 }
 
+foreach chain $chains {
+    stitch {*}$chain
+}
+
 # pins and nets that the patch leaves open
 dict for {iterm where} $freed {
     if {[$iterm getNet] eq "NULL"} {
         error "$where: input [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is left unassigned"
+    }
+}
+# A named net that a pin joins keeps to the fanout limit too, so the stage stops before routing a net
+# that the patch took over it.
+dict for {name net} $touched {
+    if {![spare_tie $net] && [loads_of $net] > $max_fanout} {
+        error "net $name drives [loads_of $net] inputs after the patch, over the fanout limit of $max_fanout"
     }
 }
 dict for {name where} $new_nets {
@@ -869,6 +996,17 @@ dict for {name where} $new_nets {
         error "$where: net $name is neither in the database nor loaded by the patch"
     }
 }
+
+# Nets that were in the base and gained or lost a pin, other than ties and clock leaves, carry existing
+# paths that the patch slows down. scripts/report_fix_paths.tcl times them.
+set handle [open $reports/nets_touched.txt w]
+foreach name [lsort [dict keys $touched]] {
+    set net [dict get $touched $name]
+    if {![dict exists $new_nets $name] && ![spare_tie $net] && $net ni $leaves} {
+        puts $handle $name
+    }
+}
+close $handle
 
 # antenna protection
 # A spare input has little gate area, and a new wire of a few hundred microns into it breaks the

@@ -50,7 +50,8 @@ foreach {gate spare kind} $gates {
         }
         lappend rows [list "$gate/Q" through [get_pins $spare/Q]]
     } else {
-        lappend rows [list "$gate/Y" through [get_pins $spare/Y]]
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        lappend rows [list "$gate/[get_property $output lib_pin_name]" through $output]
     }
 }
 set handle [open $fix_dir/reports/scan_links.txt]
@@ -62,6 +63,13 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+# the base's nets that gained or lost a pin, timed as paths through them
+set handle [open $fix_dir/reports/nets_touched.txt]
+while {[gets $handle name] >= 0} {
+    lappend rows [list "net $name" through [get_nets -quiet $name]]
+}
+close $handle
+
 set report [open $fix_dir/reports/fix_paths_$mode.txt w]
 puts $report [format "%-44s %-9s %9s %9s %9s %9s" "pin ($mode)" kind "setup slow" "setup fast" "hold slow" "hold fast"]
 set untimed 0
@@ -69,7 +77,9 @@ foreach row $rows {
     lassign $row label kind pins
     set figures {}
     foreach {corner delay} {slow max fast max slow min fast min} {
-        if {$kind eq "endpoint"} {
+        if {![llength $pins]} {
+            set figure "untimed"
+        } elseif {$kind eq "endpoint"} {
             set figure [slack_of $corner $delay -to $pins]
         } else {
             set figure [slack_of $corner $delay -through $pins]

@@ -1,16 +1,17 @@
-include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml"]
+include = ["signoff/acq_engine_125.limits.toml", "signoff/acq_engine.power.toml"]
 name = "acq_engine_fix_moved"
-design = "design.json"
+design = "build/design/acq_engine_fix_moved.json"
 
-# the fixed copy of revision A with one of its spare cells moved by a site, which frozen must refuse
+# the planted copy of revision A with one of its spare cells moved by a site, which frozen must refuse
 [files]
-synth = "build/fixed/1_synth.v"
-odb = "build/fix_moved/6_final.odb"
-gds = "build/fix_moved/6_final.gds"
+synth = "build/planted_synth/1_synth.v"
+odb = "build/planted_moved/6_final.odb"
+gds = "build/planted_moved/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.0" }
 
 [[mode]]
 name = "shift"
@@ -22,7 +23,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# release 1.2.1's routed database is the base, and the fix is made in metal from its spare cells
+# revision A's routed database is the start, and the fix is made in metal from its spare cells
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["base_layers", "pins", "outline"]
