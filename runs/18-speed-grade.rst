@@ -85,3 +85,99 @@ routed into the east margin by the ECO stage's load rounds, as in release
 1.2.1. The clear margin's check (``clear_margin_nets``) finds exactly these
 two nets on route-27's final DEF, and route-28 is route-27 from the ECO
 stage on, with the margin held.
+
+route-28 and revb-20
+--------------------
+
+route-28 is route-27 run again from the ECO stage with the clear margin.
+The stage found no net in the band on the repaired database, since the
+wires had come from its own load rounds, and its routing left none there
+(``nets with wires in the clear margin after routing: 0``). Timing is
+route-27's: +0.470 ns setup and +0.066 ns hold at the fast corner after
+routed extraction. revb-20 is revision B's ECO on route-28's final
+database. After the pin buffer and the output buffers, the ECO's setup
+repair held 76,553 cells outside the streams' 348, sized one cell on
+``res_ready``'s fan-out, and took the result input from +0.236 to +0.856 ns
+at 4.0 ns on its estimate, with the core's worst slack unchanged at
++0.470 ns. On release 1.3's layout at 8.0 ns the same step had sized three
+cells, and the result input went from -0.033 to +0.638 ns.
+
+Both LEF abstracts are byte for byte release 1.3's, and ``make
+compare-views`` passed all six comparisons against releases 1.3, 1.2 and
+1.1. The Liberty models, the SDCs and the scan chain lists of both
+revisions are committed at e650415.
+
+Sign-off of the four configurations ran in the development folder on
+route-28 and revb-20. The first attempt ran them side by side with two
+planted-fix sign-offs, and the machine ran out of memory: the kernel killed
+the 115 MHz runs of both revisions. They were run again with fewer runs
+beside them, and ``make signoff`` now signs off one revision's two grades at
+a time.
+
+===============================  =============  =============  =============  =============
+Figure, sign-off                 A, 125 MHz     B, 125 MHz     A, 115 MHz     B, 115 MHz
+===============================  =============  =============  =============  =============
+verdict                          PASS (30)      PASS (30)      PASS (30)      not finished
+setup, slow, func (ns)           +0.470         +0.470         +1.165
+setup, slow, shift (ns)          +1.734         +1.734         +1.734
+hold, fast, func and shift (ns)  +0.066         +0.066         +0.066
+power on the workload (mW)       65.72          65.76          63.65
+clock / registers (mW)           12.92 / 32.81  12.93 / 32.81  12.23 / 31.47
+combinational / macros (mW)      11.42 / 8.56   11.45 / 8.56   11.11 / 8.83
+IR drop (%)                      0.091          0.091          0.083
+port register skew (ns)          0.185          0.184          0.185
+===============================  =============  =============  =============  =============
+
+Power rises by 2.07 mW from 115 to 125 MHz on revision A. The workload is paced by ``fe_clk``, so
+the faster core clock shortens it only from 144.8 to 141.5 us, and the rise
+goes to the registers (+1.34 mW), the clock network (+0.69 mW) and the
+combinational logic (+0.31 mW), while the SRAMs draw 0.27 mW less. The same
+layout draws 1.80 mW less at 115 MHz than release 1.3 (65.45 mW), with
+fewer repair and clock buffers: cell area 1,209,864 um2 against 1,232,524.
+
+Worst paths at 125 MHz, revision A, by class (sign-off, slow corner):
+
+===========================================  ==========
+Path class                                   Worst (ns)
+===========================================  ==========
+peak tracker, slice 1 (``peak2_value`` into  +0.470
+``peak2_phase``)
+other register paths (slice 2's product      +0.679
+signs into its group sums)
+clock-gate enables                           +0.730
+coherent shift into the accumulators         +0.800
+SRAM read data into its registers            +0.862
+result port, ``res_ready`` (3.2 ns)          +1.574
+weight fan-out into the product registers    +1.798
+code generator                               +1.875
+reset recovery                               +1.917
+===========================================  ==========
+
+At 115 MHz every class gains the 0.695 ns of the longer period, and the
+worst path is the same.
+
+Own checks on route-28 (``make signoff-a``): scan shift through all eight
+chains, the four-state reset check at both periods, the target report in
+both grades (skew 0.599 ns at the slow corner, SRAM lead 0.876 to 0.969 ns,
+result path +0.418 ns at 4.0 ns and +0.763 ns at 4.35 ns on revision A's
+estimate), spares (13 checks), the gate runs of ``no_code`` and
+``fe_start`` at both periods, and their fault case, which fails on a copy of
+the netlist with the fixes undone, all passed. The grade target check of the
+125 MHz run and, once it had been run again, that of the 115 MHz run
+passed. Revision B's own checks on revb-20 (``make signoff-b``) passed as
+well: its bounds against route-28 (``frozen`` 7 of 7, 0.074% of the cells
+added or moved, no clock net changed), the target report in both grades
+(result path +0.992 ns at 4.0 ns and +1.337 ns at 4.35 ns), scan shift,
+spares (worst reach 143.7 um, 2.28% spares) and the gate runs at both
+periods. The grade target check of revision B's 115 MHz run waits for that
+run.
+
+runs/signoff.csv holds the figures that these sign-off runs recorded for
+``acq_engine``, ``acq_engine_125`` and ``acq_engine_125_b``. Its
+``acq_engine_b`` rows are still release 1.3's (fixed-b-17) until that run
+records its own, and the release build writes the whole file again.
+
+Not run in this record: the release build, ``signoff run --release``, the
+manifest and ``make check-repeat``, and the metal-only ECO qualification on
+route-28's base. ``make qualify-fix`` was started on route-27's base, and
+its sign-off runs were among those that ran out of memory.
