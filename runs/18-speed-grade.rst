@@ -117,15 +117,15 @@ a time.
 ===============================  =============  =============  =============  =============
 Figure, sign-off                 A, 125 MHz     B, 125 MHz     A, 115 MHz     B, 115 MHz
 ===============================  =============  =============  =============  =============
-verdict                          PASS (30)      PASS (30)      PASS (30)      not finished
-setup, slow, func (ns)           +0.470         +0.470         +1.165
-setup, slow, shift (ns)          +1.734         +1.734         +1.734
-hold, fast, func and shift (ns)  +0.066         +0.066         +0.066
-power on the workload (mW)       65.72          65.76          63.65
-clock / registers (mW)           12.92 / 32.81  12.93 / 32.81  12.23 / 31.47
-combinational / macros (mW)      11.42 / 8.56   11.45 / 8.56   11.11 / 8.83
-IR drop (%)                      0.091          0.091          0.083
-port register skew (ns)          0.185          0.184          0.185
+verdict                          PASS (30)      PASS (30)      PASS (30)      PASS (30)
+setup, slow, func (ns)           +0.470         +0.470         +1.165         +1.165
+setup, slow, shift (ns)          +1.734         +1.734         +1.734         +1.734
+hold, fast, func and shift (ns)  +0.066         +0.066         +0.066         +0.066
+power on the workload (mW)       65.72          65.76          63.65          63.69
+clock / registers (mW)           12.92 / 32.81  12.93 / 32.81  12.23 / 31.47  12.24 / 31.47
+combinational / macros (mW)      11.42 / 8.56   11.45 / 8.56   11.11 / 8.83   11.14 / 8.83
+IR drop (%)                      0.091          0.091          0.083          0.083
+port register skew (ns)          0.185          0.184          0.185          0.184
 ===============================  =============  =============  =============  =============
 
 Power rises by 2.07 mW from 115 to 125 MHz on revision A. The workload is paced by ``fe_clk``, so
@@ -169,13 +169,11 @@ well: its bounds against route-28 (``frozen`` 7 of 7, 0.074% of the cells
 added or moved, no clock net changed), the target report in both grades
 (result path +0.992 ns at 4.0 ns and +1.337 ns at 4.35 ns), scan shift,
 spares (worst reach 143.7 um, 2.28% spares) and the gate runs at both
-periods. The grade target check of revision B's 115 MHz run waits for that
-run.
+periods. The grade target checks of revision B's runs passed in both
+grades.
 
-runs/signoff.csv holds the figures that these sign-off runs recorded for
-``acq_engine``, ``acq_engine_125`` and ``acq_engine_125_b``. Its
-``acq_engine_b`` rows are still release 1.3's (fixed-b-17) until that run
-records its own, and the release build writes the whole file again.
+runs/signoff.csv holds the figures that these four sign-off runs recorded,
+and the release build writes them again.
 
 Not run in this record: the release build, ``signoff run --release``, the
 manifest and ``make check-repeat``, and the metal-only ECO qualification on

@@ -42,16 +42,16 @@ acq_engine_125_b,synth_cells,108216
 acq_engine_125_b,timed_endpoints,38808
 acq_engine_125_b,wire_length_um,3.47616e+06
 acq_engine_b,bench_hypotheses,2048
-acq_engine_b,cell_area_um2,1.23302e+06
+acq_engine_b,cell_area_um2,1.21035e+06
 acq_engine_b,core_area_um2,4.1208e+06
 acq_engine_b,die_area_um2,4.21483e+06
-acq_engine_b,excepted_endpoints,1576
+acq_engine_b,excepted_endpoints,1568
 acq_engine_b,exceptions,20
-acq_engine_b,hold_slack_ns,0.072444
+acq_engine_b,hold_slack_ns,0.065727
 acq_engine_b,max_delays_ns,8
 acq_engine_b,period_ns,8.695
-acq_engine_b,power_mw,65.4924
-acq_engine_b,setup_slack_ns,0.560056
+acq_engine_b,power_mw,63.6858
+acq_engine_b,setup_slack_ns,1.16537
 acq_engine_b,synth_cells,108216
-acq_engine_b,timed_endpoints,38812
-acq_engine_b,wire_length_um,3.52218e+06
+acq_engine_b,timed_endpoints,38808
+acq_engine_b,wire_length_um,3.47616e+06
