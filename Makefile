@@ -292,7 +292,7 @@ check-placed-fault: place
 CI := build/ci
 CI_CPUS ?= 0-6
 CI_CHECKS := function function-125 floorplan floorplan-fault placed placed-fault spares spares-fault repair-case-fault views-fault \
-	views-obstruction-fault grade-targets-fault mutant-proofs mutant-proofs-fault early
+	views-obstruction-fault grade-targets-fault mutant-proofs mutant-proofs-fault early early-125
 
 .PHONY: ci ci-function ci-flow
 
@@ -342,8 +342,11 @@ ci-flow:
 		&& touch $(CI)/mutant-proofs.pass; tail -n 2 $(CI)/mutant-proofs.log
 	$(MAKE) --no-print-directory prove-mutants-fault FORMAL=$(CI)/formal FORMAL_CPUS=$(CPUS) > $(CI)/mutant-proofs-fault.log 2>&1 \
 		&& touch $(CI)/mutant-proofs-fault.pass; tail -n 2 $(CI)/mutant-proofs-fault.log
-	taskset -c $(CPUS) env -u CORE_PERIOD_NS signoff run signoff/acq_engine.toml --early $(PLACED) > $(CI)/early.log 2>&1 && touch $(CI)/early.pass; \
+	taskset -c $(CPUS) env -u CORE_PERIOD_NS signoff run signoff/acq_engine.toml --early $(PLACED) --out $(CI)/early > $(CI)/early.log 2>&1 && touch $(CI)/early.pass; \
 	tail -n 8 $(CI)/early.log
+	taskset -c $(CPUS) env -u CORE_PERIOD_NS signoff run signoff/acq_engine_125.toml --early $(PLACED) --out $(CI)/early_125 \
+		> $(CI)/early-125.log 2>&1 && touch $(CI)/early-125.pass; \
+	tail -n 8 $(CI)/early-125.log
 
 # own checks
 
