@@ -50,7 +50,12 @@ A sample is taken on each rising edge of ``fe_clk`` at which ``smp_valid`` is
 high. At the nominal rate ``smp_valid`` is high in one ``fe_clk`` cycle in
 four (4.092 Msps, four samples per chip). There is no backpressure. Samples
 cross to ``clk`` through an 8-word asynchronous FIFO, whose read side takes
-every word as soon as it arrives.
+every word as soon as it arrives. Two samples must be presented at least six
+``clk`` periods apart, as they are at the rated clocks: five cycles for the
+swap of the fill and work buffers at the end of a block, and one of
+synchronizer uncertainty. A sample that arrives closer behind the last sample
+of a block can find the fill buffer still full; it is then discarded and sets
+``OVERRUN``.
 
 Every sample that reaches the core is numbered by the sample count ``N``, a
 32-bit counter that starts at 0 after each core reset and wraps at 2^32. The
@@ -107,8 +112,9 @@ Reset          Effect                                                   Minimum
 The minimum of 200 ns covers three ``fe_clk`` periods (183.3 ns), so the
 two-stage synchronizers of both clocks see the reset, and the release of
 ``rst_n`` restarts both FIFO pointers at zero together. Samples presented
-while either reset is asserted are not taken, and no sample presented in the
-first ``fe_clk`` cycle after ``fe_rst_n`` rises is guaranteed to be taken.
+while either reset is asserted are not taken. After either reset is released,
+a sample presented at the first or second ``fe_clk`` edge is not taken, one at
+the third may be, and every later one is.
 The first command word presented in the cycle in which ``cmd_ready`` first
 rises after a core reset is accepted.
 
@@ -192,7 +198,7 @@ memory, wrapping from 511 to 0. Bit ``b`` of code word ``a`` is the chip
 ``32a + b``. A chip of 0 is sent as +1 and a chip of 1 as -1.
 
 ``WRITE_REG`` to an address that the register table does not list has no
-effect.
+effect and sets no flag.
 
 Busy and refusals
 ~~~~~~~~~~~~~~~~~
@@ -213,8 +219,8 @@ holds arbitrary data after power-up, so the host must load the code after
 every core reset and before the first ``START``. The first code word that a
 ``LOAD_CODE`` writes is enough for the engine. A ``LOAD_CODE`` refused while
 the engine is busy writes nothing and does not count as a load. A ``START``
-refused for any of these reasons never sets ``LATE``, even when its count has
-passed.
+refused while busy or for either of these reasons sets ``REFUSED`` alone, even
+when its count has passed.
 
 A ``START`` whose first-sample count has already passed is refused and sets
 the ``LATE`` flag, and not ``REFUSED``. The count has passed when ``S - N`` modulo 2^32 is 2^31 or
@@ -226,6 +232,13 @@ ordered, so the host should leave a margin of at least 8 samples.
 
 A ``STATUS`` packet that finds the previous status word not yet transferred
 is consumed without effect and sets ``REFUSED``.
+
+A packet whose last word (for ``LOAD_CODE``, its header) is transferred on the
+edge that transfers the last word of a busy period, or later, is not refused;
+an ``ABORT`` transferred so is not merged with the busy period's abort-done
+word. One transferred earlier is refused, or for ``ABORT`` merged. A
+``STATUS`` is refused only when the previous status word is still
+untransferred at the edge after the one that transfers its header.
 
 ``ABORT`` is always accepted. It ends a dwell or a dump at once, in any phase.
 Result words already in the two-entry output buffer are still sent, and every

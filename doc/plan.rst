@@ -139,9 +139,12 @@ of drain, plus a few cycles to start the code generator and to swap the
 buffers, and doc/interface.rst bounds the whole at ``TAPS + 530`` cycles, 554
 at 24 taps. The block therefore has at least 120 cycles (18%) in hand at the
 nominal rates (179 cycles, 24%, at 125 MHz), and the fill buffer takes the
-next block's samples while the work buffer is evaluated. The function does
-not depend on the ratio of the two clocks beyond this budget and the FIFO's
-need for at least two core edges between two ``fe_clk`` edges.
+next block's samples while the work buffer is evaluated. Beyond this budget, the
+function depends on the ratio of the two clocks only through the minimum
+sample spacing of six ``clk`` periods that doc/interface.rst (Sample input)
+states, which covers the buffer swap at a block's end and the FIFO's need for
+at least two core edges between two ``fe_clk`` edges. At 16.368 MHz any two
+samples are at least 7.0 (115 MHz) or 7.6 (125 MHz) core cycles apart.
 
 With every slice completing one partial correlation of ``TAPS`` samples per
 cycle, the engine holds 4 x 512 = 2,048 code-Doppler hypotheses in real time.

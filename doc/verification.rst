@@ -184,9 +184,14 @@ Readings and limits
 
 A ``START`` refused as late must set ``LATE`` and not ``REFUSED``.
 
-A sample captured at an ``fe_clk`` edge up to 2.5 periods after a reset
-release may be dropped, and so may one captured less than a period before
-``fe_rst_n`` falls, since it may still be crossing. Any other sample must be
+After a reset release, doc/interface.rst (Resets) takes no sample at the
+first or second ``fe_clk`` edge and may take the one at the third. The bench
+counts a sample captured at an edge up to 2.5 periods after a release as
+possibly taken. That window holds the first two edges wherever the release
+falls in its cycle, and the third when the release falls less than half a
+period before it; the bench therefore does not check that the first two are
+refused. Such a sample may be dropped, and so may one captured less than a
+period before ``fe_rst_n`` falls, since it may still be crossing. Any other sample must be
 counted exactly once.
 
 Two result words of the two-entry output buffer are taken to be the words
