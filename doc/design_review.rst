@@ -733,10 +733,13 @@ build, and the last column the run that settles each.
        never run at 8.695 ns.
      - minor
      - Fixed. ``check-reset-x``, ``check-gate-runs`` and
-       ``check-gate-runs-b`` run at both periods (``PERIOD_115_NS``), and CI
+       ``check-gate-runs-b`` run at both periods (``PERIOD_115_NS``). CI
        runs ``design,bench`` of signoff/acq_engine_125.toml as the check
-       ``function-125``.
-     - ``make ci``; the own check logs of ``make signoff``
+       ``function-125``, and the early run of signoff/acq_engine_125.toml
+       on the placed database, beside that of signoff/acq_engine.toml, as
+       the check ``early-125``.
+     - ``make ci`` (checks ``function-125``, ``early`` and ``early-125``);
+       the own check logs of ``make signoff``
    * - R2-7
      - ``scan_in[0]``, ``scan_out[0]`` and the ``fe_clk`` delay of
        ``scan_en`` take the core budget (constraints/func.sdc lines 74, 76

@@ -136,7 +136,8 @@ and calls it. It runs the following checks and ends with a line ``N passed,
 N failed``:
 
 - ``signoff run signoff/acq_engine.toml --only
-  lock,design,bench,coverage,mutants``
+  lock,design,bench,coverage,mutants``, and ``--only design,bench`` of
+  signoff/acq_engine_125.toml (the bench at 8.0 ns)
 - synthesis, floorplan and placement, with the floorplan and placement
   checks (scripts/check_floorplan.tcl, scripts/check_placed.tcl) on the
   placed database and on a deliberately broken database for each
@@ -147,7 +148,9 @@ N failed``:
   with an obstruction grown
 - the grade target check on a report whose setup slack is short
 - the two mutant proofs and their counterexample case (formal/)
-- ``signoff run --early`` on the placed database
+- ``signoff run --early`` of signoff/acq_engine.toml and of
+  signoff/acq_engine_125.toml on the placed database, each in its own
+  folder (``early``, ``early-125``)
 
 Repository
 ----------
