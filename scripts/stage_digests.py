@@ -32,17 +32,6 @@ STAGES = [
     ("acq_engine_b", "6_final", "spef_slow", "parasitics/6_final/slow.spef"),
     ("acq_engine_b", "6_final", "spef_fast", "parasitics/6_final/fast.spef"),
     ("acq_engine_b", "6_final", "gds", "6_final.gds"),
-    ("acq_engine_fix", "1_synth", "verilog", "1_synth.v"),
-    ("acq_engine_fix", "7_fix", "def", "6_final.odb"),
-    ("acq_engine_fix", "7_fix", "verilog", "6_final.v"),
-    ("acq_engine_fix", "7_fix", "spef_slow", "parasitics/6_final/slow.spef"),
-    ("acq_engine_fix", "7_fix", "spef_fast", "parasitics/6_final/fast.spef"),
-    ("acq_engine_fix", "7_fix", "gds", "6_final.gds"),
-    ("acq_engine_b_fix", "7_fix", "def", "6_final.odb"),
-    ("acq_engine_b_fix", "7_fix", "verilog", "6_final.v"),
-    ("acq_engine_b_fix", "7_fix", "spef_slow", "parasitics/6_final/slow.spef"),
-    ("acq_engine_b_fix", "7_fix", "spef_fast", "parasitics/6_final/fast.spef"),
-    ("acq_engine_b_fix", "7_fix", "gds", "6_final.gds"),
 ]
 
 LEFT_OUT = [
