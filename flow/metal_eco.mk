@@ -161,12 +161,12 @@ PLANT_CHECKS := logic,timing,layout,decks
 
 planted-signoff: planted-rtl
 	mkdir -p build/signoff
-	$(PIN) signoff run signoff/acq_engine_planted.toml --only $(PLANT_CHECKS) --out build/signoff/acq_engine_planted \
+	$(PIN) env -u CORE_PERIOD_NS signoff run signoff/acq_engine_planted.toml --only $(PLANT_CHECKS) --out build/signoff/acq_engine_planted \
 		| tee build/signoff/acq_engine_planted.log
 
 planted-b-signoff: planted-rtl
 	mkdir -p build/signoff
-	$(PIN) signoff run signoff/acq_engine_planted_b.toml --only $(PLANT_CHECKS) --out build/signoff/acq_engine_planted_b \
+	$(PIN) env -u CORE_PERIOD_NS signoff run signoff/acq_engine_planted_b.toml --only $(PLANT_CHECKS) --out build/signoff/acq_engine_planted_b \
 		| tee build/signoff/acq_engine_planted_b.log
 
 planted-moved:
@@ -179,7 +179,7 @@ planted-moved:
 
 planted-moved-signoff: planted-moved planted-rtl
 	mkdir -p build/signoff
-	! $(PIN) signoff run signoff/acq_engine_fix_moved.toml --only frozen --out build/signoff/acq_engine_fix_moved \
+	! $(PIN) env -u CORE_PERIOD_NS signoff run signoff/acq_engine_fix_moved.toml --only frozen --out build/signoff/acq_engine_fix_moved \
 		| tee build/signoff/acq_engine_fix_moved.log
 	grep -q "^FAIL  frozen " build/signoff/acq_engine_fix_moved.log
 
