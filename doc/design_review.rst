@@ -495,11 +495,13 @@ unchanged) and on release 1.2.1's final netlists. No finding was serious.
        bypass (``_179993_``, ``_179995_``) and buffers alone, and the two
        chosen leaves (net8224, net8215) are among them.
      - minor
-     - Listed. On this base the chosen leaves are among those that the
-       bypass and buffers alone reach, and the leaf choice was not
-       narrowed, since that changes the stage's edits.
-     - a walk of the fixed netlist from the source, any gate against
-       buffers only (120 and 120 leaves)
+     - Fixed in the stage for release 2.0. The reset walk passes buffers,
+       inverters and at most one other gate whose other inputs depend on
+       ports alone (the synchronizer's scan bypass), and stops at a gate
+       that reads register state. Release 1.3's fix keeps its own stage at
+       9ed823c.
+     - ``make qualify-fix`` on release 2.0's base (118 reset leaves in
+       metal_eco.txt); sign-off ``equiv`` of both planted copies
    * - F3
      - ``stitch`` adds a load to the link's functional net without the
        fanout limit that ``nearest_net`` applies. ``next_count[15]`` now
@@ -512,11 +514,18 @@ unchanged) and on release 1.2.1's final netlists. No finding was serious.
        at the slow corner (``u_cmd.code_data_word`` 4.629 to 4.089 ns),
        which no stage report shows.
      - minor
-     - Listed. The limit of 8 is met (``electrical`` passes), the distant
-       diodes routed within the antenna rule, and the existing paths
-       through the touched nets are timed by sign-off's ``slack``.
-     - STA of both final databases through the seven touched nets (slack
-       kept at 3.09 ns or more); sign-off ``electrical`` and ``slack``
+     - Partly fixed for release 2.0. ``stitch`` passes over a link whose
+       net has the fanout limit, the stage stops before routing when a
+       named net that a pin joins exceeds the limit, and
+       scripts/report_fix_paths.tcl times the existing nets that gained a
+       pin. A joined input still takes the nearest free diode at any
+       distance: 194.7 um on release 2.0's base (``spare_g52_diode_3`` on
+       ``spare_g24_sdfrbpq_1_1/SCD``, group 24's four diodes being taken by
+       its own inputs). Listed, since both planted copies routed with no
+       antenna violation.
+     - ``make qualify-fix`` on release 2.0's base (spare_map.txt,
+       fix_paths_func.txt, metal_eco_status.txt); sign-off ``antenna``,
+       ``electrical`` and ``slack`` of both planted copies
    * - F4
      - ``@chain`` is resolved when its gate statement is read. A later
        ``disconnect`` or ``connect`` can move the driver of the link that
@@ -525,10 +534,11 @@ unchanged) and on release 1.2.1's final netlists. No finding was serious.
        ``u_seq.dwell_load`` was still a link between free leaves, and the
        sequencer part rewires it four statements later.
      - minor
-     - Listed. No later statement of this patch touches the two links,
-       and the chains shift with 0 wrong bits. Moving the stitch would
-       change the order of the stage's edits, and so the routed result.
-     - scan_shift.py on each fixed netlist (all eight chains, 0 wrong bits)
+     - Fixed in the stage for release 2.0. A new flop is stitched once
+       every statement has been read, so no later statement can move the
+       driver of the link that it took.
+     - scan_shift.py on both planted copies of release 2.0 (9,067 flops in
+       eight chains, 0 wrong bits)
    * - F5
      - In the first antenna round an untouched net over the limit gets its
        start wires back. A net rerouted only to clear the east margin
@@ -622,10 +632,15 @@ unchanged) and on release 1.2.1's final netlists. No finding was serious.
        load is 600 um north in group 41, so ``fix_load_refused_n`` runs
        655 um (slack 6.4 ns, antenna 2.1% with a diode).
      - note
-     - Listed. The wire meets timing and the antenna rule, and the
-       placement rule was not changed, since that changes the stage's
-       edits.
-     - reports/spare_map.txt, metal_eco_ratios.txt
+     - Fixed in the stage for release 2.0. A gate's target also counts
+       the cells that its output reaches, and for a net that the patch
+       creates, the other inputs of the gates that read it. The spare reach
+       rule can still send a gate further: on release 2.0's base
+       ``refused_next`` took ``spare_g69_inv_2_1``, 174.5 um from its
+       target, since groups 24, 47 and 55 held their last inverter for
+       reach, and its path keeps +3.093 ns at the slow corner.
+     - reports/spare_map.txt, metal_eco.txt and fix_paths_func.txt of
+       ``make qualify-fix`` on release 2.0's base
 
 Release 2.0 review
 ------------------

@@ -654,22 +654,23 @@ A net is an existing net, a new one (created on first use, and refused unless
 it ends with a driver and a load), ``@clock`` (the leaf net of the ``clk``
 tree nearest the chosen spare, outside the gated branches),
 ``@reset(SOURCE)`` (the net nearest the spare that drives a register's reset
-pin and is reached from ``SOURCE`` through gates, so a reset synchronizer's
-output gives its buffer tree), ``@tree(NET)`` (the net of ``NET``'s buffer
+pin and is reached from ``SOURCE`` through buffers, inverters and at most one
+gate whose other inputs depend on ports alone, so a reset synchronizer's
+output gives its buffer tree through the scan bypass but never a net behind a
+gate that reads register state), ``@tree(NET)`` (the net of ``NET``'s buffer
 tree nearest the spare, for a wide net such as ``scan_en``), ``@chain`` (a
 new flop's ``SCD``, stitched into a scan chain) or ``@low`` (the pin stays on
 its tie). Every pin of a new gate must be given. The patch names registers,
 their output nets and ports, rather than the generated names of gates and
-repair buffers. One name of synthesis is used: ``_000554_``, the output of
-the flop that holds ``u_fe_reset_seen`` inverted. It is a register's output
-net in the base's netlist, and the frozen base guarantees it, since the fix
-is only ever made on a base whose digests equal the manifest's. Note that
-after the fix the nets named ``u_cmd.base_bad`` and ``_000554_`` are driven
-by the fix's gates and carry the gated values, while the registers' own
-outputs move to ``fix_base_bad`` and ``fix_front_end_stopped``.
+repair buffers. A name of synthesis holds for one base only, since the
+frozen base guarantees it only where its digests equal the manifest's: the
+planted fix uses ``_054222_``, the data input of the ``REFUSED`` flag
+register in release 2.0's final netlists, and release 1.3's patch used
+``_000554_`` of release 1.2.1's.
 
-A gate takes the free spare of its kind nearest the cells that its data pins
-reach. A group is complete while it still holds a free spare of every kind,
+A gate takes the free spare of its kind nearest the cells that its nets
+reach, its output's loads included (for a net that the patch creates, the
+other inputs of the gates that read it). A group is complete while it still holds a free spare of every kind,
 and every logic cell should stay within 150 um of a complete group after a
 fix, so that the next fix finds its cells nearby. A gate therefore takes a
 group's last spare of a kind only where the other complete groups still
@@ -680,23 +681,28 @@ nearest one, with the cell that falls out of reach named in
 reports/spare_reach.txt.
 
 A new flop must join a scan chain, or the chip's test loses its coverage.
-``@chain`` inserts it into the chain link that it lengthens least: its scan
+Once every statement has been read, so that no later statement can move the
+driver of the link that it takes, ``@chain`` inserts it into the chain link
+that it lengthens least: its scan
 input takes the link's net, and the link's next flop reads the new flop's
 output. Both ends of the link must be flops on free leaves of the ``clk``
-tree, as the new flop is, and a link whose ends share the new flop's leaf
+tree, as the new flop is, a link net that already has the fanout limit of
+eight inputs is passed over, and a link whose ends share the new flop's leaf
 is preferred by 30 um, so that the two new shift paths see little skew and
 need no hold cell, which a metal-only fix could only take from the spares.
 reports/scan_links.txt gives each insertion, and reports/scan_chains.txt
 (copied into the hand-off views as acq_engine_scan_chains.txt) each chain's
 flops in shift order.
 
-The stage (flow/metal_eco.tcl, ``make fix`` and ``make fix-b``) reads a
+The stage (flow/metal_eco.tcl, ``make metal-eco``) reads a
 revision's base final database, maps each gate in file order onto a spare as
 above, frees the spare's inputs from their tie nets and connects it. It then destroys the wires of the nets that gained or
 lost a pin and routes them again by an incremental global and detailed route.
 The stage stops if the number of instances changes, so no cell is
-added, removed, moved or resized, fillers and decap cells included. It writes
-the database, DEF, netlist and GDS, and the hand-off views, in build/fix/.
+added, removed, moved or resized, fillers and decap cells included, and
+before routing if a named net that a pin joins exceeds the fanout limit. It
+writes the database, DEF, netlist and GDS, and the hand-off views, in the
+folder that ``FIX_DIR`` names.
 reports/spare_map.txt gives each gate's spare and distance, and the log gives
 the nets whose wires changed and the layers that they use.
 
@@ -723,7 +729,9 @@ loads included. Before routing, the stage measures each touched net's span,
 the half perimeter of its pins, and on a net spanning more than 60 um gives
 each gate input the nearest free diode on the same net. The inputs that the
 patch joined come first, so that a gate in a group takes one of its own
-group's diodes a few microns away. An input that was on the net before
+group's diodes a few microns away. A joined input takes the nearest free
+diode however far it lies: once group 24's four were taken by its own
+inputs, the planted fix on release 2.0's base drew one from 194.7 um away. An input that was on the net before
 takes a diode only if one is free within 50 um, because a longer branch
 would load the net for a risk that the check after routing settles. 60 um stays well
 below the 213 um that the smallest spare input (``buf_2``, 0.21 um2) can
