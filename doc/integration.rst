@@ -348,8 +348,9 @@ Open items
 ----------
 
 Release 2.0 is a new layout of both revisions, closed at 125 MHz, in release
-1.3's outline and pins. Its views are those of the development runs
-route-28 and revb-20 (runs/18-speed-grade.rst). ``make compare-views``
+1.3's outline and pins. Its views are those of the release build,
+route-29 and revb-21 (runs/19-release-2.0.rst), byte for byte those of the
+development runs route-28 and revb-20. ``make compare-views``
 compared them with release 1.3 (9ed823c), release 1.2 (e2f8321) and release
 1.1 (c04e55e), and all six comparisons passed. The outline, all 131 signal
 pins and both supply pins are unchanged in both revisions, each model has

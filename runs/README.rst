@@ -445,6 +445,30 @@ standard-cell area without macros.
      - 0
      - 1.210
      - 18-speed-grade.rst
+   * - route-29, revb-21
+     - 5fa8a2e (stage inputs of 555ddf8)
+     - release 2.0's build: one ``make signoff`` in a fresh clone, SIGNOFF
+       PASS in all four configurations, views equal to route-28's and
+       revb-20's
+     - +0.470 (125 MHz), +1.165 (115 MHz)
+     - 0
+     - +0.066 (fast)
+     - 0
+     - 0
+     - 1.210
+     - 19-release-2.0.rst
+   * - route-30, revb-22
+     - 5fa8a2e
+     - second clean build (``make final revb``), equal to route-29 and
+       revb-21 in all 20 stage digests; base of the planted fix
+       (planted-30, planted-b-22)
+     - as route-29
+     - 0
+     - as route-29
+     - 0
+     - 0
+     - 1.210
+     - 19-release-2.0.rst
 
 Cell area is counted at the floorplan on the scan-replaced netlist after the
 buffers that ABC inserts have been removed, as the utilization rule defines
@@ -461,15 +485,18 @@ Releases
 
 Every release is one commit. Its figures come from the runs below, built at
 the commits given, and the README compares the current release's figures
-with the targets. The commits after 9ed823c add release 1.3's records, docs
-and make targets (check-base split by revision, check-layers), none of which
-is an input of a build stage.
+with the targets. The commits after 5fa8a2e add release 2.0's records,
+manifest and documents, CI's early run at 125 MHz and make targets outside
+``make signoff``, none of which is an input of a build stage.
 
 =======  =======  ==================  ==========================================
 Release  Commit   Runs                Build
 =======  =======  ==================  ==========================================
-2.0      not yet  route-28, revb-20   development runs (18-speed-grade.rst); the
-                                      release build has not been made
+2.0      5fa8a2e  route-29, revb-21   one ``make signoff`` in a fresh clone of
+                                      5fa8a2e, equal to route-28 and revb-20
+                                      (555ddf8) in every view; route-30 and
+                                      revb-22 equal in every stage result
+                                      (19-release-2.0.rst)
 1.3      9ed823c  route-25, revb-17,  one ``make signoff`` in a fresh clone of
                   fixed-25,           9ed823c, release 1.2.1's base fixed in
                   fixed-b-17          metal (17-metal-fix.rst)
