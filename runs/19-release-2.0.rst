@@ -65,7 +65,8 @@ port register skew (ns)            0.185          0.184          0.185          
 
 The ``--release`` runs read the release build from a clone of b8f5497,
 whose runs/signoff.csv holds the four runs' rows, and wrote to folders of
-their own, two at a time after ``make signoff`` (13 to 20 minutes each).
+their own, at most three at once, the first beside the end of ``make
+signoff`` (13 to 20 minutes each).
 Their ``rebuilt`` check found the committed views equal to the build's, and
 their ``record`` check found the main figures within
 2% of those rows. They skip the kit's extra DRC rules, which sign-off leaves
