@@ -486,8 +486,8 @@ Releases
 Every release is one commit. Its figures come from the runs below, built at
 the commits given, and the README compares the current release's figures
 with the targets. The commits after 5fa8a2e add release 2.0's records,
-manifest and documents, CI's early run at 125 MHz and make targets outside
-``make signoff``, none of which is an input of a build stage.
+manifest and documents and changes to make targets outside ``make
+signoff``, none of which is an input of a build stage.
 
 =======  =======  ==================  ==========================================
 Release  Commit   Runs                Build
