@@ -150,7 +150,7 @@ N failed``:
 - the two mutant proofs and their counterexample case (formal/)
 - ``signoff run --early`` of signoff/acq_engine.toml and of
   signoff/acq_engine_125.toml on the placed database, each in its own
-  folder (``early``, ``early-125``)
+  folder (``early``, ``early_125``)
 
 Repository
 ----------
