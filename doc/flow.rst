@@ -159,10 +159,11 @@ Repository
 Folder              Contents
 ==================  ==========================================================
 rtl/                the RTL, one module per file
-tb/                 the top-level testbench
+tb/                 the top-level testbench and the START decision bench
 model/              the reference model
-tests/cases/        generated bench cases with their generator, and the
-                    broken-database cases of the flow checks
+tests/cases/        generated bench cases with their generator, the
+                    broken-database cases of the flow checks, and mutants
+                    as patches of rtl/
 constraints/        SDC by mode
 flow/               ORFS configuration and the project's Tcl stages
 scripts/            the project's own checks and the stage digests

@@ -158,11 +158,12 @@ fe_start      START in a held ``fe_rst_n``, then  state 1, no flag and no result
 
 The bench section of design.json holds twelve runs, the most that sign-off
 allows. ``no_code`` and ``fe_start`` therefore run as a second bench of the
-same top and file, listed under ``[[extra_bench]]`` in
-signoff/acq_engine.toml. The coverage and mutants checks run it together
-with the twelve, and each of its runs must pass there with no mutant on. The
-bench check, the gate-level simulations and ``--release`` run the twelve
-alone.
+same top and file, and ``distance`` (below) as a third of its own, each
+listed under ``[[extra_bench]]`` in the sign-off configuration of both
+grades and both revisions. The coverage and mutants checks run them
+together with the twelve, and each of their runs must pass there with no
+mutant on. The bench check, the gate-level simulations and ``--release`` run
+the twelve alone.
 
 Both runs fail on the RTL of release 1.2.1 (rtl/ with eco/metal_fix/rtl.patch
 reversed), on which the twelve still pass:
@@ -178,6 +179,46 @@ fe_start      ``START in a held front-end reset: 1 unexpected result words,
               first 4000000100000000`` (an abort-done word with cause 1), and
               ``flags 10000 state 0``
 ============  ================================================================
+
+Start distance bench
+~~~~~~~~~~~~~~~~~~~~
+
+``start_distance_tb`` (tb/start_distance_tb.sv, run ``distance``) judges the
+``START`` decision of doc/interface.rst (Busy and refusals) alone. It drives
+``acq_engine`` through its ports, loads one code word, and presents one
+sample in every ``fe_clk`` cycle to walk ``N`` through 0, 0x5D4, 0x7FFF,
+0x8000, 0x8001, 0xC35A, 0xFFFF and 0x1_0001, reading ``N`` back by
+``STATUS`` at each. With the input paused, it sends at each count 24 STARTs
+at distances ``S - N`` on both sides of 2^31 and across the edges of both
+16-bit halves: 0, 1, 2^15 - 1, 2^15, 2^15 + 1, 2^16 - 1, 2^16, 2^16 + 2^15,
+0x3C5A_A5C3, 2^31 - 2^16, 2^31 - 2^15 - 1, 2^31 - 2^15, 2^31 - 1, and
+above 2^31 (2^31, 2^31 + 1, 2^31 + 2^15 - 1, 2^31 + 2^15, 2^31 + 2^16
+- 1, 0xC3A5_5A3C, 2^32 - 2^16, 2^32 - 2^15 - 1, 2^32 - 2^15, 2^32 - 2^15 +
+1, 2^32 - 1). A distance below 2^31 must leave the engine waiting without a
+flag, and its ``ABORT`` must bring one abort-done word with cause 0 and the
+same ``N``; one of 2^31 or more must set ``LATE`` alone and leave the engine
+idle. No other result word may come. The run takes 4.0 ms of simulated time
+(1.9 s in Verilator) and passes at 8.695 and 8.0 ns.
+
+The decoder splits ``S - N`` into 16-bit halves and takes the borrow of the
+low half from bit 16 of its difference. A copy that takes it from bit 15
+(tests/cases/mutants/start_low_borrow_bit15.patch) differs only where the
+low difference is at least 2^15 without a borrow, or below 2^15 with one.
+Every START of ``acq_engine_tb`` lies outside both: on a copy of the
+checkout with the patch applied, ``signoff run signoff/acq_engine.toml
+--only design,bench`` passes all twelve runs, and ``no_code`` and
+``fe_start``, built with Verilator from the same files, pass too.
+On that copy ``--only design,coverage`` fails, because ``distance`` fails 19
+of its 694 checks, first with ``START 00008000 at N 00000000 (S - N =
+00008000): flags 00100 state 0 N 00000000, expected waiting``. It fails at
+every count but 0x8000, with low halves of ``N`` below 2^15 (2^15 ahead
+refused as ``LATE``, 2^31 + 2^15 ahead waiting) and above it (2^31 - 2^15 -
+1 ahead refused as ``LATE``, 2^32 - 2^15 - 1 ahead waiting). With a low half
+of exactly 2^15 no distance tells the two borrows apart. A START that waits
+is ended by ``ABORT`` before the next, expected or not, so that each
+decision is judged on its own. The file acq_engine_tb.sv is one that
+sign-off's lock check holds unchanged, which is why these STARTs have a
+bench of their own.
 
 Readings and limits
 -------------------
@@ -400,6 +441,9 @@ as the twelve runs alone, and the lines of ``code_loaded`` and
 18 of 20 (90%) in control logic, with the survivors above. On the RTL of
 release 1.2.1 the same command passes the design and bench groups and fails
 coverage and mutants, because ``no_code`` fails with no mutant on.
+With the third bench added as well, make ci's run of ``--only
+lock,design,bench,coverage,mutants`` passes all five groups (178 s for the
+mutants) with the same coverage and mutant figures.
 
 Own checks
 ----------

@@ -30,6 +30,13 @@ top = "acq_engine_tb"
 files = ["tb/acq_engine_tb.sv"]
 plusargs = ["+test=no_code", "+test=fe_start"]
 
+# START decisions at distances across both 16-bit halves of S - N, with N
+# walked past 2^15 and 2^16
+[[extra_bench]]
+top = "start_distance_tb"
+files = ["tb/start_distance_tb.sv"]
+plusargs = ["+test=distance"]
+
 # clock-domain crossings
 # In shift mode scan_mode bypasses every reset synchronizer and the tester holds both resets released,
 # so the resets reach the registers directly and only the chains shift.

@@ -30,6 +30,13 @@ top = "acq_engine_tb"
 files = ["tb/acq_engine_tb.sv"]
 plusargs = ["+test=no_code", "+test=fe_start"]
 
+# START decisions at distances across both 16-bit halves of S - N, with N
+# walked past 2^15 and 2^16
+[[extra_bench]]
+top = "start_distance_tb"
+files = ["tb/start_distance_tb.sv"]
+plusargs = ["+test=distance"]
+
 # command and result streams at half the core period
 [[timing.port]]
 name = "cmd_*"
