@@ -442,8 +442,9 @@ as the twelve runs alone, and the lines of ``code_loaded`` and
 release 1.2.1 the same command passes the design and bench groups and fails
 coverage and mutants, because ``no_code`` fails with no mutant on.
 With the third bench added as well, make ci's run of ``--only
-lock,design,bench,coverage,mutants`` passes all five groups (178 s for the
-mutants) with the same coverage and mutant figures.
+lock,design,bench,coverage,mutants`` passes all five groups with the same
+coverage and mutant figures (``.ci/run`` at commit 309e14a, 235 s for the
+mutants on seven cores).
 
 Own checks
 ----------
